@@ -1,0 +1,437 @@
+==========================================
+Matlockite-BTT tip-timing processor
+==========================================
+
+Matlockite-BTT times every blade passing under 16 tip probes on two turbine
+stages, turns each arrival into a deflection from the blade's expected time,
+and after each revolution fits engine orders 1 to 32 to every blade. The best
+order's amplitude, phase and frequency go into a result table and out on a
+64-bit stream. It is one flat level, ``btt_top``, in IHP SG13G2 at 155 MHz,
+with full scan, at-speed memory BIST and an IEEE 1149.1 TAP.
+
+This note is the specification. Port timing, the register map and the
+outcome of colliding requests are in the interface note (``interface.rst``).
+
+Data flow
+=========
+
+.. code-block:: text
+
+   adc_data --> 18 x pulse_detector --> arrival_merge --> blade_indexer
+                                                              |
+                               blade angle SRAM <-------------+--> deflection_store (8 SRAMs)
+                                                                        |
+                                         fit_sequencer <----------------+
+                                              |  (8 deflections per blade, broadcast)
+                                  LANES x fit_lane (coefficient SRAM each)
+                                              |
+                                         result_unit --> result SRAM --> res_data stream
+
+Channels 0 to 7 are the stage 0 tip probes, channel 8 is the spool 0
+once-per-revolution (OPR) sensor, channels 9 to 16 are the stage 1 tip probes
+and channel 17 is the spool 1 OPR. Probe number g (0 to 15) is channel g for
+g < 8 and channel g + 1 above. Within a stage, probe j is g mod 8.
+
+Units and number formats
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Sample
+     - 10 bits unsigned, one per ``adc_valid`` cycle
+   * - Sample count
+     - 40 bits, counts ``adc_valid`` cycles from reset; the first sample after reset has index 0
+   * - Arrival time t
+     - 48 bits, sample index times 256 plus an 8-bit fraction (1/256 sample)
+   * - Time since OPR
+     - 31 bits unsigned, 1/256 sample, saturated
+   * - Period P
+     - 24 bits, samples; P256 is the same period in 1/256 sample (32 bits)
+   * - Angle
+     - 16 bits unsigned, 2^16 per turn
+   * - Deflection
+     - 16 bits signed, 1/256 sample, with a valid flag
+   * - Fit weight
+     - 16 bits signed, 2^-14 per bit
+   * - Gram term
+     - 16 bits signed, 2^-11 per bit
+   * - Amplitude
+     - 16 bits unsigned, 1/256 sample, saturated
+   * - Phase
+     - 16 bits, 2^16 per turn
+   * - Frequency
+     - 17 bits unsigned, 1/4 Hz, saturated
+
+All time differences are taken modulo 2^48 and then saturated to their
+field. The sample rate is 77.5 MS/s, so one sample is two ``clk`` cycles.
+
+Pulse detector
+==============
+
+Each channel has its own 10-bit input register, loaded in every cycle in which
+``adc_valid`` is high. For sample n the detector forms the constant-fraction
+signal
+
+  y[n] = k * x[n] - 8 * x[n - D]
+
+where k is ``CFD.fraction`` (1 to 7, so f = k/8) and D is ``CFD.delay``
+(1 to 7 samples). Samples before the first one after reset count as 0.
+
+- The detector arms at sample n when x[n] is above the channel's threshold
+  and it is not in hold-off. Arming lasts until the crossing is found.
+- While armed, the first n with y[n-1] > 0 and y[n] <= 0 is the crossing.
+  The test applies in the sample that arms the detector too.
+- The fraction is ``frac = min(255, floor(256 * y[n-1] / (y[n-1] - y[n])))``,
+  computed by an 8-stage restoring divider, so it is exact.
+- The arrival time is ``256 * (n - 1) + frac``.
+- After the crossing the detector disarms and ignores samples n + 1 to
+  n + H, where H is ``CFD.holdoff`` (values below 16 act as 16).
+
+The arrival leaves the detector exactly 13 ``clk`` cycles after the input
+register took sample n, on every channel. The divider and the CFD arithmetic
+are clock-gated off while the detector is not armed.
+
+Arrival merge
+=============
+
+The merge counts samples (40 bits) and stamps each detector arrival with its
+48-bit time. It takes a snapshot of all channels that fired in one cycle and
+serves the snapshot, one arrival per cycle, before taking the next. Within a
+snapshot the OPR channels 8 and 17 go first, then the probe channels in
+channel order, so the indexer always knows a new OPR before the arrivals
+that share its sample. Each channel has two holding registers. An arrival
+that finds both full is dropped and counted (``MERGE_OVERFLOW``).
+
+Blade indexer
+=============
+
+Revolution tracking
+-------------------
+
+Each spool is tracked separately from its OPR channel. Let O_last and O_prev
+be the last two accepted OPR times. On an OPR at time O:
+
+1. d = (O - O_last) mod 2^48, saturated to 32 bits; P_c = d >> 8 (samples).
+2. With no O_last yet, O becomes O_last and the spool is *seeded*.
+3. If P_min <= P_c <= P_max and, when locked, |P_c - P| <= tolerance, the OPR
+   is accepted. The revolution [O_last, O) is complete. It is *valid* if the
+   spool was locked during all of it, and a valid revolution is queued for a
+   sweep with its own period P256 = d. Then P = P_c, the phase rate
+   R = floor(2^48 / d) is recomputed, O_prev = O_last, O_last = O, the
+   revolution parity toggles and the spool is locked.
+4. If P_c < P_min, or locked and P_c < P - tolerance, the OPR is a glitch:
+   it is counted (``OPR_REJECT``) and ignored.
+5. Otherwise (too long) the OPR is counted (``OPR_REJECT``), the lock is
+   dropped and the spool is re-seeded at O.
+
+A locked spool that sees no OPR for P_max samples after O_last loses its
+lock (``LOCK_LOSS``) and becomes unseeded. A revolution in progress when the
+lock is lost is discarded and never swept. The first sweep therefore follows
+the third accepted OPR.
+
+Blade numbering by phase
+------------------------
+
+Arrivals are numbered by phase, never by counting. For an arrival at time t
+on probe g (stage s, probe angle p_g):
+
+1. Drop the arrival if the spool is not locked, indexing is disabled, the
+   tables are invalid or the store is clearing.
+2. O_k is O_last if t >= O_last, otherwise O_prev. Delta = t - O_k,
+   saturated to 31 bits.
+3. phi = (Delta * R) >> 32, saturated to 18 bits.
+4. u = phi - p_g (signed) and w = u mod 2^16.
+5. The first guess is ``b0 = ((w * N_s + 2^15) >> 16) mod N_s`` for N_s
+   blades. The blade angles a of b0 - 1, b0 and b0 + 1 (modulo N_s) are read
+   from the blade-angle table, and the one nearest to w on the circle is
+   taken, the lower number on a tie. If it lies further than
+   ``HALF_PITCH_s`` from w the arrival is dropped and counted
+   (``UNMATCHED``).
+6. e = u - a_b decides the revolution: e < -2^15 gives the previous one,
+   e >= 2^15 the next one, otherwise the revolution of O_k.
+7. The stored value is t minus the OPR of that revolution, modulo 2^31.
+   An arrival for the next revolution is held (one entry per probe) until
+   the next OPR is accepted, then written with that OPR's time; it is
+   dropped if the lock is lost first. An arrival for the revolution before
+   O_prev is dropped and counted as unmatched.
+8. The indexer reads the half word first. If its valid bit is set, the
+   arrival is a duplicate: it is counted (``DUPLICATE``) and the first is
+   kept. Otherwise it writes {1, value}.
+
+Deflection store
+================
+
+SRAM d (0 to 7) holds probes 2d and 2d + 1, probe 2d in bits 31:0 and probe
+2d + 1 in bits 63:32, at address {parity, blade}. A half word is {valid,
+value[30:0]}. SRAMs 0 to 3 belong to stage 0 and 4 to 7 to stage 1.
+
+- After reset the store clears all 256 words of every SRAM (256 cycles)
+  before the indexer may use it.
+- The fit sequencer clears each word of a stage after reading it, so a
+  missed arrival in a later revolution of the same parity reads as invalid.
+  A discarded revolution's parity is cleared the same way.
+- Indexer accesses win a collision with a sequencer access. The sequencer
+  reads one blade ahead, so a collision costs no fit cycle.
+
+Fit sequencer
+=============
+
+A valid revolution of stage s is queued when its closing OPR is accepted.
+Its sweep starts ``P >> GUARD_SHIFT`` samples after that OPR, so that late
+arrivals of the revolution are written first. One sweep of each stage can
+wait. Sweeps run one at a time, in queue order, while ``CONTROL.fit_enable``
+and ``TABLES_VALID`` are set.
+
+For each blade b = 0 to N_s - 1 the sequencer reads the four SRAMs of the
+stage at {parity, b} and the blade angle a_b, and forms eight deflections:
+
+  E_j = (P256 * (a_b + p_j)) >> 16, with a_b + p_j as a 17-bit sum
+
+  D_j = (v_j - E_j) mod 2^31, read as a signed 31-bit number
+
+The deflection is D_j saturated to 16 bits. It is valid if the stored half
+word was valid and D_j did not saturate. The eight deflections and flags
+are broadcast to every lane with the stage and blade number, and held for
+the blade's sweep of 256 / LANES cycles. A blade with an invalid deflection
+is still fitted, with that deflection as 0, and its record is flagged.
+
+Fit lanes
+=========
+
+Lane k sweeps orders m = k * 32 / LANES + 1 to (k + 1) * 32 / LANES. For
+each order it reads eight coefficient words, one per probe, at address
+{stage, local order, probe} of its own SRAM (64x64 at 8 lanes, 256x64 below).
+
+.. list-table:: Coefficient word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - sine weight Ws[j], 2^-14
+   * - 31:16
+     - cosine weight Wc[j], 2^-14
+   * - 47:32
+     - offset weight Wo[j], 2^-14
+   * - 63:48
+     - Gram term j of the order: 0 Gss, 1 Gcc, 2 Goo, 3 Gsc, 4 Gso, 5 Gco, 6 and 7 zero; 2^-11
+
+The weights are the rows of (X^T X)^-1 X^T for the regressors sin(m theta_j),
+cos(m theta_j) and 1 at the probe angles theta_j; the Gram terms are the
+entries of X^T X. The host computes and loads them.
+
+Each cycle the lane multiplies one probe's deflection by the three weights
+and adds the products into three 35-bit sums in a one-cycle loop. After eight
+cycles the sums are rounded, ``X_r = (S + 2^13) >> 14`` saturated to 20 bits
+signed, for A (sine), B (cosine) and C (offset). The order is rated by its
+explained energy
+
+  E = (Gss A^2 + Gcc B^2 + Goo C^2 + 2 Gsc A B + 2 Gso A C + 2 Gco B C) >> 11
+
+saturated to 48 bits unsigned (a negative result counts as 0). Each lane
+keeps its largest E, the lower order on a tie, with its A and B.
+
+Result unit
+===========
+
+For each blade the unit takes the largest E over all lanes, the lower order
+on a tie, and forms:
+
+- amplitude = sqrt(A^2 + B^2), within 2 units of the rounded exact value,
+  saturated to 16 bits;
+- phase = atan2(B, A) in 2^16 per turn, within 4 units;
+- frequency = min(2^17 - 1, m * floor(79,360,000,000 / P256)) in 1/4 Hz,
+  exact (the spool frequency is 310e6 / P in 1/4 Hz).
+
+.. list-table:: Result record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - flagged: a deflection of the blade was invalid
+   * - 62
+     - overrun: this sweep overwrote unsent records of its stage
+   * - 61
+     - stage
+   * - 60:54
+     - blade
+   * - 53:49
+     - order minus 1
+   * - 48:33
+     - amplitude
+   * - 32:17
+     - phase
+   * - 16:0
+     - frequency
+
+The record goes to the result SRAM at {stage, blade}. A queue of started
+sweeps (stage) sets the stream's order: the stream sends the oldest sweep's
+records in blade order, each once it is written, then the next sweep's. A
+sweep that starts while its stage still has unsent records is an overrun.
+It is counted (``OVERRUN``), the unsent records are skipped, and the new
+sweep's records carry the overrun flag. No record is sent twice.
+
+Throughput
+==========
+
+A blade takes 256 / LANES cycles in every lane, so both stages of 128 blades
+take 2 x 128 x 32 = 8,192 cycles at 8 lanes, plus the pipeline. The first
+record of a sweep leaves the stream at most 64 cycles after the sweep starts
+when ``res_ready`` is high. The figure ``fit_cycles`` is measured on the
+stream as the cycles from the first record of a pair of sweeps to the last
+one, plus those 64 cycles. Its goal is at most 8,300.
+
+Memory BIST
+===========
+
+All 18 collars run March C- together at 155 MHz through the BIST ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+"0" and "1" are solid words. One operation is issued per cycle, so a 256-word
+macro takes 2,560 cycles. Every read word enters the collar's 16-bit
+signature register S, which starts at 0, as 16-bit slices, low slice first,
+one register step per slice (four steps for a 64-bit word, one for a 16-bit
+word), all in the cycle that the read register holds the word:
+
+  step(S, w) = {S[14:0], S[15] ^ S[11] ^ S[8] ^ S[6]} ^ w
+
+This is the feedback X^16 + X^12 + X^9 + X^7 + 1 from *Design of a signature
+analyzer*, section "Signature analysis". A solid all-ones error in a 64-bit
+word changes the signature by 0x0005, where an XOR fold of the slices would
+cancel it. Each collar also compares every read with the expected word and
+keeps a sticky fail flag.
+
+A run is started from the TAP (``MBIST_CTRL``), as a four-phase handshake of
+levels that reset to 0:
+
+1. The host sets ``start``. The core synchronizes it. A run begins on a
+   rising edge of the synchronized level, and only if the level has been
+   seen low since the core's reset, so no reset of either domain alone can
+   start a run.
+2. The controller raises ``bist_hold``. The indexer, the fit sequencer, the
+   stream, the lanes and host table accesses finish what is in flight and
+   issue no new access. Once every functional memory enable has been low for
+   a cycle, ``A_BIST_EN`` rises, and the collars start a cycle later.
+3. When all collars are done, ``A_BIST_MEN`` falls, ``A_BIST_EN`` falls a
+   cycle later, and after one more idle cycle the hold is released,
+   ``TABLES_VALID`` is cleared and ``done`` rises.
+4. The host clears ``start``; the core then lowers ``done``.
+
+March C- leaves every table cleared, so fitting stays stopped until the host
+reloads the coefficients and blade angles and sets ``TABLES_VALID``.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
+resets it directly (asynchronous, not synchronized). ``tdo`` is bit 0 of the
+selected register through the output select, with no flop after it, so every
+register has its standard length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Register
+     - Length
+   * - 0x1
+     - IDCODE (after reset)
+     - 0x1B770001 (the manufacturer field is assigned at chip level)
+     - 32
+   * - 0x8
+     - MBIST_CTRL
+     - capture {fail[17:0], done, start}; update takes ``start`` from bit 0
+     - 20
+   * - 0x9
+     - MBIST_SIG
+     - signatures of SRAMs 0 to 17, SRAM 0 in bits 15:0; all zero unless done
+     - 288
+   * - 0xA
+     - STATUS
+     - {24'b0, status[7:0]} as in the STATUS register
+     - 32
+   * - 0xF and others
+     - BYPASS
+     - 0
+     - 1
+
+The instruction register captures 0b0001. SRAM numbering for BIST: 0 to 7
+deflection SRAMs D0 to D7, 8 the result SRAM, 9 the blade-angle SRAM, 10 to
+17 the coefficient SRAMs of lanes 0 to 7.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 6.4516 ns (155 MHz)
+     - everything but the two below
+   * - ``hclk``
+     - 20 ns
+     - register port, host half of ``host_port``
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The clocks are asynchronous to each other. Each reset is active low, asserted
+asynchronously, and released through a two-flop synchronizer in its own
+domain (``trst_n`` excepted). ``test_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 40 ns (two ``hclk`` periods)
+     - all ``clk`` logic and configuration; the hclk copy holds ``reg_ack`` low. SRAM contents are kept, ``TABLES_VALID`` is cleared, the deflection store is cleared after release.
+   * - ``hrst_n``
+     - 40 ns
+     - the host half of the register port. A request in flight in the core completes there; its acknowledge is not delivered.
+   * - ``trst_n``
+     - 80 ns (two ``tck`` periods)
+     - the TAP; ``start`` falls, which ends a finished run's handshake. A run in progress completes.
+
+Clock gating
+============
+
+Each unit's registers hang on one clock gate at the root of its subtree
+(sg13g2_slgcp_1, test enable ``scan_en``): per detector the front end
+(enabled by ``adc_valid``) and the CFD and divider (enabled while armed),
+per lane, the indexer, the fit sequencer, the result unit and the BIST
+collars. Every gate's enable comes from a register next to the gate.

@@ -1,0 +1,51 @@
+// Configuration, status and counters, and the host's window into the tables.
+module config_regs
+  import btt_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   cfg_req,
+  input  logic                   cfg_write,
+  input  logic [11:0]            cfg_addr,
+  input  logic [31:0]            cfg_wdata,
+  output logic                   cfg_done,
+  output logic [31:0]            cfg_rdata,
+  output logic                   fit_enable,
+  output logic                   index_enable,
+  output logic                   tables_valid,
+  output logic [17:0][9:0]       threshold,
+  output logic [2:0]             cfd_delay,
+  output logic [2:0]             cfd_fraction,
+  output logic [7:0]             holdoff,
+  output logic [23:0]            period_min,
+  output logic [23:0]            period_max,
+  output logic [23:0]            lock_tolerance,
+  output logic [3:0]             guard_shift,
+  output logic [1:0][7:0]        blade_count,
+  output logic [1:0][15:0]       half_pitch,
+  output logic [15:0][15:0]      probe_angle,
+  input  logic                   tables_invalidate,
+  input  logic [COUNTERS-1:0]    counter_event,
+  input  logic [7:0]             status,
+  output logic [LANES-1:0]       coef_tbl_req,
+  output logic                   coef_tbl_write,
+  output logic [7:0]             coef_tbl_addr,
+  output logic [63:0]            coef_tbl_wdata,
+  input  logic [LANES-1:0]       coef_tbl_ack,
+  input  logic [LANES-1:0][63:0] coef_tbl_rdata,
+  output logic                   angle_tbl_req,
+  output logic                   angle_tbl_write,
+  output logic [7:0]             angle_tbl_addr,
+  output logic [15:0]            angle_tbl_wdata,
+  input  logic                   angle_tbl_ack,
+  input  logic [15:0]            angle_tbl_rdata,
+  output logic                   result_tbl_req,
+  output logic [7:0]             result_tbl_addr,
+  input  logic                   result_tbl_ack,
+  input  logic [63:0]            result_tbl_rdata,
+  input  logic                   bist_hold,
+  output logic                   mem_idle
+);
+endmodule

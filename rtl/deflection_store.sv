@@ -1,0 +1,31 @@
+// Eight deflection SRAMs with indexer writes, sweep reads and clears.
+module deflection_store (
+  input  logic             clk,
+  input  logic             bist_clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             idx_req,
+  input  logic             idx_write,
+  input  logic [2:0]       idx_sram,
+  input  logic             idx_half,
+  input  logic [7:0]       idx_addr,
+  input  logic [31:0]      idx_wdata,
+  output logic [31:0]      idx_rdata,
+  output logic             idx_rvalid,
+  input  logic             seq_req,
+  input  logic             seq_clear,
+  input  logic             seq_stage,
+  input  logic [7:0]       seq_addr,
+  output logic             seq_grant,
+  output logic [3:0][63:0] seq_rdata,
+  output logic             seq_rvalid,
+  output logic             init_busy,
+  input  logic             bist_hold,
+  output logic             mem_idle,
+  input  logic             bist_en,
+  input  logic             bist_start,
+  output logic [7:0]       bist_done,
+  output logic [7:0]       bist_fail,
+  output logic [7:0][15:0] bist_signature
+);
+endmodule

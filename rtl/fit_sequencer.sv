@@ -1,0 +1,41 @@
+// Sweep scheduling and deflection forming for the fit lanes.
+module fit_sequencer #(
+  parameter int LANES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              fit_enable,
+  input  logic              tables_valid,
+  input  logic              sweep_valid,
+  input  logic              sweep_stage,
+  input  logic              sweep_parity,
+  input  logic [31:0]       sweep_period,
+  output logic              sweep_ready,
+  input  logic [1:0][7:0]   blade_count,
+  input  logic [15:0][15:0] probe_angle,
+  output logic              defl_req,
+  output logic              defl_clear,
+  output logic              defl_stage,
+  output logic [7:0]        defl_addr,
+  input  logic              defl_grant,
+  input  logic [3:0][63:0]  defl_rdata,
+  input  logic              defl_rvalid,
+  output logic              angle_req,
+  output logic [7:0]        angle_addr,
+  input  logic [15:0]       angle_data,
+  input  logic              angle_valid,
+  output logic              blade_start,
+  output logic              blade_stage,
+  output logic [6:0]        blade_index,
+  output logic [7:0][15:0]  deflection,
+  output logic [7:0]        deflection_valid,
+  output logic              sweep_begin,
+  output logic              sweep_begin_stage,
+  output logic [31:0]       sweep_begin_period,
+  output logic [7:0]        sweep_begin_blades,
+  output logic              busy,
+  input  logic              bist_hold,
+  output logic              mem_idle
+);
+endmodule

@@ -1,0 +1,77 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 216000    # ceiling, twice the planned 108,000
+
+# STATIC DROP
+# 2% per rail at 1.25 times full-load power is 1.6% at full load, since static drop scales with current.
+[limits]
+ir_drop_pct = 1.6
+
+# LAYERS
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "mbist"]
+period_ns = 6.4516
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func", "capture", "mbist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "capture", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# Every clock runs at the scan shift rate in shift mode.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# PORTS
+[[timing.port]]
+name = "adc_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Test pins in every mode, and every port in shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# THROUGHPUT
+# Both stages swept at 8 lanes, from the workload's FIGURE fit_cycles line.
+[[goal]]
+figure = "bench_fit_cycles"
+max = 8300
