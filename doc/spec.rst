@@ -345,6 +345,13 @@ levels that reset to 0:
    ``TABLES_VALID`` is cleared and ``done`` rises.
 4. The host clears ``start``; the core then lowers ``done``.
 
+Under the hold the fit sequencer finishes a sweep in progress and starts no
+new one, the indexer drops arrivals, and the stream keeps a record already
+offered but reads no more. When the hold is released the result unit
+discards every unsent record and its queue of sweeps, and the sequencer drops
+queued sweeps because ``TABLES_VALID`` is clear, so no record is ever built
+or sent from BIST data.
+
 March C- leaves every table cleared, so fitting stays stopped until the host
 reloads the coefficients and blade angles and sets ``TABLES_VALID``.
 

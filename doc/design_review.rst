@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. Each worked concrete cases through it and
+reported only faults it could show. The table keeps each fault, its fix and
+the bench run or layout run that covers it. The second table holds later
+cases found by reading the plan, with what became of each.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Numbering blades by counting from the OPR: with 128 blades and a probe at 45 degrees the first arrival is blade 113, and one missed pulse shifts every later number.
+     - serious
+     - Blades are numbered by phase against the blade-angle table, within half a pitch; revolutions are chosen by time stamp; the first of two arrivals for a slot is kept and the second counted.
+     - bench ``dr_indexing``: probes at non-zero angles, a missed and an extra pulse, a blade within one sample of the OPR
+   * - DR-2
+     - The expected time taken from the previous revolution's period: an accelerating spool biases the deflections by up to a period change of 140 samples.
+     - serious
+     - The indexer stores t - t_OPR; the sequencer forms deflections with the completed revolution's own period.
+     - bench ``dr_speed``: one spool accelerating, one decelerating
+   * - DR-3
+     - The result table walked in address order as the stream's buffer loses one stage-1 revolution in three at unequal spool speeds.
+     - serious
+     - A queue of started sweeps orders the stream; an overrun only skips the stage's own unsent records and is counted.
+     - bench ``dr_stream``: unequal speeds with ``res_ready`` high, and held low until an overrun
+   * - DR-4
+     - An XOR fold of a 64-bit read word into 16 bits maps solid all-ones data to zero, so whole-word faults are invisible.
+     - serious
+     - Four register steps per word, one slice each; an all-ones error changes the signature by 0x0005.
+     - bench ``tap_mbist``; netlist BIST run with a macro forced to a solid wrong word
+   * - DR-5
+     - A retimed ``tdo`` flop lengthens every TAP register by one bit.
+     - serious
+     - ``tdo`` is bit 0 of the selected register through the select, with no flop.
+     - bench ``tap_mbist``: BYPASS, IR and IDCODE lengths and IR capture
+   * - DR-6
+     - A core reset with an acknowledge in flight lets ``reg_ack`` rise while the core is in reset; a short ``hrst_n`` lets a stale acknowledge end the next request.
+     - serious
+     - An hclk copy of the core reset clears the acknowledge synchronizer; read data is registered in hclk; no request is taken until the synchronized acknowledge reads 0.
+     - bench ``resets``: each reset alone in every cycle of a read and a write, at its minimum length, and together
+   * - DR-7
+     - A BIST start in mid-sweep changes A_BIST_EN under live reads, the lanes accumulate March data, and cleared tables give valid-looking zero records.
+     - serious
+     - Quiesce before A_BIST_EN, A_BIST_MEN low a cycle before A_BIST_EN falls, unsent records discarded, fitting stopped until the tables are reloaded, ``scan_en`` forces both enables low.
+     - bench ``dr_speed``: BIST started in mid-sweep through the TAP
+   * - DR-8
+     - OPRs used unchecked: a core reset while the engine turns, a 17-sample OPR glitch, or a spool below 277 rpm corrupts the period and the parity.
+     - serious
+     - OPR window and lock tolerance, rejected OPRs counted, a timeout drops the lock, differences modulo 2^48 then saturated, only valid revolutions fitted.
+     - bench ``dr_speed``: core reset in mid-revolution, a glitch, a missing OPR, a spool below the minimum speed
+   * - DR-9
+     - The outline sized before clock tree and repair growth ends at 68 to 70% instead of 62%.
+     - serious
+     - Utilization is taken on the routed layout; the outline is frozen from a routed run.
+     - floorplan check in CI; routed run record
+   * - DR-10
+     - Cells crowded into two thirds of the free area: the detector column at 83% after growth.
+     - serious
+     - A 560 um detector column and the result unit moved into the deflection column, each region near 60%.
+     - floorplan check per region; first placement's congestion map in runs/
+   * - DR-11
+     - A clock-gate test enable from ``test_mode`` hides a stuck gate enable in capture.
+     - minor
+     - The test enable is ``scan_en``.
+     - RTL wrappers; scan fault report (not yet run)
+   * - DR-12
+     - The timing budget ignored 0.78 ns of scan-flop overhead.
+     - minor
+     - Restated budget and a second register after the coefficient read register.
+     - placed timing at the slow corner
+   * - DR-13
+     - At a 1 ns SRAM clock advance, address hold goes negative.
+     - minor
+     - A 1.2 ns advance, budgeted against 0.2 ns of clock slew.
+     - hold at the SRAM pins in the first routed run
+   * - DR-14
+     - A second BIST run can read the first run's ``done``.
+     - minor
+     - ``start`` and ``done`` form a four-phase handshake of levels.
+     - bench ``tap_mbist``: two runs back to back
+   * - DR-15
+     - A synchronized ``trst_n`` leaves the TAP out of step with the chip's other TAPs.
+     - minor
+     - ``trst_n`` resets the TAP directly.
+     - bench ``tap_mbist``: the TAP moves on the first TCK edge after ``trst_n`` rises
+
+Later cases
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - Ranking orders by A^2 + B^2 picks the largest amplitude, not the best fit: order 1 with offset beats an exact order-9 fit.
+     - serious
+     - Fixed. Orders are ranked by explained energy, the quadratic form of A, B and C with the order's Gram matrix, carried in the coefficient words.
+     - bench ``full_load`` and the model's order-9 case
+   * - 2
+     - 16-bit deflections and angles: at 600 rpm angle rounding alone uses most of the 128-sample range, and saturated deflections stay valid.
+     - serious
+     - Partly fixed. A deflection that saturates is now invalid and its record flagged. Angle width and a per-revolution scale are still open.
+     - open item in signoff/pending
+   * - 3
+     - Valid bits are never cleared, so a missed arrival reads an arrival two revolutions old.
+     - serious
+     - Fixed. The sequencer clears each word after reading it, a discarded revolution's parity is cleared, and the store is cleared after reset.
+     - bench ``dr_indexing``: a pulse missed in the third revolution
+   * - 4
+     - A blade just before the OPR gets a deflection of a whole revolution, and an arrival sharing the OPR's snapshot is booked to the old revolution.
+     - serious
+     - Fixed. The indexer assigns each arrival to the revolution in which its slot is expected, holding early ones until the next OPR, the merge serves OPR channels first, and sweeps start a guard time after the OPR.
+     - bench ``dr_indexing``: a blade within one sample of the OPR on both sides
+   * - 5
+     - A reset of one domain after a BIST run starts BIST again and erases the tables.
+     - serious
+     - Fixed. Start and done are levels that reset to 0, and a run needs the synchronized start to have been seen low since the core's reset.
+     - bench ``tap_mbist``: ``trst_n`` alone and ``rst_n`` alone after a run
+   * - 6
+     - Blades are misnumbered when the spool accelerates, because the phase uses the previous period.
+     - serious
+     - Open. The phase correction from recent matched arrivals is not built.
+     - open item in signoff/pending
