@@ -78,7 +78,8 @@ signal
   y[n] = k * x[n] - 8 * x[n - D]
 
 where k is ``CFD.fraction`` (1 to 7, so f = k/8) and D is ``CFD.delay``
-(1 to 7 samples). Samples before the first one after reset count as 0.
+(1 to 7 samples). Samples before the first one after reset count as 0. With
+k or D at 0 the channel never fires.
 
 - The detector arms at sample n when x[n] is above the channel's threshold
   and it is not in hold-off. Arming lasts until the crossing is found.
@@ -102,8 +103,11 @@ The merge counts samples (40 bits) and stamps each detector arrival with its
 serves the snapshot, one arrival per cycle, before taking the next. Within a
 snapshot the OPR channels 8 and 17 go first, then the probe channels in
 channel order, so the indexer always knows a new OPR before the arrivals
-that share its sample. Each channel has two holding registers. An arrival
-that finds both full is dropped and counted (``MERGE_OVERFLOW``).
+that share its sample. The merge holds two snapshots, so each channel has
+two holding registers, and a snapshot that finds both banks busy is dropped
+whole. Each dropped arrival is counted (``MERGE_OVERFLOW``). The hold-off
+limits a channel to one arrival per 16 samples, so drops need the indexer
+to stall for many cycles.
 
 Blade indexer
 =============

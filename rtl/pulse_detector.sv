@@ -12,4 +12,190 @@ module pulse_detector (
   output logic       arrival_valid,
   output logic [7:0] arrival_frac
 );
+
+  // INPUT REGISTER
+  logic [9:0] sample;
+  logic       sample_valid;
+  logic       sample_fresh;                 // the front end took a sample at the last edge
+
+  always_ff @(posedge clk) begin
+    sample <= adc_sample;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_fresh <= 1'b0;
+    end else begin
+      sample_valid <= adc_valid;
+      sample_fresh <= sample_valid;
+    end
+  end
+
+  // CLOCK GATES
+  logic front_clk;
+  logic cfd_clk;
+  logic cfd_enable;
+
+  clock_gate u_front_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(front_clk)
+  );
+
+  clock_gate u_cfd_gate (
+    .clk(clk),
+    .enable(cfd_enable),
+    .test_enable(scan_en),
+    .gated_clk(cfd_clk)
+  );
+
+  // FRONT END
+  // The history keeps x[n-8] as well, because the arithmetic clock starts one cycle after
+  // the arming sample and must then form y[n-1] from the stored samples.
+  logic [8:0][9:0] history;                 // x[n] in entry 0 after the sample's edge
+  logic            armed;
+  logic [7:0]      holdoff_count;
+  logic [7:0]      holdoff_length;
+  logic            crossing;
+  logic            arm_now;
+
+  assign holdoff_length = (holdoff < 8'd16) ? 8'd16 : holdoff;
+  assign arm_now = (sample > threshold) & ~crossing & (holdoff_count == 8'd0);
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      armed <= 1'b0;
+      holdoff_count <= 8'd0;
+    end else begin
+      history <= {history[7:0], sample};
+      armed <= (armed & ~crossing) | arm_now;
+      if (crossing) begin
+        holdoff_count <= holdoff_length - 8'd1;
+      end else if (holdoff_count != 8'd0) begin
+        holdoff_count <= holdoff_count - 8'd1;
+      end
+    end
+  end
+
+  // CFD SIGNAL
+  logic        [12:0] scaled_current;
+  logic        [12:0] scaled_previous;
+  logic        [9:0]  delayed_current;
+  logic        [9:0]  delayed_previous;
+  logic signed [13:0] y_current;            // y[n]
+  logic signed [13:0] y_previous;           // y[n-1]
+  logic               test_crossing;
+  logic               previous_positive;
+  logic               current_not_positive;
+  logic               hit;
+
+  assign scaled_current = 13'(cfd_fraction) * 13'(history[0]);
+  assign scaled_previous = 13'(cfd_fraction) * 13'(history[1]);
+  assign delayed_current = history[cfd_delay];
+  assign delayed_previous = history[4'(cfd_delay) + 4'd1];
+
+  // The y registers follow the history on every arithmetic edge, so they need no enable.
+  always_ff @(posedge cfd_clk) begin
+    y_current <= $signed({1'b0, scaled_current}) - $signed({1'b0, delayed_current, 3'b000});
+    y_previous <= $signed({1'b0, scaled_previous}) - $signed({1'b0, delayed_previous, 3'b000});
+  end
+
+  always_ff @(posedge cfd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_crossing <= 1'b0;
+    end else begin
+      test_crossing <= sample_fresh & armed;
+    end
+  end
+
+  assign previous_positive = ~y_previous[13] & (y_previous != 14'sd0);
+  assign current_not_positive = y_current[13] | (y_current == 14'sd0);
+
+  // The front end reads the crossing at the next sample's edge, the divider in the test cycle.
+  assign crossing = armed & previous_positive & current_not_positive;
+  assign hit = test_crossing & previous_positive & current_not_positive;
+
+  // DIVIDER
+  // Entry 0 is the launch register, and entry s feeds step s.
+  logic [7:0]  step_valid;
+  logic [13:0] step_remainder [8];
+  logic [13:0] step_divisor [8];
+  logic [7:0]  step_fits;
+  logic [13:0] step_next [8];
+
+  // A divisor equal to the remainder (y[n] = 0) gives a one in every step, which is the 255 limit.
+  always_comb begin
+    for (int step = 0; step < 8; step++) begin
+      step_fits[step] = {step_remainder[step], 1'b0} >= {1'b0, step_divisor[step]};
+      step_next[step] = step_fits[step] ? 14'({step_remainder[step], 1'b0} - {1'b0, step_divisor[step]})
+                                        : 14'({step_remainder[step], 1'b0});
+    end
+  end
+
+  always_ff @(posedge cfd_clk) begin
+    step_remainder[0] <= y_previous;
+    step_divisor[0] <= y_previous - y_current;
+    for (int step = 1; step < 8; step++) begin
+      step_remainder[step] <= step_next[step-1];
+      step_divisor[step] <= step_divisor[step-1];
+    end
+  end
+
+  // Quotient bit 7 - s comes out of step s, so stage s + 1 holds s + 1 bits.
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_quotient
+    logic [stage-1:0] bits;
+
+    if (stage == 1) begin : g_first
+      always_ff @(posedge cfd_clk) begin
+        bits <= step_fits[0];
+      end
+    end else begin : g_shift
+      always_ff @(posedge cfd_clk) begin
+        bits <= {g_quotient[stage-1].bits, step_fits[stage-1]};
+      end
+    end
+  end
+
+  // ALIGNMENT AND OUTPUT
+  // Two registers after the last step bring the arrival to 13 cycles after the input register.
+  logic       quotient_valid;
+  logic       align_valid;
+  logic [7:0] align_frac;
+  logic       divider_busy;
+
+  always_ff @(posedge cfd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 8'd0;
+      quotient_valid <= 1'b0;
+      align_valid <= 1'b0;
+      arrival_valid <= 1'b0;
+    end else begin
+      step_valid <= {step_valid[6:0], hit};
+      quotient_valid <= step_valid[7];
+      align_valid <= quotient_valid;
+      arrival_valid <= align_valid;
+    end
+  end
+
+  always_ff @(posedge cfd_clk) begin
+    align_frac <= g_quotient[8].bits;
+    arrival_frac <= align_frac;
+  end
+
+  // ARITHMETIC CLOCK ENABLE
+  // Armed is still high in the cycle that tests for the crossing, so the launch edge needs no
+  // term of its own. The gate then stays open until the output pulse has ended.
+  assign divider_busy = (step_valid != 8'd0) | quotient_valid | align_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfd_enable <= 1'b0;
+    end else begin
+      cfd_enable <= armed | (sample_valid & arm_now) | divider_busy;
+    end
+  end
+
 endmodule
