@@ -48,4 +48,270 @@ module config_regs
   input  logic                   bist_hold,
   output logic                   mem_idle
 );
+
+  localparam int ORDERS_PER_LANE = ORDERS / LANES;
+  localparam int LOCAL_ORDER_W = $clog2(ORDERS_PER_LANE);
+  localparam int LANE_W = $clog2(LANES);
+
+  // REQUEST
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    TABLE
+  } state_t;
+
+  state_t      state;
+  logic        write;
+  logic [11:0] addr;
+  logic [31:0] wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      addr <= '0;
+      wdata <= '0;
+    end else if (cfg_req && state == IDLE) begin
+      write <= cfg_write;
+      addr <= cfg_addr;
+      wdata <= cfg_wdata;
+    end
+  end
+
+  // ADDRESS DECODE
+  logic       low_page;
+  logic       sel_coefficient;
+  logic       sel_angle;
+  logic       sel_result;
+  logic       sel_probe_angle;
+  logic       sel_threshold;
+  logic       sel_counter;
+  logic [4:0] threshold_index;
+  logic       table_access;
+  logic [4:0] order_index;               // order minus 1
+  logic [LANE_W-1:0] lane;
+
+  assign low_page = (addr[11:10] == 2'b00);
+  assign sel_coefficient = (addr[11:10] == 2'b01);
+  assign sel_angle = (addr[11:8] == 4'b1000);
+  assign sel_result = (addr[11:9] == 3'b110);
+  assign sel_probe_angle = low_page && (addr[9:4] == 6'h01);
+  assign threshold_index = addr[4:0];
+  assign sel_threshold = low_page && (addr[9:5] == 5'h01);
+  assign sel_counter = low_page && (addr[9:4] == 6'h04);
+
+  // half-0 coefficient writes only stage
+  assign table_access = (sel_coefficient && !(write && !addr[0])) || sel_angle || (sel_result && !write);
+
+  // lane and local order
+  assign order_index = addr[8:4];
+  assign lane = order_index[4 -: LANE_W];
+
+  // TABLE REQUESTS
+  logic [31:0] register_rdata;
+  logic [31:0] staged;
+  logic [31:0] table_rdata;
+  logic        table_ack;
+
+  assign coef_tbl_write = write;
+  assign coef_tbl_addr = 8'({addr[9], order_index[LOCAL_ORDER_W-1:0], addr[3:1]});
+  assign coef_tbl_wdata = {wdata, staged};
+  assign angle_tbl_write = write;
+  assign angle_tbl_addr = addr[7:0];
+  assign angle_tbl_wdata = wdata[15:0];
+  assign result_tbl_addr = addr[8:1];
+
+  assign table_ack = (|coef_tbl_ack) || angle_tbl_ack || result_tbl_ack;
+
+  // A request raised before the hold completes, so the idle flag waits for its acknowledge.
+  assign mem_idle = !(|coef_tbl_req) && !angle_tbl_req && !result_tbl_req;
+
+  always_comb begin
+    table_rdata = '0;
+    if (sel_angle) begin
+      table_rdata = {16'h0000, angle_tbl_rdata};
+    end else if (sel_result) begin
+      table_rdata = addr[0] ? result_tbl_rdata[63:32] : result_tbl_rdata[31:0];
+    end else begin
+      table_rdata = addr[0] ? coef_tbl_rdata[lane][63:32] : coef_tbl_rdata[lane][31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      coef_tbl_req <= '0;
+      angle_tbl_req <= 1'b0;
+      result_tbl_req <= 1'b0;
+      cfg_done <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (cfg_req) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (!table_access) begin
+            state <= IDLE;
+            cfg_done <= 1'b1;
+            cfg_rdata <= write ? '0 : register_rdata;
+          end else if (!bist_hold) begin
+            state <= TABLE;
+            for (int index = 0; index < LANES; index++) begin
+              coef_tbl_req[index] <= sel_coefficient && (lane == LANE_W'(index));
+            end
+            angle_tbl_req <= sel_angle;
+            result_tbl_req <= sel_result;
+          end
+        end
+        TABLE: begin
+          if (table_ack) begin
+            state <= IDLE;
+            coef_tbl_req <= '0;
+            angle_tbl_req <= 1'b0;
+            result_tbl_req <= 1'b0;
+            cfg_done <= 1'b1;
+            cfg_rdata <= write ? '0 : table_rdata;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // REGISTER WRITES
+  logic register_write;
+
+  assign register_write = (state == DECODE) && write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_enable <= 1'b0;
+      index_enable <= 1'b0;
+      cfd_delay <= 3'd2;
+      cfd_fraction <= 3'd4;
+      holdoff <= 8'd32;
+      period_min <= 24'd64_000;
+      period_max <= 24'd8_000_000;
+      lock_tolerance <= 24'd4_096;
+      guard_shift <= 4'd8;
+      blade_count <= {8'd128, 8'd128};
+      half_pitch <= {16'd256, 16'd256};
+      staged <= '0;
+    end else if (register_write) begin
+      case (addr)
+        REG_CONTROL: begin
+          fit_enable <= wdata[0];
+          index_enable <= wdata[1];
+        end
+        REG_CFD: begin
+          cfd_delay <= wdata[2:0];
+          cfd_fraction <= wdata[6:4];
+          holdoff <= wdata[15:8];
+        end
+        REG_PERIOD_MIN: period_min <= wdata[23:0];
+        REG_PERIOD_MAX: period_max <= wdata[23:0];
+        REG_LOCK_TOLERANCE: lock_tolerance <= wdata[23:0];
+        REG_GUARD_SHIFT: guard_shift <= wdata[3:0];
+        REG_BLADE_COUNT: blade_count <= wdata[15:0];
+        REG_HALF_PITCH_0: half_pitch[0] <= wdata[15:0];
+        REG_HALF_PITCH_1: half_pitch[1] <= wdata[15:0];
+        default: begin
+          if (sel_coefficient && !addr[0]) begin
+            staged <= wdata;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The invalidate pulse wins over a host write in the same cycle because the run has cleared the tables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tables_valid <= 1'b0;
+    end else if (tables_invalidate) begin
+      tables_valid <= 1'b0;
+    end else if (register_write && addr == REG_TABLES_VALID) begin
+      tables_valid <= wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_angle <= '0;
+    end else if (register_write && sel_probe_angle) begin
+      probe_angle[addr[3:0]] <= wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= {CHANNELS{10'h3FF}};
+    end else if (register_write && sel_threshold) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (threshold_index == 5'(channel)) begin
+          threshold[channel] <= wdata[9:0];
+        end
+      end
+    end
+  end
+
+  // EVENT COUNTERS
+  // An event in the cycle of a clearing write is counted, so none is lost.
+  logic [15:0] counter [COUNTERS];
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic clear;
+
+    assign clear = register_write && sel_counter && (addr[3:0] == 4'(index));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[index] <= '0;
+      end else if (clear) begin
+        counter[index] <= {15'd0, counter_event[index]};
+      end else if (counter_event[index] && counter[index] != 16'hFFFF) begin
+        counter[index] <= counter[index] + 16'd1;
+      end
+    end
+  end
+
+  // REGISTER READS
+  always_comb begin
+    register_rdata = '0;
+    case (addr)
+      REG_ID: register_rdata = DEVICE_ID;
+      REG_CONTROL: register_rdata = {30'd0, index_enable, fit_enable};
+      REG_TABLES_VALID: register_rdata = {31'd0, tables_valid};
+      REG_STATUS: register_rdata = {24'd0, status};
+      REG_CFD: register_rdata = {16'd0, holdoff, 1'b0, cfd_fraction, 1'b0, cfd_delay};
+      REG_PERIOD_MIN: register_rdata = {8'd0, period_min};
+      REG_PERIOD_MAX: register_rdata = {8'd0, period_max};
+      REG_LOCK_TOLERANCE: register_rdata = {8'd0, lock_tolerance};
+      REG_GUARD_SHIFT: register_rdata = {28'd0, guard_shift};
+      REG_BLADE_COUNT: register_rdata = {16'd0, blade_count};
+      REG_HALF_PITCH_0: register_rdata = {16'd0, half_pitch[0]};
+      REG_HALF_PITCH_1: register_rdata = {16'd0, half_pitch[1]};
+      default: begin
+        if (sel_probe_angle) begin
+          register_rdata = {16'd0, probe_angle[addr[3:0]]};
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (sel_threshold && threshold_index == 5'(channel)) begin
+            register_rdata = {22'd0, threshold[channel]};
+          end
+        end
+        for (int index = 0; index < COUNTERS; index++) begin
+          if (sel_counter && addr[3:0] == 4'(index)) begin
+            register_rdata = {16'd0, counter[index]};
+          end
+        end
+      end
+    endcase
+  end
+
 endmodule

@@ -1,0 +1,756 @@
+// SIZES AND CODES
+
+localparam int ACCESS_SRAMS = 18;
+localparam int ACCESS_HOST_TIMEOUT = 20000;     // hclk cycles, longer than one full sweep
+localparam int ACCESS_BIST_POLLS = 200;
+
+localparam logic [3:0] ACCESS_IR_IDCODE = 4'h1;
+localparam logic [3:0] ACCESS_IR_MBIST_CTRL = 4'h8;
+localparam logic [3:0] ACCESS_IR_MBIST_SIG = 4'h9;
+localparam logic [3:0] ACCESS_IR_STATUS = 4'hA;
+localparam logic [3:0] ACCESS_IR_BYPASS = 4'hF;
+
+int      access_failures;
+bit      access_core_reset_seen;
+realtime access_reset_time;
+
+task automatic access_fail(input string reason);
+  access_failures++;
+  $error("BENCH FAIL %s", reason);
+endtask
+
+task automatic access_expect(input string what, input logic [31:0] actual, input logic [31:0] expected);
+  if (actual !== expected) begin
+    access_fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, actual, expected));
+  end
+endtask
+
+// HOST TRANSFERS
+// Inputs change on the falling edge of hclk and outputs are sampled there.
+task automatic host_raise(input logic write, input logic [11:0] addr, input logic [31:0] data);
+  reg_req = 1'b1;
+  reg_write = write;
+  reg_addr = addr;
+  reg_wdata = data;
+endtask
+
+task automatic host_wait_ack(input string what, output bit acknowledged);
+  int cycles;
+  cycles = 0;
+  while (reg_ack !== 1'b1 && cycles < ACCESS_HOST_TIMEOUT) begin
+    @(negedge hclk);
+    cycles++;
+  end
+  acknowledged = (reg_ack === 1'b1);
+  if (!acknowledged) begin
+    access_fail($sformatf("%s: no reg_ack within %0d hclk cycles", what, ACCESS_HOST_TIMEOUT));
+  end
+endtask
+
+task automatic host_finish();
+  int cycles;
+  reg_req = 1'b0;
+  cycles = 0;
+  do begin
+    @(negedge hclk);
+    cycles++;
+  end while (reg_ack !== 1'b0 && cycles < ACCESS_HOST_TIMEOUT);
+  if (reg_ack !== 1'b0) begin
+    access_fail("reg_ack stays high after reg_req fell");
+  end
+endtask
+
+task automatic host_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+  bit acknowledged;
+  @(negedge hclk);
+  host_raise(write, addr, wdata);
+  @(negedge hclk);
+  host_wait_ack($sformatf("%s 0x%03h", write ? "write" : "read", addr), acknowledged);
+  rdata = reg_rdata;
+  host_finish();
+endtask
+
+task automatic host_write(input logic [11:0] addr, input logic [31:0] data);
+  logic [31:0] ignored;
+  host_transfer(1'b1, addr, data, ignored);
+endtask
+
+task automatic host_read(input logic [11:0] addr, output logic [31:0] data);
+  host_transfer(1'b0, addr, 32'h0, data);
+endtask
+
+task automatic host_check(input logic [11:0] addr, input logic [31:0] expected);
+  logic [31:0] data;
+  host_read(addr, data);
+  access_expect($sformatf("register 0x%03h", addr), data, expected);
+endtask
+
+// TAP
+// tms and tdi change on the falling edge of tck, where tdo is also sampled.
+task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+  @(negedge tck);
+  tdo_value = tdo;
+  tms = tms_value;
+  tdi = tdi_value;
+endtask
+
+task automatic tap_reset();
+  logic ignored;
+  for (int step = 0; step < 5; step++) begin
+    tap_step(1'b1, 1'b0, ignored);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
+// From Run-Test/Idle through Capture, Shift and Update back to Run-Test/Idle.
+task automatic tap_shift(input bit instruction_path, input int length, input logic [511:0] data_in,
+                         output logic [511:0] data_out);
+  logic ignored;
+  data_out = '0;
+  tap_step(1'b1, 1'b0, ignored);
+  if (instruction_path) begin
+    tap_step(1'b1, 1'b0, ignored);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  for (int bit_index = 0; bit_index < length; bit_index++) begin
+    tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
+  end
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
+task automatic tap_shift_ir(input logic [3:0] ir);
+  logic [511:0] ignored;
+  tap_shift(1'b1, 4, {508'b0, ir}, ignored);
+endtask
+
+task automatic tap_shift_dr(input int length, input logic [511:0] data_in, output logic [511:0] data_out);
+  tap_shift(1'b0, length, data_in, data_out);
+endtask
+
+// A 32-bit marker shifted in behind the captured bits comes out after exactly the register's length.
+task automatic tap_measure(input bit instruction_path, input int expected_length, input logic [3:0] next_ir,
+                           input string name, output logic [511:0] captured);
+  logic [31:0]  marker;
+  logic [511:0] data_in;
+  int           found;
+  marker = 32'hC3A5_96E1;
+  data_in = '0;
+  data_in[31:0] = marker;
+  if (instruction_path) begin
+    data_in[expected_length + 32 +: 4] = next_ir;
+    tap_shift(1'b1, expected_length + 36, data_in, captured);
+  end else begin
+    tap_shift(1'b0, expected_length + 32, data_in, captured);
+  end
+  found = -1;
+  for (int position = expected_length + 32; position >= 0; position--) begin
+    if (captured[position +: 32] === marker) begin
+      found = position;
+    end
+  end
+  if (found != expected_length) begin
+    access_fail($sformatf("%s register is %0d bits long, expected %0d", name, found, expected_length));
+  end
+endtask
+
+// MEMORY BIST
+// Expected signatures from the specification: every read word enters S as 16-bit slices, low slice first.
+function automatic logic [15:0] access_signature_step(input logic [15:0] signature, input logic [15:0] slice);
+  return {signature[14:0], signature[15] ^ signature[11] ^ signature[8] ^ signature[6]} ^ slice;
+endfunction
+
+function automatic logic [15:0] access_march_signature(input int words, input int width);
+  logic [15:0] signature;
+  logic [15:0] slice;
+  signature = '0;
+  // reads of M1 to M5 are solid 0, 1, 0, 1, 0
+  for (int element = 1; element <= 5; element++) begin
+    slice = (element % 2 == 0) ? 16'hFFFF : 16'h0000;
+    for (int word = 0; word < words; word++) begin
+      for (int part = 0; part < width / 16; part++) begin
+        signature = access_signature_step(signature, slice);
+      end
+    end
+  end
+  return signature;
+endfunction
+
+function automatic logic [15:0] access_expected_signature(input int sram);
+  if (sram <= 8) begin
+    return access_march_signature(256, 64);
+  end else if (sram == 9) begin
+    return access_march_signature(256, 16);
+  end
+  return access_march_signature(64, 64);
+endfunction
+
+task automatic tap_mbist_ctrl(input logic start, output logic [511:0] captured);
+  tap_shift_ir(ACCESS_IR_MBIST_CTRL);
+  tap_shift_dr(ACCESS_SRAMS + 2, {511'b0, start}, captured);
+endtask
+
+// start is held at the level that done is awaited to reach, as the four-phase handshake has it.
+task automatic tap_wait_done(input logic level, input string what);
+  logic [511:0] captured;
+  int           polls;
+  polls = 0;
+  do begin
+    tap_mbist_ctrl(level, captured);
+    polls++;
+  end while (captured[1] !== level && polls < ACCESS_BIST_POLLS);
+  if (captured[1] !== level) begin
+    access_fail($sformatf("%s: BIST done never read %0b", what, level));
+  end
+endtask
+
+task automatic tap_check_signatures(input string what);
+  logic [511:0] captured;
+  tap_shift_ir(ACCESS_IR_MBIST_SIG);
+  tap_shift_dr(16 * ACCESS_SRAMS, '0, captured);
+  for (int sram = 0; sram < ACCESS_SRAMS; sram++) begin
+    if (captured[16 * sram +: 16] !== access_expected_signature(sram)) begin
+      access_fail($sformatf("%s: SRAM %0d signature 0x%04h, expected 0x%04h", what, sram,
+                            captured[16 * sram +: 16], access_expected_signature(sram)));
+    end
+  end
+endtask
+
+task automatic tap_bist_run(input string what);
+  logic [511:0] captured;
+  logic [31:0]  data;
+  tap_mbist_ctrl(1'b1, captured);
+  tap_mbist_ctrl(1'b1, captured);
+  if (captured[1] !== 1'b0) begin
+    access_fail($sformatf("%s: done read 1 right after start", what));
+  end
+  host_read(12'h003, data);
+  access_expect($sformatf("%s: STATUS while running", what), data & 32'h18, 32'h08);
+  tap_wait_done(1'b1, what);
+  tap_mbist_ctrl(1'b1, captured);
+  if (captured[ACCESS_SRAMS + 1:2] !== '0) begin
+    access_fail($sformatf("%s: BIST fail flags 0x%05h", what, captured[ACCESS_SRAMS + 1:2]));
+  end
+  if (captured[0] !== 1'b1) begin
+    access_fail($sformatf("%s: start did not read back", what));
+  end
+  tap_check_signatures(what);
+endtask
+
+task automatic tap_bist_release(input string what);
+  logic [511:0] captured;
+  tap_wait_done(1'b0, what);
+  tap_shift_ir(ACCESS_IR_MBIST_SIG);
+  tap_shift_dr(16 * ACCESS_SRAMS, '0, captured);
+  if (captured[16 * ACCESS_SRAMS - 1:0] !== '0) begin
+    access_fail($sformatf("%s: signatures readable after done fell", what));
+  end
+endtask
+
+// RESETS
+task automatic access_reset_all();
+  @(negedge clk);
+  rst_n = 1'b0;
+  hrst_n = 1'b0;
+  trst_n = 1'b0;
+  reg_req = 1'b0;
+  reg_write = 1'b0;
+  reg_addr = '0;
+  reg_wdata = '0;
+  tms = 1'b1;
+  tdi = 1'b0;
+  #100ns;
+  rst_n = 1'b1;
+  hrst_n = 1'b1;
+  trst_n = 1'b1;
+  repeat (4) @(negedge hclk);
+  tap_reset();
+endtask
+
+task automatic access_pulse_core_reset(input time length);
+  access_reset_time = $realtime;
+  rst_n = 1'b0;
+  #(length);
+  rst_n = 1'b1;
+endtask
+
+task automatic access_pulse_host_reset(input time length);
+  access_reset_time = $realtime;
+  hrst_n = 1'b0;
+  #(length);
+  hrst_n = 1'b1;
+endtask
+
+// reg_ack must stay low while either reset is low. A reset that falls on an hclk edge is judged from the
+// next edge on, because the simulator may sample before the reset has reached the port.
+task automatic access_watch_ack(ref bit stop);
+  while (!stop) begin
+    @(posedge hclk or negedge hclk);
+    if ((rst_n === 1'b0 || hrst_n === 1'b0) && reg_ack !== 1'b0 && $realtime > access_reset_time) begin
+      access_fail("reg_ack high while a reset is low");
+    end
+    if (rst_n === 1'b0) begin
+      access_core_reset_seen = 1'b1;
+    end
+  end
+endtask
+
+// REGISTER MAP
+typedef struct {
+  logic [11:0] addr;
+  logic [31:0] reset_value;
+  logic [31:0] mask;
+} access_register_t;
+
+function automatic int access_rw_count();
+  return 12 + 16 + 18;
+endfunction
+
+function automatic access_register_t access_rw_register(input int index);
+  access_register_t register;
+  if (index < 12) begin
+    case (index)
+      0: register = '{12'h001, 32'h0000_0000, 32'h0000_0003};
+      1: register = '{12'h002, 32'h0000_0000, 32'h0000_0001};
+      2: register = '{12'h004, 32'h0000_2042, 32'h0000_FF77};
+      3: register = '{12'h005, 32'd64_000, 32'h00FF_FFFF};
+      4: register = '{12'h006, 32'd8_000_000, 32'h00FF_FFFF};
+      5: register = '{12'h007, 32'd4_096, 32'h00FF_FFFF};
+      6: register = '{12'h008, 32'd8, 32'h0000_000F};
+      7: register = '{12'h009, 32'h0000_8080, 32'h0000_FFFF};
+      8: register = '{12'h00A, 32'd256, 32'h0000_FFFF};
+      9: register = '{12'h00B, 32'd256, 32'h0000_FFFF};
+      // ID and STATUS are read-only with known values after reset
+      10: register = '{12'h000, 32'h4254_5401, 32'h0000_0000};
+      default: register = '{12'h003, 32'h0000_0000, 32'h0000_0000};
+    endcase
+  end else if (index < 28) begin
+    register = '{12'h010 + 12'(index - 12), 32'h0000_0000, 32'h0000_FFFF};
+  end else begin
+    register = '{12'h020 + 12'(index - 28), 32'h0000_03FF, 32'h0000_03FF};
+  end
+  return register;
+endfunction
+
+task automatic access_check_all(input string what, input bit written, input logic [31:0] seed);
+  access_register_t register;
+  logic [31:0]      expected;
+  logic [31:0]      data;
+  for (int index = 0; index < access_rw_count(); index++) begin
+    register = access_rw_register(index);
+    expected = register.reset_value;
+    if (written && register.mask != 0) begin
+      expected = (seed ^ (32'h0101_0101 * index)) & register.mask;
+    end
+    // STATUS bit 5 follows TABLES_VALID, which is entry 1
+    if (written && register.addr == 12'h003) begin
+      expected[5] = seed[0] ^ 1'b1;
+    end
+    host_read(register.addr, data);
+    access_expect($sformatf("%s 0x%03h", what, register.addr), data, expected);
+  end
+  for (int counter = 0; counter < 10; counter++) begin
+    host_read(12'h040 + 12'(counter), data);
+    access_expect($sformatf("%s counter %0d", what, counter), data, 32'h0);
+  end
+endtask
+
+task automatic access_write_all(input logic [31:0] seed);
+  access_register_t register;
+  for (int index = 0; index < access_rw_count(); index++) begin
+    register = access_rw_register(index);
+    if (register.mask != 0) begin
+      host_write(register.addr, seed ^ (32'h0101_0101 * index));
+    end
+  end
+endtask
+
+// One OPR-like pulse on channel 8. The three pulses used below are far closer than PERIOD_MIN, so the
+// first seeds spool 0 and the other two are rejected.
+task automatic access_opr_pulse();
+  int shape [7] = '{0, 200, 400, 600, 400, 200, 0};
+  for (int sample = 0; sample < 7; sample++) begin
+    @(negedge clk);
+    adc_valid = 1'b1;
+    adc_data = '0;
+    adc_data[80 +: 10] = 10'(shape[sample]);
+    @(negedge clk);
+    adc_valid = 1'b0;
+  end
+  repeat (200) begin
+    @(negedge clk);
+    adc_valid = ~adc_valid;
+    adc_data = '0;
+  end
+  adc_valid = 1'b0;
+endtask
+
+// TEST: REGISTERS
+logic [11:0] access_unmapped [12] = '{12'h00C, 12'h00F, 12'h032, 12'h03F, 12'h04A, 12'h3FF,
+                                       12'h900, 12'hA00, 12'hBFF, 12'hE00, 12'hF00, 12'hFFF};
+
+task automatic access_test_registers();
+  logic [31:0] data;
+  logic [31:0] first;
+  access_reset_all();
+
+  // reset values
+  access_check_all("reset value", 1'b0, 32'h0);
+
+  // write and read back, twice with different data
+  access_write_all(32'hFFFF_FFFF);
+  access_check_all("all ones", 1'b1, 32'hFFFF_FFFF);
+  access_write_all(32'h5AC3_3CA5);
+  access_check_all("pattern", 1'b1, 32'h5AC3_3CA5);
+
+  // read-only and unmapped addresses
+  host_write(12'h000, 32'hFFFF_FFFF);
+  host_write(12'h003, 32'hFFFF_FFFF);
+  foreach (access_unmapped[index]) begin
+    host_write(access_unmapped[index], 32'hFFFF_FFFF);
+    host_check(access_unmapped[index], 32'h0);
+  end
+  access_check_all("after read-only writes", 1'b1, 32'h5AC3_3CA5);
+
+  // counters: two rejected OPRs on spool 0, then a clearing write
+  access_reset_all();
+  host_write(12'h020 + 12'd8, 32'd100);
+  host_write(12'h001, 32'h2);
+  repeat (3) begin
+    access_opr_pulse();
+  end
+  host_check(12'h040, 32'd2);
+  host_write(12'h040, 32'hFFFF_FFFF);
+  host_check(12'h040, 32'd0);
+  for (int counter = 1; counter < 10; counter++) begin
+    host_check(12'h040 + 12'(counter), 32'd0);
+  end
+
+  // coefficient staging, lanes 0 and 7 and both stages
+  host_write(12'h400 + 12'h000, 32'h1111_0001);
+  host_write(12'h400 + 12'h001, 32'h2222_0002);
+  host_write(12'h400 + 12'h3FE, 32'h3333_0003);
+  host_write(12'h400 + 12'h3FF, 32'h4444_0004);
+  host_write(12'h400 + 12'h21C, 32'h5555_0005);
+  host_write(12'h400 + 12'h0F3, 32'h6666_0006);
+  host_check(12'h400 + 12'h000, 32'h1111_0001);
+  host_check(12'h400 + 12'h001, 32'h2222_0002);
+  host_check(12'h400 + 12'h3FE, 32'h3333_0003);
+  host_check(12'h400 + 12'h3FF, 32'h4444_0004);
+  // a half-1 write takes whatever half 0 was staged last
+  host_check(12'h400 + 12'h0F2, 32'h5555_0005);
+  host_check(12'h400 + 12'h0F3, 32'h6666_0006);
+  // half 0 alone changes nothing in the table
+  host_write(12'h400 + 12'h000, 32'h7777_0007);
+  host_check(12'h400 + 12'h000, 32'h1111_0001);
+
+  // blade angles
+  host_write(12'h800, 32'hFFFF_1234);
+  host_write(12'h8FF, 32'h0000_FEDC);
+  host_check(12'h800, 32'h0000_1234);
+  host_check(12'h8FF, 32'h0000_FEDC);
+
+  // a result read returns the same word twice, and a write has no effect
+  host_read(12'hC01, first);
+  host_write(12'hC01, ~first);
+  host_read(12'hC01, data);
+  access_expect("result read", data, first);
+  host_read(12'hDFE, data);
+endtask
+
+
+// TEST: RESETS
+// Host traffic on two registers, each checked exactly unless a core reset fell inside the transfer.
+task automatic access_traffic(input int transfers, input logic [11:0] addr, ref bit stop);
+  logic [31:0] data;
+  logic [31:0] value;
+  bit          reset_inside;
+  for (int transfer = 0; transfer < transfers && !stop; transfer++) begin
+    value = 32'h0000_1000 + 32'(transfer);
+    access_core_reset_seen = 1'b0;
+    host_write(addr, value);
+    host_read(addr, data);
+    reset_inside = access_core_reset_seen;
+    if (!(data === value || (reset_inside && data === 32'd256))) begin
+      access_fail($sformatf("traffic: 0x%03h read 0x%08h after writing 0x%08h", addr, data, value));
+    end
+  end
+endtask
+
+task automatic access_tap_idcode(input string what);
+  logic [511:0] captured;
+  tap_shift_dr(32, '0, captured);
+  access_expect(what, captured[31:0], 32'h1B77_0001);
+endtask
+
+// One transfer with a reset starting a given number of clk cycles after reg_req rises, HALF_PITCH_1 holding
+// 0x1234 before it. A host that sees reg_ack takes the data and lowers reg_req at once. After a core reset
+// the acknowledged value must come from the reset core; a host that is reset itself either keeps its
+// request up, which is then taken anew, or drops it and reads HALF_PITCH_0 next.
+task automatic access_reset_in_transfer(input bit core, input bit write, input int delay, input bit drop);
+  logic [31:0] data;
+  bit          ack_seen;
+  bit          ack_before_reset;
+  bit          reset_started;
+  bit          dropped;
+  int          cycles;
+  host_write(12'h00B, 32'h1234);
+  @(negedge hclk);
+  host_raise(write, 12'h00B, 32'h0000_ABCD);
+  ack_seen = 1'b0;
+  ack_before_reset = 1'b0;
+  reset_started = 1'b0;
+  dropped = 1'b0;
+  fork
+    begin
+      repeat (delay) @(posedge clk);
+      #1ns;
+      reset_started = 1'b1;
+      if (core) begin
+        access_pulse_core_reset(40ns);
+      end else begin
+        access_pulse_host_reset(40ns);
+      end
+    end
+    begin
+      cycles = 0;
+      while (!ack_seen && !dropped && cycles < ACCESS_HOST_TIMEOUT) begin
+        @(negedge hclk);
+        cycles++;
+        if (reg_ack === 1'b1) begin
+          ack_seen = 1'b1;
+          ack_before_reset = !reset_started || $realtime == access_reset_time;
+          data = reg_rdata;
+        end else if (!core && drop && reset_started) begin
+          dropped = 1'b1;
+        end
+      end
+      reg_req = 1'b0;
+    end
+  join
+  if (!ack_seen && !dropped) begin
+    access_fail($sformatf("reset in transfer, delay %0d: no reg_ack", delay));
+  end
+  cycles = 0;
+  while (reg_ack !== 1'b0 && cycles < ACCESS_HOST_TIMEOUT) begin
+    @(negedge hclk);
+    cycles++;
+  end
+
+  if (dropped) begin
+    host_check(12'h00A, 32'h0000_0555);
+    host_read(12'h00B, data);
+    if (!(data === 32'h1234 || (write && data === 32'hABCD))) begin
+      access_fail($sformatf("host reset, delay %0d: HALF_PITCH_1 0x%08h", delay, data));
+    end
+  end else if (!write) begin
+    access_expect($sformatf("%s reset, read, delay %0d", core ? "core" : "host", delay), data,
+                  (core && !ack_before_reset) ? 32'd256 : 32'h1234);
+  end else begin
+    host_read(12'h00B, data);
+    access_expect($sformatf("%s reset, write, delay %0d", core ? "core" : "host", delay), data,
+                  (core && ack_before_reset) ? 32'd256 : 32'hABCD);
+  end
+endtask
+
+task automatic access_test_resets();
+  bit           stop;
+  bit           acknowledged;
+  logic         ignored;
+  logic [511:0] captured;
+  access_reset_all();
+  stop = 1'b0;
+  fork
+    access_watch_ack(stop);
+    begin
+
+      // core reset alone in mid-traffic, then an access in the first hclk cycle after it
+      fork
+        access_traffic(12, 12'h00A, stop);
+        begin
+          repeat (150) @(posedge clk);
+          #1ns;
+          access_pulse_core_reset(40ns);
+        end
+      join
+      @(posedge hclk);
+      #1ns;
+      access_pulse_core_reset(40ns);
+      host_check(12'h001, 32'h0);
+      host_check(12'h00A, 32'd256);
+
+      // host reset alone in mid-traffic
+      fork
+        access_traffic(12, 12'h00A, stop);
+        begin
+          repeat (37) @(posedge hclk);
+          #3ns;
+          access_pulse_host_reset(40ns);
+        end
+      join
+      access_pulse_host_reset(40ns);
+      host_check(12'h000, 32'h4254_5401);
+
+      // TAP reset alone during a shift, with host traffic running; the TAP must move on the first tck edge
+      host_write(12'h001, 32'h3);
+      fork
+        access_traffic(6, 12'h00B, stop);
+        begin
+          tap_shift_ir(ACCESS_IR_BYPASS);
+          tap_step(1'b1, 1'b0, ignored);
+          tap_step(1'b0, 1'b0, ignored);
+          tap_step(1'b0, 1'b0, ignored);
+          repeat (5) tap_step(1'b0, 1'b1, ignored);
+          trst_n = 1'b0;
+          #80ns;
+          @(negedge tck);
+          tms = 1'b0;
+          #1ns;
+          trst_n = 1'b1;
+          access_tap_idcode("IDCODE after trst_n");
+        end
+      join
+      host_check(12'h001, 32'h3);
+
+      // all three together, then an access on the first cycle after release
+      @(negedge hclk);
+      access_reset_time = $realtime;
+      rst_n = 1'b0;
+      hrst_n = 1'b0;
+      trst_n = 1'b0;
+      #80ns;
+      rst_n = 1'b1;
+      hrst_n = 1'b1;
+      trst_n = 1'b1;
+      host_check(12'h001, 32'h0);
+      tap_step(1'b0, 1'b0, ignored);
+      access_tap_idcode("IDCODE after all resets");
+
+      // a request raised during a core reset waits for the core
+      @(negedge hclk);
+      access_reset_time = $realtime;
+      rst_n = 1'b0;
+      host_raise(1'b1, 12'h00A, 32'h0000_0777);
+      #40ns;
+      rst_n = 1'b1;
+      host_wait_ack("request raised in reset", acknowledged);
+      host_finish();
+      host_check(12'h00A, 32'h0000_0777);
+
+      // a reset in every cycle of a transfer between clocks
+      for (int delay = 0; delay < 32; delay++) begin
+        access_reset_in_transfer(1'b1, 1'b0, delay, 1'b0);
+        access_reset_in_transfer(1'b1, 1'b1, delay, 1'b0);
+      end
+      host_write(12'h00A, 32'h0000_0555);
+      for (int delay = 0; delay < 40; delay++) begin
+        access_reset_in_transfer(1'b0, delay[0], delay, delay[1]);
+      end
+
+      // A coefficient read waits in the core for the BIST hold to end. A host reset drops it, and its late
+      // completion must not acknowledge the next request.
+      tap_mbist_ctrl(1'b1, captured);
+      repeat (20) @(negedge clk);
+      @(negedge hclk);
+      host_raise(1'b0, 12'h400, 32'h0);
+      repeat (10) @(negedge hclk);
+      reg_req = 1'b0;
+      access_pulse_host_reset(40ns);
+      @(negedge hclk);
+      host_check(12'h00A, 32'h0000_0555);
+      tap_wait_done(1'b1, "BIST under host reset");
+      tap_bist_release("BIST under host reset");
+      stop = 1'b1;
+    end
+  join
+endtask
+
+// TEST: TAP AND MEMORY BIST
+task automatic access_test_tap_mbist();
+  logic [511:0] captured;
+  logic [31:0]  data;
+  access_reset_all();
+
+  // register lengths and capture values
+  tap_measure(1'b1, 4, ACCESS_IR_IDCODE, "instruction", captured);
+  access_expect("instruction capture", {28'h0, captured[3:0]}, 32'h1);
+  tap_measure(1'b0, 32, 4'h0, "IDCODE", captured);
+  access_expect("IDCODE", captured[31:0], 32'h1B77_0001);
+  tap_shift_ir(ACCESS_IR_BYPASS);
+  tap_measure(1'b0, 1, 4'h0, "BYPASS", captured);
+  access_expect("BYPASS capture", {31'h0, captured[0]}, 32'h0);
+  tap_shift_ir(4'h3);
+  tap_measure(1'b0, 1, 4'h0, "undefined instruction", captured);
+  tap_shift_ir(ACCESS_IR_MBIST_CTRL);
+  tap_measure(1'b0, ACCESS_SRAMS + 2, 4'h0, "MBIST_CTRL", captured);
+  access_expect("MBIST_CTRL capture", captured[31:0] & 32'h000F_FFFF, 32'h0);
+  tap_shift_ir(ACCESS_IR_MBIST_SIG);
+  tap_measure(1'b0, 16 * ACCESS_SRAMS, 4'h0, "MBIST_SIG", captured);
+  tap_shift_ir(ACCESS_IR_STATUS);
+  tap_measure(1'b0, 32, 4'h0, "STATUS", captured);
+  access_expect("STATUS capture", captured[31:0], 32'h0);
+
+  // first run, from valid tables
+  host_write(12'h002, 32'h1);
+  host_write(12'h400, 32'hDEAD_BEEF);
+  host_write(12'h401, 32'h0123_4567);
+  tap_bist_run("first run");
+  host_check(12'h002, 32'h0);
+  host_read(12'h003, data);
+  access_expect("STATUS after run", data & 32'h38, 32'h10);
+  host_check(12'h400, 32'h0);
+  tap_shift_ir(ACCESS_IR_STATUS);
+  tap_shift_dr(32, '0, captured);
+  access_expect("TAP STATUS after run", captured[31:0] & 32'h38, 32'h10);
+  tap_bist_release("first run");
+
+  // second run straight after the first handshake closed
+  tap_bist_run("second run");
+  tap_bist_release("second run");
+
+  // a TAP reset after a finished run ends its handshake and starts nothing
+  tap_bist_run("third run");
+  trst_n = 1'b0;
+  #80ns;
+  trst_n = 1'b1;
+  tap_reset();
+  repeat (200) @(negedge hclk);
+  host_read(12'h003, data);
+  access_expect("STATUS after trst_n", data & 32'h18, 32'h0);
+  tap_mbist_ctrl(1'b0, captured);
+  access_expect("MBIST_CTRL after trst_n", captured[31:0] & 32'h3, 32'h0);
+
+  // a core reset after a finished run, with start still high, starts nothing
+  tap_bist_run("fourth run");
+  rst_n = 1'b0;
+  #40ns;
+  rst_n = 1'b1;
+  repeat (200) @(negedge hclk);
+  host_read(12'h003, data);
+  access_expect("STATUS after rst_n", data & 32'h18, 32'h0);
+  tap_mbist_ctrl(1'b1, captured);
+  access_expect("MBIST_CTRL after rst_n", captured[31:0] & 32'h3, 32'h1);
+
+  // once start has been seen low the next rising edge runs again
+  tap_mbist_ctrl(1'b0, captured);
+  repeat (4) @(negedge tck);
+  tap_bist_run("run after core reset");
+  tap_bist_release("run after core reset");
+endtask
+
+task automatic run_access_test(input string name, output bit known);
+  int failures_before;
+  known = 1'b1;
+  failures_before = access_failures;
+  case (name)
+    "registers": access_test_registers();
+    "resets": access_test_resets();
+    "tap_mbist": access_test_tap_mbist();
+    default: known = 1'b0;
+  endcase
+  if (known) begin
+    $display("access test %s: %0d failures", name, access_failures - failures_before);
+  end
+endtask
