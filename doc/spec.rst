@@ -186,8 +186,11 @@ Fit sequencer
 A valid revolution of stage s is queued when its closing OPR is accepted.
 Its sweep starts ``P >> GUARD_SHIFT`` samples after that OPR, so that late
 arrivals of the revolution are written first. One sweep of each stage can
-wait. Sweeps run one at a time, in queue order, while ``CONTROL.fit_enable``
-and ``TABLES_VALID`` are set.
+wait. Sweeps run one at a time, in queue order. A queued sweep that starts
+while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
+of 0, only clears its stage's words of that parity; it forms no deflection
+and sends nothing to the lanes. A sweep that has started always finishes.
+A ``BLADE_COUNT`` of 0 or above 128 acts as 128.
 
 For each blade b = 0 to N_s - 1 the sequencer reads the four SRAMs of the
 stage at {parity, b} and the blade angle a_b, and forms eight deflections:
@@ -284,10 +287,11 @@ Throughput
 
 A blade takes 256 / LANES cycles in every lane, so both stages of 128 blades
 take 2 x 128 x 32 = 8,192 cycles at 8 lanes, plus the pipeline. The first
-record of a sweep leaves the stream at most 64 cycles after the sweep starts
-when ``res_ready`` is high. The figure ``fit_cycles`` is measured on the
+record of a sweep leaves the stream at most 128 cycles after the sweep
+starts when ``res_ready`` is high (a blade's sweep, the lanes' 24-cycle
+pipeline and the result unit). The figure ``fit_cycles`` is measured on the
 stream as the cycles from the first record of a pair of sweeps to the last
-one, plus those 64 cycles. Its goal is at most 8,300.
+one, plus those 128 cycles. Its goal is at most 8,300.
 
 Memory BIST
 ===========
@@ -349,7 +353,9 @@ levels that reset to 0:
    ``TABLES_VALID`` is cleared and ``done`` rises.
 4. The host clears ``start``; the core then lowers ``done``.
 
-Under the hold the fit sequencer finishes a sweep in progress and starts no
+A host table access that was requested before or during the hold is still
+answered by its table's owner, because it counts as traffic in flight. Under
+the hold the fit sequencer finishes a sweep in progress and starts no
 new one, the indexer drops arrivals, and the stream keeps a record already
 offered but reads no more. When the hold is released the result unit
 discards every unsent record and its queue of sweeps, and the sequencer drops

@@ -38,4 +38,391 @@ module fit_sequencer #(
   input  logic              bist_hold,
   output logic              mem_idle
 );
+
+  localparam int BLADE_CYCLES = 256 / LANES;
+  localparam int SPACING_W = $clog2(BLADE_CYCLES);
+
+  typedef enum logic [2:0] {
+    FETCH_IDLE,
+    FETCH_READ,
+    FETCH_CLEAR,
+    FETCH_WAIT,
+    FETCH_COMPUTE
+  } fetch_state_t;
+
+  // CLOCK GATE
+  logic seq_clk;
+  logic clock_enable;
+  logic activity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= activity;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(seq_clk)
+  );
+
+  // SWEEP QUEUE
+  // Two entries, at most one waiting sweep per stage. sweep_ready carries the
+  // gate enable because a sweep is only taken on an edge that reaches the queue.
+  logic [1:0]       queue_valid;
+  logic [1:0]       queue_stage;
+  logic [1:0]       queue_parity;
+  logic [1:0][31:0] queue_period;
+  logic             queue_push;
+  logic             queue_pop;
+  logic             load_first;
+  logic             load_second;
+
+  assign sweep_ready = clock_enable && !queue_valid[1] && !(queue_valid[0] && (queue_stage[0] == sweep_stage));
+  assign queue_push = sweep_valid && sweep_ready;
+  assign load_first = queue_push && (queue_pop ? !queue_valid[1] : !queue_valid[0]);
+  assign load_second = queue_push && !queue_pop && queue_valid[0];
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid[0] <= (queue_pop ? queue_valid[1] : queue_valid[0]) || load_first;
+      queue_valid[1] <= (queue_valid[1] && !queue_pop) || load_second;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (load_first) begin
+      queue_stage[0] <= sweep_stage;
+      queue_parity[0] <= sweep_parity;
+      queue_period[0] <= sweep_period;
+    end else if (queue_pop) begin
+      queue_stage[0] <= queue_stage[1];
+      queue_parity[0] <= queue_parity[1];
+      queue_period[0] <= queue_period[1];
+    end
+    if (load_second) begin
+      queue_stage[1] <= sweep_stage;
+      queue_parity[1] <= sweep_parity;
+      queue_period[1] <= sweep_period;
+    end
+  end
+
+  // SWEEP START
+  // A sweep taken while fitting is off, or with period 0, only clears its
+  // words so that the next revolution of that parity starts from invalid
+  // half words. No sweep starts in the cycle after the hold falls, which
+  // leaves time for TABLES_VALID to drop after a BIST run.
+  logic       run_active;
+  logic       run_fit;
+  logic       run_parity;
+  logic       hold_delay;
+  logic [7:0] queue_blades;
+  logic [7:0] head_count;
+
+  assign head_count = blade_count[queue_stage[0]];
+  assign queue_blades = (head_count == 8'd0 || head_count > 8'd128) ? 8'd128 : head_count;
+  assign queue_pop = queue_valid[0] && !run_active && !bist_hold && !hold_delay;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_delay <= 1'b0;
+    end else begin
+      hold_delay <= bist_hold;
+    end
+  end
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_fit <= 1'b0;
+    end else if (queue_pop) begin
+      run_fit <= fit_enable && tables_valid && (queue_period[0] != '0);
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (queue_pop) begin
+      run_parity <= queue_parity[0];
+      sweep_begin_stage <= queue_stage[0];
+      sweep_begin_period <= queue_period[0];
+      sweep_begin_blades <= queue_blades;
+    end
+  end
+
+  // FETCH
+  // Blade b + 1 is read, cleared and formed while blade b is broadcast.
+  fetch_state_t fetch_state;
+  logic [6:0]   fetch_blade;
+  logic [2:0]   compute_probe;
+  logic         fetch_last;
+  logic         raw_ready;
+  logic         angle_ready;
+  logic         next_ready;
+  logic         fire;
+  logic         last_fire;
+  logic         compute_start;
+
+  assign fetch_last = ({1'b0, fetch_blade} == sweep_begin_blades - 8'd1);
+  assign compute_start = (fetch_state == FETCH_WAIT) && raw_ready && angle_ready && !next_ready;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= FETCH_IDLE;
+      angle_req <= 1'b0;
+      run_active <= 1'b0;
+    end else begin
+      angle_req <= 1'b0;
+      case (fetch_state)
+        FETCH_READ: begin
+          if (defl_grant) begin
+            fetch_state <= FETCH_CLEAR;
+          end
+        end
+        FETCH_CLEAR: begin
+          if (defl_grant) begin
+            if (run_fit) begin
+              fetch_state <= FETCH_WAIT;
+            end else if (fetch_last) begin
+              fetch_state <= FETCH_IDLE;
+              run_active <= 1'b0;
+            end
+          end
+        end
+        FETCH_WAIT: begin
+          if (compute_start) begin
+            fetch_state <= FETCH_COMPUTE;
+          end
+        end
+        FETCH_COMPUTE: begin
+          if (compute_probe == 3'd7) begin
+            if (fetch_last) begin
+              fetch_state <= FETCH_IDLE;
+            end else begin
+              fetch_state <= FETCH_READ;
+              angle_req <= 1'b1;
+            end
+          end
+        end
+        default: begin                 // FETCH_IDLE
+          if (queue_pop) begin
+            run_active <= 1'b1;
+            if (fit_enable && tables_valid && (queue_period[0] != '0)) begin
+              fetch_state <= FETCH_READ;
+              angle_req <= 1'b1;
+            end else begin
+              fetch_state <= FETCH_CLEAR;
+            end
+          end else if (last_fire) begin
+            run_active <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_blade <= '0;
+    end else if (queue_pop) begin
+      fetch_blade <= '0;
+    end else if (fetch_state == FETCH_CLEAR && defl_grant && !run_fit) begin
+      fetch_blade <= fetch_blade + 7'd1;
+    end else if (fetch_state == FETCH_COMPUTE && compute_probe == 3'd7) begin
+      fetch_blade <= fetch_blade + 7'd1;
+    end
+  end
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compute_probe <= '0;
+    end else if (compute_start) begin
+      compute_probe <= '0;
+    end else if (fetch_state == FETCH_COMPUTE) begin
+      compute_probe <= compute_probe + 3'd1;
+    end
+  end
+
+  assign defl_req = (fetch_state == FETCH_READ) || (fetch_state == FETCH_CLEAR);
+  assign defl_clear = (fetch_state == FETCH_CLEAR);
+  assign defl_stage = sweep_begin_stage;
+  assign defl_addr = {run_parity, fetch_blade};
+  assign angle_addr = {sweep_begin_stage, fetch_blade};
+
+  // READ CAPTURE
+  logic [7:0][31:0] raw_word;          // {valid, time since OPR} per probe
+  logic [15:0]      blade_angle;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_ready <= 1'b0;
+      angle_ready <= 1'b0;
+    end else begin
+      raw_ready <= (raw_ready || defl_rvalid) && !compute_start;
+      angle_ready <= (angle_ready || angle_valid) && !compute_start;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (defl_rvalid) begin
+      raw_word <= defl_rdata;
+    end
+    if (angle_valid) begin
+      blade_angle <= angle_data;
+    end
+  end
+
+  // DEFLECTION PIPELINE
+  // E_j = (P256 * (a_b + p_j)) >> 16 and D_j = (v_j - E_j) mod 2^31. The
+  // 32x17 product is split at bit 8 of the angle sum over two stages.
+  logic        angle_sum_valid;
+  logic [2:0]  angle_sum_probe;
+  logic [16:0] angle_sum;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_sum_valid <= 1'b0;
+    end else begin
+      angle_sum_valid <= (fetch_state == FETCH_COMPUTE);
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    angle_sum_probe <= compute_probe;
+    angle_sum <= {1'b0, blade_angle} + {1'b0, probe_angle[{sweep_begin_stage, compute_probe}]};
+  end
+
+  logic        partial_valid;
+  logic [2:0]  partial_probe;
+  logic [40:0] partial_high;
+  logic [39:0] partial_low;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= angle_sum_valid;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    partial_probe <= angle_sum_probe;
+    partial_high <= sweep_begin_period * angle_sum[16:8];
+    partial_low <= sweep_begin_period * angle_sum[7:0];
+  end
+
+  logic        expected_valid;
+  logic [2:0]  expected_probe;
+  logic [30:0] expected;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_valid <= 1'b0;
+    end else begin
+      expected_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    expected_probe <= partial_probe;
+    expected <= 31'(({partial_high, 8'd0} + {9'd0, partial_low}) >> 16);
+  end
+
+  // SATURATION
+  // The stored half word is read here rather than carried along. The next
+  // blade's read is granted after the last probe has left FETCH_COMPUTE, so
+  // its data reaches raw_word two cycles after that probe is used here.
+  logic [31:0]        stored;
+  logic signed [30:0] difference;
+  logic               too_high;
+  logic               too_low;
+  logic [15:0]        saturated;
+
+  assign stored = raw_word[expected_probe];
+  assign difference = stored[30:0] - expected;
+  assign too_high = !difference[30] && (difference[29:15] != '0);
+  assign too_low = difference[30] && (difference[29:15] != '1);
+  assign saturated = too_high ? 16'h7FFF : (too_low ? 16'h8000 : difference[15:0]);
+
+  // NEXT BLADE
+  logic [7:0][15:0] next_deflection;
+  logic [7:0]       next_valid;
+  logic [6:0]       next_index;
+  logic             next_last;
+
+  always_ff @(posedge seq_clk) begin
+    if (expected_valid) begin
+      next_deflection[expected_probe] <= saturated;
+      next_valid[expected_probe] <= stored[31] && !too_high && !too_low;
+    end
+    if (fetch_state == FETCH_COMPUTE && compute_probe == 3'd7) begin
+      next_index <= fetch_blade;
+      next_last <= fetch_last;
+    end
+  end
+
+  // BROADCAST
+  // Blades leave exactly BLADE_CYCLES apart. The spacing counter also runs
+  // across sweeps, so a lane never sees two blades closer than that.
+  // sweep_begin is sent once blade 0 is formed, at least a cycle ahead of
+  // its blade_start, which keeps the sweep's first record early.
+  logic [SPACING_W-1:0] spacing;
+  logic                 broadcasting;
+
+  assign fire = next_ready && (spacing == '0);
+  assign last_fire = fire && next_last;
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_ready <= 1'b0;
+      blade_start <= 1'b0;
+      sweep_begin <= 1'b0;
+      spacing <= '0;
+      broadcasting <= 1'b0;
+    end else begin
+      blade_start <= fire;
+      sweep_begin <= expected_valid && (expected_probe == 3'd7) && (next_index == '0);
+      if (fire) begin
+        next_ready <= 1'b0;
+      end else if (expected_valid && expected_probe == 3'd7) begin
+        next_ready <= 1'b1;
+      end
+      if (fire) begin
+        spacing <= SPACING_W'(BLADE_CYCLES - 1);
+      end else if (spacing != '0) begin
+        spacing <= spacing - 1'b1;
+      end
+      if (fire) begin
+        broadcasting <= !next_last;
+      end
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (fire) begin
+      deflection <= next_deflection;
+      deflection_valid <= next_valid;
+      blade_index <= next_index;
+      blade_stage <= sweep_begin_stage;
+    end
+  end
+
+  // Within a sweep the next blade must be formed by the time its slot opens.
+  always @(posedge seq_clk) begin
+    if (rst_n && broadcasting && spacing == '0) begin
+      assert (next_ready) else $error("blade_start not %0d cycles after the previous one", BLADE_CYCLES);
+    end
+  end
+
+  // STATUS
+  assign busy = run_active;
+  assign mem_idle = !run_active;
+
+  // GATE ENABLE
+  assign activity = sweep_valid || queue_valid[0] || run_active || (spacing != '0);
+
 endmodule

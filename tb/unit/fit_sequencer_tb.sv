@@ -1,0 +1,531 @@
+`timescale 1ns / 1ps
+
+module fit_sequencer_tb;
+
+  parameter int LANES = 8;
+  localparam int BLADE_CYCLES = 256 / LANES;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.2258 clk = !clk;
+
+  // INDEXER SIDE
+  logic              idx_req = 1'b0;
+  logic              idx_write = 1'b0;
+  logic [2:0]        idx_sram = '0;
+  logic              idx_half = 1'b0;
+  logic [7:0]        idx_addr = '0;
+  logic [31:0]       idx_wdata = '0;
+  logic [31:0]       idx_rdata;
+  logic              idx_rvalid;
+  logic              init_busy;
+
+  // SEQUENCER
+  logic              fit_enable = 1'b1;
+  logic              tables_valid = 1'b1;
+  logic              sweep_valid = 1'b0;
+  logic              sweep_stage = 1'b0;
+  logic              sweep_parity = 1'b0;
+  logic [31:0]       sweep_period = '0;
+  logic              sweep_ready;
+  logic [1:0][7:0]   blade_count;
+  logic [15:0][15:0] probe_angle;
+  logic              defl_req;
+  logic              defl_clear;
+  logic              defl_stage;
+  logic [7:0]        defl_addr;
+  logic              defl_grant;
+  logic [3:0][63:0]  defl_rdata;
+  logic              defl_rvalid;
+  logic              angle_req;
+  logic [7:0]        angle_addr;
+  logic [15:0]       angle_data;
+  logic              angle_valid;
+  logic              blade_start;
+  logic              blade_stage;
+  logic [6:0]        blade_index;
+  logic [7:0][15:0]  deflection;
+  logic [7:0]        deflection_valid;
+  logic              sweep_begin;
+  logic              sweep_begin_stage;
+  logic [31:0]       sweep_begin_period;
+  logic [7:0]        sweep_begin_blades;
+  logic              busy;
+  logic              bist_hold = 1'b0;
+  logic              seq_idle;
+  logic              store_idle;
+  logic [7:0]        bist_done;
+  logic [7:0]        bist_fail;
+  logic [7:0][15:0]  bist_signature;
+
+  deflection_store u_store (
+    .clk(clk),
+    .bist_clk(1'b0),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .idx_req(idx_req),
+    .idx_write(idx_write),
+    .idx_sram(idx_sram),
+    .idx_half(idx_half),
+    .idx_addr(idx_addr),
+    .idx_wdata(idx_wdata),
+    .idx_rdata(idx_rdata),
+    .idx_rvalid(idx_rvalid),
+    .seq_req(defl_req),
+    .seq_clear(defl_clear),
+    .seq_stage(defl_stage),
+    .seq_addr(defl_addr),
+    .seq_grant(defl_grant),
+    .seq_rdata(defl_rdata),
+    .seq_rvalid(defl_rvalid),
+    .init_busy(init_busy),
+    .bist_hold(bist_hold),
+    .mem_idle(store_idle),
+    .bist_en(1'b0),
+    .bist_start(1'b0),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .bist_signature(bist_signature)
+  );
+
+  fit_sequencer #(
+    .LANES(LANES)
+  ) u_sequencer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .fit_enable(fit_enable),
+    .tables_valid(tables_valid),
+    .sweep_valid(sweep_valid),
+    .sweep_stage(sweep_stage),
+    .sweep_parity(sweep_parity),
+    .sweep_period(sweep_period),
+    .sweep_ready(sweep_ready),
+    .blade_count(blade_count),
+    .probe_angle(probe_angle),
+    .defl_req(defl_req),
+    .defl_clear(defl_clear),
+    .defl_stage(defl_stage),
+    .defl_addr(defl_addr),
+    .defl_grant(defl_grant),
+    .defl_rdata(defl_rdata),
+    .defl_rvalid(defl_rvalid),
+    .angle_req(angle_req),
+    .angle_addr(angle_addr),
+    .angle_data(angle_data),
+    .angle_valid(angle_valid),
+    .blade_start(blade_start),
+    .blade_stage(blade_stage),
+    .blade_index(blade_index),
+    .deflection(deflection),
+    .deflection_valid(deflection_valid),
+    .sweep_begin(sweep_begin),
+    .sweep_begin_stage(sweep_begin_stage),
+    .sweep_begin_period(sweep_begin_period),
+    .sweep_begin_blades(sweep_begin_blades),
+    .busy(busy),
+    .bist_hold(bist_hold),
+    .mem_idle(seq_idle)
+  );
+
+  // BOOKKEEPING
+  int     passed = 0;
+  int     failed = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic check(string what, logic ok);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at cycle %0d", what, cycle);
+    end
+  endtask
+
+  // BLADE ANGLE TABLE
+  // Answers exactly three cycles after each request.
+  logic [15:0] angle_table [256];
+  logic [2:0]  angle_pipe_valid = '0;
+  logic [7:0]  angle_pipe_addr [3];
+
+  always @(posedge clk) begin
+    angle_pipe_valid <= {angle_pipe_valid[1:0], angle_req};
+    angle_pipe_addr[0] <= angle_addr;
+    angle_pipe_addr[1] <= angle_pipe_addr[0];
+    angle_pipe_addr[2] <= angle_pipe_addr[1];
+  end
+
+  assign angle_valid = angle_pipe_valid[2];
+  assign angle_data = angle_table[angle_pipe_addr[2]];
+
+  // STORE SHADOW
+  // Tracks what the eight SRAMs must hold, from indexer writes and
+  // sequencer clears seen at the ports.
+  logic [63:0] shadow [8][256];
+  int          clears = 0;
+  int          collisions = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !init_busy) begin
+      if (idx_req && idx_write) begin
+        shadow[idx_sram][idx_addr][32*idx_half +: 32] <= idx_wdata;
+      end
+      if (defl_req && defl_grant && defl_clear) begin
+        for (int i = 0; i < 4; i++) begin
+          shadow[4*defl_stage + i][defl_addr] <= '0;
+        end
+        clears++;
+      end
+      if (defl_req && !defl_grant) begin
+        collisions++;
+        check("sequencer held off only by an indexer access to its stage", idx_req && idx_sram[2] == defl_stage);
+      end
+    end
+  end
+
+  // Indexer reads come back three cycles later
+  logic [2:0]  idx_pipe_valid = '0;
+  logic [31:0] idx_pipe_want [3];
+
+  always @(posedge clk) begin
+    idx_pipe_valid <= {idx_pipe_valid[1:0], idx_req && !idx_write && !init_busy};
+    idx_pipe_want[0] <= shadow[idx_sram][idx_addr][32*idx_half +: 32];
+    idx_pipe_want[1] <= idx_pipe_want[0];
+    idx_pipe_want[2] <= idx_pipe_want[1];
+    if (rst_n) begin
+      check("idx_rvalid three cycles after a read", idx_rvalid == idx_pipe_valid[2]);
+      if (idx_pipe_valid[2]) begin
+        check($sformatf("indexer read data (got %h, want %h)", idx_rdata, idx_pipe_want[2]), idx_rdata == idx_pipe_want[2]);
+      end
+    end
+  end
+
+  // DEFLECTION REFERENCE
+  function automatic longint expected_time(logic [31:0] period, logic stage, logic [6:0] blade, int probe);
+    longint angle_sum;
+    angle_sum = longint'(angle_table[{stage, blade}]) + longint'(probe_angle[8*stage + probe]);
+    return (longint'(period) * angle_sum) >> 16;
+  endfunction
+
+  typedef struct {
+    logic             stage;
+    logic [6:0]       blade;
+    logic [7:0][15:0] value;
+    logic [7:0]       valid;
+  } blade_t;
+
+  blade_t expected_blades[$];
+  int     saturated = 0;
+  int     invalid = 0;
+
+  task automatic expect_sweep(logic stage, logic parity, logic [31:0] period);
+    for (int blade = 0; blade < blade_count[stage]; blade++) begin
+      blade_t entry;
+      entry.stage = stage;
+      entry.blade = 7'(blade);
+      for (int probe = 0; probe < 8; probe++) begin
+        logic [31:0] half;
+        longint      difference;
+        half = shadow[4*stage + probe/2][{parity, 7'(blade)}][32*(probe%2) +: 32];
+        difference = (longint'(half[30:0]) - expected_time(period, stage, 7'(blade), probe)) & 64'h7FFF_FFFF;
+        if (difference >= 64'h4000_0000) begin
+          difference -= 64'h8000_0000;
+        end
+        if (difference > 32767) begin
+          entry.value[probe] = 16'h7FFF;
+          entry.valid[probe] = 1'b0;
+          saturated++;
+        end else if (difference < -32768) begin
+          entry.value[probe] = 16'h8000;
+          entry.valid[probe] = 1'b0;
+          saturated++;
+        end else begin
+          entry.value[probe] = 16'(difference);
+          entry.valid[probe] = half[31];
+        end
+        if (!half[31]) begin
+          invalid++;
+        end
+      end
+      expected_blades.push_back(entry);
+    end
+  endtask
+
+  // BROADCAST CHECK
+  longint last_start = -1;
+  logic   first_of_sweep = 1'b0;
+  int     blades_seen = 0;
+  longint first_start = -1;
+  int     begins_seen = 0;
+
+  logic [40:0] begins [$];
+
+  always @(posedge clk) begin
+    if (rst_n && sweep_begin) begin
+      begins_seen++;
+      begins.push_back({sweep_begin_stage, sweep_begin_period, sweep_begin_blades});
+      first_of_sweep <= 1'b1;
+    end
+    if (rst_n && blade_start) begin
+      blade_t want;
+      blades_seen++;
+      if (first_start < 0) begin
+        first_start = cycle;
+      end
+      if (last_start >= 0) begin
+        if (first_of_sweep) begin
+          check("blades of consecutive sweeps at least one slot apart", cycle - last_start >= BLADE_CYCLES);
+        end else begin
+          check($sformatf("blade_start spacing (%0d)", cycle - last_start), cycle - last_start == BLADE_CYCLES);
+        end
+      end
+      check("sweep_begin ahead of blade 0", (blade_index == '0) == first_of_sweep);
+      first_of_sweep <= 1'b0;
+      last_start = cycle;
+      if (expected_blades.size() == 0) begin
+        check("blade_start with no blade expected", 1'b0);
+      end else begin
+        want = expected_blades.pop_front();
+        check("blade stage and index", blade_stage == want.stage && blade_index == want.blade);
+        for (int probe = 0; probe < 8; probe++) begin
+          check($sformatf("blade %0d probe %0d deflection (got %h/%b, want %h/%b)", want.blade, probe,
+                          deflection[probe], deflection_valid[probe], want.value[probe], want.valid[probe]),
+                deflection[probe] == want.value[probe] && deflection_valid[probe] == want.valid[probe]);
+        end
+      end
+    end
+  end
+
+  // STIMULUS
+  logic        traffic = 1'b0;
+  logic [1:0]  busy_parity;            // parity being swept, per stage
+
+  task automatic write_half(logic [2:0] sram, logic half, logic [7:0] addr, logic [31:0] data);
+    @(negedge clk);
+    idx_req = 1'b1;
+    idx_write = 1'b1;
+    idx_sram = sram;
+    idx_half = half;
+    idx_addr = addr;
+    idx_wdata = data;
+    @(negedge clk);
+    idx_req = 1'b0;
+  endtask
+
+  task automatic read_half(logic [2:0] sram, logic half, logic [7:0] addr);
+    @(negedge clk);
+    idx_req = 1'b1;
+    idx_write = 1'b0;
+    idx_sram = sram;
+    idx_half = half;
+    idx_addr = addr;
+    @(negedge clk);
+    idx_req = 1'b0;
+  endtask
+
+  // Arrivals for one revolution, some missing and some far from their expected time
+  task automatic fill_revolution(logic stage, logic parity, logic [31:0] period);
+    for (int blade = 0; blade < blade_count[stage]; blade++) begin
+      for (int probe = 0; probe < 8; probe++) begin
+        longint offset;
+        longint value;
+        if ($urandom_range(15, 0) != 0) begin
+          offset = longint'($urandom_range(40000, 0)) - 20000;
+          if ($urandom_range(7, 0) == 0) begin
+            offset = offset * 4;
+          end
+          value = (expected_time(period, stage, 7'(blade), probe) + offset) & 64'h7FFF_FFFF;
+          write_half(3'(4*stage + probe/2), 1'(probe % 2), {parity, 7'(blade)}, {1'b1, 31'(value)});
+        end
+      end
+    end
+  endtask
+
+  task automatic queue_sweep(logic stage, logic parity, logic [31:0] period);
+    @(negedge clk);
+    sweep_valid = 1'b1;
+    sweep_stage = stage;
+    sweep_parity = parity;
+    sweep_period = period;
+    do begin
+      @(posedge clk);
+    end while (!sweep_ready);
+    @(negedge clk);
+    sweep_valid = 1'b0;
+  endtask
+
+  // Background indexer traffic on the parity that is not being swept, in
+  // bursts of back-to-back requests
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (traffic) begin
+        if ($urandom_range(99, 0) < 60) begin
+          logic [2:0] sram;
+          sram = 3'($urandom);
+          idx_req = 1'b1;
+          idx_write = $urandom_range(1, 0) == 1;
+          idx_sram = sram;
+          idx_half = 1'($urandom);
+          idx_addr = {!busy_parity[sram[2]], 7'($urandom_range(127, 0))};
+          idx_wdata = $urandom;
+        end else begin
+          idx_req = 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic logic swept_words_clear(logic stage, logic parity);
+    for (int blade = 0; blade < blade_count[stage]; blade++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (shadow[4*stage + i][{parity, 7'(blade)}] != '0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  initial begin
+    logic [31:0] period_0;
+    logic [31:0] period_1;
+    longint      start;
+
+    blade_count[0] = 8'd20;
+    blade_count[1] = 8'd13;
+    for (int g = 0; g < 16; g++) begin
+      probe_angle[g] = 16'($urandom);
+    end
+    for (int i = 0; i < 256; i++) begin
+      angle_table[i] = 16'($urandom);
+    end
+    for (int sram = 0; sram < 8; sram++) begin
+      for (int addr = 0; addr < 256; addr++) begin
+        shadow[sram][addr] = '0;
+      end
+    end
+    period_0 = 32'd155_000 * 256 + 32'd77;
+    period_1 = 32'hFFFF_FF00;
+    busy_parity = 2'b01;
+
+    // Reset and the clear of every word
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    start = cycle;
+    while (init_busy) begin
+      @(posedge clk);
+    end
+    check($sformatf("store clear takes 256 cycles (%0d)", cycle - start), cycle - start >= 256 && cycle - start <= 258);
+    for (int sram = 0; sram < 8; sram++) begin
+      read_half(3'(sram), 1'(sram % 2), 8'(37 * sram));
+    end
+
+    // Two revolutions, swept back to back under indexer traffic
+    fill_revolution(1'b0, 1'b1, period_0);
+    fill_revolution(1'b1, 1'b0, period_1);
+    repeat (4) @(posedge clk);
+    traffic = 1'b1;
+    expect_sweep(1'b0, 1'b1, period_0);
+    expect_sweep(1'b1, 1'b0, period_1);
+    queue_sweep(1'b0, 1'b1, period_0);
+    queue_sweep(1'b1, 1'b0, period_1);
+    repeat (20) @(negedge clk);
+    check("busy during a sweep", busy && !seq_idle);
+    while (expected_blades.size() != 0) begin
+      @(posedge clk);
+    end
+    while (busy) begin
+      @(posedge clk);
+    end
+    traffic = 1'b0;
+    @(negedge clk);
+    idx_req = 1'b0;
+    repeat (10) @(posedge clk);
+    check("two sweeps begun", begins_seen == 2);
+    check("sweep_begin fields", begins[0] == {1'b0, period_0, 8'd20} && begins[1] == {1'b1, period_1, 8'd13});
+    check("every blade broadcast", blades_seen == 33);
+    check($sformatf("two sweeps back to back (%0d cycles)", last_start - first_start), last_start - first_start == 32 * BLADE_CYCLES);
+    check("swept words cleared", swept_words_clear(1'b0, 1'b1) && swept_words_clear(1'b1, 1'b0));
+    check("clears issued", clears == 33);
+    check("some saturated and some invalid deflections", saturated > 0 && invalid > 0);
+    check("indexer collisions seen", collisions > 0);
+    for (int blade = 0; blade < 13; blade += 4) begin
+      read_half(3'(4 + blade % 4), 1'(blade % 2), {1'b0, 7'(blade)});
+    end
+    repeat (4) @(negedge clk);
+    check("sequencer and store idle", seq_idle && store_idle);
+
+    // Fitting off: the revolution is only cleared
+    fill_revolution(1'b0, 1'b0, period_0);
+    fit_enable = 1'b0;
+    queue_sweep(1'b0, 1'b0, period_0);
+    repeat (60) @(posedge clk);
+    check("no broadcast with fitting off", blades_seen == 33 && begins_seen == 2);
+    while (busy) begin
+      @(posedge clk);
+    end
+    check("clear pass with fitting off", swept_words_clear(1'b0, 1'b0) && clears == 53);
+    fit_enable = 1'b1;
+
+    // Period 0 asks for a clear pass as well
+    fill_revolution(1'b1, 1'b1, period_1);
+    queue_sweep(1'b1, 1'b1, 32'd0);
+    repeat (40) @(posedge clk);
+    while (busy) begin
+      @(posedge clk);
+    end
+    check("clear pass for period 0", swept_words_clear(1'b1, 1'b1) && blades_seen == 33);
+
+    // BIST hold: the running sweep completes, the queued one waits
+    busy_parity = 2'b10;
+    fill_revolution(1'b0, 1'b0, period_0);
+    fill_revolution(1'b1, 1'b1, period_1);
+    traffic = 1'b1;
+    expect_sweep(1'b0, 1'b0, period_0);
+    queue_sweep(1'b0, 1'b0, period_0);
+    queue_sweep(1'b1, 1'b1, period_1);
+    repeat (100) @(posedge clk);
+    @(negedge clk);
+    bist_hold = 1'b1;
+    check("not idle while a sweep runs under hold", !seq_idle);
+    while (!seq_idle) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    check("held sweep completed", expected_blades.size() == 0 && blades_seen == 53);
+    repeat (200) @(posedge clk);
+    check("no new sweep under hold", seq_idle && !busy && blades_seen == 53);
+    traffic = 1'b0;
+    @(negedge clk);
+    idx_req = 1'b0;
+    expect_sweep(1'b1, 1'b1, period_1);
+    @(negedge clk);
+    bist_hold = 1'b0;
+    while (expected_blades.size() != 0) begin
+      @(posedge clk);
+    end
+    while (busy) begin
+      @(posedge clk);
+    end
+    check("queued sweep runs after the hold", blades_seen == 66 && swept_words_clear(1'b1, 1'b1));
+
+    repeat (20) @(posedge clk);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #3_000_000;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
