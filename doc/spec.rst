@@ -280,7 +280,18 @@ sweeps (stage) sets the stream's order: the stream sends the oldest sweep's
 records in blade order, each once it is written, then the next sweep's. A
 sweep that starts while its stage still has unsent records is an overrun.
 It is counted (``OVERRUN``), the unsent records are skipped, and the new
-sweep's records carry the overrun flag. No record is sent twice.
+sweep's records carry the overrun flag. A record already offered on
+``res_data``, or read from the SRAM on its way out, counts as sent. No record
+is sent twice. A sweep's start takes effect once the previous sweep of the
+same stage has produced its last record, and the overrun test is made then.
+
+- A = B = 0 gives amplitude 0 and phase 0. Phase is rounded to the nearest
+  unit, so A = 0, B = 1 gives 16,384 within the stated error.
+- P256 of 605,468 or less makes the spool frequency overflow, and the record
+  carries the saturated frequency.
+- With ``res_ready`` high a record goes out as it is written. After a stall
+  the stream catches up from the SRAM at one record per 5 cycles.
+- Records completed during a BIST hold are neither written nor sent.
 
 Throughput
 ==========
