@@ -1,0 +1,871 @@
+#!/usr/bin/env python3
+
+import math
+import os
+import sys
+
+import numpy as np
+
+# FORMATS
+SAMPLE_MAX = 1023
+TIME_MOD = 1 << 48
+REL_MOD = 1 << 31
+ORDERS = 32
+PROBES = 8
+LANES = 8
+WEIGHT_ONE = 1 << 14
+GRAM_ONE = 1 << 11
+FREQUENCY_MAX = (1 << 17) - 1
+FREQUENCY_NUMERATOR = 79_360_000_000
+ENERGY_MAX = (1 << 48) - 1
+OPR_CHANNELS = (8, 17)
+
+# REGISTER MAP
+REG_TABLES_VALID = 0x002
+REG_CONTROL = 0x001
+REG_CFD = 0x004
+REG_PERIOD_MIN = 0x005
+REG_PERIOD_MAX = 0x006
+REG_LOCK_TOLERANCE = 0x007
+REG_GUARD_SHIFT = 0x008
+REG_BLADE_COUNT = 0x009
+REG_HALF_PITCH = 0x00A
+REG_PROBE_ANGLE = 0x010
+REG_THRESHOLD = 0x020
+REG_COEFFICIENT = 0x400
+REG_BLADE_ANGLE = 0x800
+
+# COUNTERS
+OPR_REJECT = (0, 1)
+LOCK_LOSS = (2, 3)
+DUPLICATE = 4
+UNMATCHED = 5
+OVERRUN = 7
+REVOLUTION = (8, 9)
+COUNTERS = 10
+
+# BENCH ACTIONS
+ACTION_READY = 1
+ACTION_CORE_RESET = 2
+ACTION_MBIST = 3
+
+# CASE FILES
+HEADER_WORDS = 48
+TAIL_SAMPLES = 1500    # the bench runs on this long after the last sample
+ATTR_OPTIONAL = 1      # the record may be missing
+ATTR_TRUNCATE = 2      # the stream may end before this record
+
+# Probe angles of the two stages. Every order's weights stay below 0.55, and all probes lie within 0.44 of a
+# turn, so with GUARD_SHIFT = 1 the last arrival of a revolution comes before its sweep.
+PROBE_ANGLES = (
+    (10, 1441, 9928, 12959, 14585, 17049, 26324, 28265),
+    (1000, 2240, 7870, 13051, 14980, 17591, 26561, 28153),
+)
+
+# SRAM sizes in BIST order: D0..D7, result, blade angles, coefficients of lanes 0..7
+BIST_SRAMS = [(256, 64)] * 8 + [(256, 64), (256, 16)] + [(64, 64)] * LANES
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def saturate(value, bits, signed=True):
+    if signed:
+        low = -(1 << (bits - 1))
+        high = (1 << (bits - 1)) - 1
+    else:
+        low = 0
+        high = (1 << bits) - 1
+    return min(high, max(low, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# MEMORY BIST SIGNATURES
+
+def signature_step(state, slice_value):
+    feedback = ((state >> 15) ^ (state >> 11) ^ (state >> 8) ^ (state >> 6)) & 1
+    return (((state << 1) & 0xFFFF) | feedback) ^ slice_value
+
+
+def march_signature(words, width):
+    ones = (1 << width) - 1
+    state = 0
+    # M1 to M5 read 0, 1, 0, 1, 0 over every word. Solid data makes the address order irrelevant.
+    for data in (0, ones, 0, ones, 0):
+        for _ in range(words):
+            for low in range(0, width, 16):
+                state = signature_step(state, (data >> low) & 0xFFFF)
+    return state
+
+
+def mbist_signatures():
+    return [march_signature(words, width) for words, width in BIST_SRAMS]
+
+
+# FIT COEFFICIENTS
+
+def round_half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+def coefficient_words(stage):
+    theta = 2.0 * math.pi * np.array(PROBE_ANGLES[stage], dtype=float) / 65536.0
+    words = np.zeros((ORDERS, PROBES, 4), dtype=np.int64)
+    for order in range(1, ORDERS + 1):
+        regressors = np.stack([np.sin(order * theta), np.cos(order * theta), np.ones(PROBES)], axis=1)
+        gram = regressors.T @ regressors
+        weights = np.linalg.solve(gram, regressors.T)
+        gram_terms = [gram[0, 0], gram[1, 1], gram[2, 2], gram[0, 1], gram[0, 2], gram[1, 2], 0.0, 0.0]
+        for probe in range(PROBES):
+            for row in range(3):
+                words[order - 1, probe, row] = saturate(round_half_up(weights[row, probe] * WEIGHT_ONE), 16)
+            words[order - 1, probe, 3] = saturate(round_half_up(gram_terms[probe] * GRAM_ONE), 16)
+    return words
+
+
+def pack_coefficient(fields):
+    word = 0
+    for position, value in enumerate(fields):
+        word |= (int(value) & 0xFFFF) << (16 * position)
+    return word
+
+
+# WAVEFORM
+
+# Galois LFSR for x^16 + x^14 + x^13 + x^11 + 1, one step a sample. Channel k takes its noise from the
+# state shifted right by k mod 8, so the bench needs one register for all 18 channels.
+def lfsr_states(seed, count):
+    states = np.zeros(count, dtype=np.int64)
+    state = seed
+    for index in range(count):
+        states[index] = state
+        carry = state & 1
+        state >>= 1
+        if carry:
+            state ^= 0xB400
+    return states
+
+
+def waveform(case):
+    samples = case["samples"]
+    rise = case["rise"] * 256
+    fall = case["fall"] * 256
+    noise = lfsr_states(case["seed"], samples)
+    adc = np.zeros((18, samples), dtype=np.int64)
+    for channel in range(18):
+        adc[channel] = case["baseline"] + ((noise >> (channel % 8)) & case["noise_mask"])
+    for channel, pulses in enumerate(case["pulses"]):
+        for peak, amplitude in pulses:
+            first = max(0, (peak - rise) // 256 + 1)
+            last = min(samples - 1, (peak + fall - 1) // 256)
+            if last < first:
+                continue
+            index = np.arange(first, last + 1, dtype=np.int64)
+            offset = index * 256 - peak
+            rising = offset <= 0
+            value = np.where(rising,
+                             (amplitude * (rise + offset)) // rise,
+                             (amplitude * (fall - offset)) // fall)
+            adc[channel, first:last + 1] += value
+    return np.minimum(adc, SAMPLE_MAX)
+
+
+# PULSE DETECTOR
+
+def detect(samples, threshold, fraction, delay, holdoff):
+    holdoff = max(16, holdoff)
+    count = len(samples)
+    padded = np.concatenate([np.zeros(delay, dtype=np.int64), samples])
+    cfd = fraction * samples - 8 * padded[:count]
+    previous = np.concatenate([[0], cfd[:-1]])
+    crossing = np.flatnonzero((previous > 0) & (cfd <= 0))
+    above = np.flatnonzero(samples > threshold)
+    arrivals = []
+    position = 0
+    while True:
+        pick = np.searchsorted(above, position)
+        if pick >= len(above):
+            break
+        armed = above[pick]
+        found = np.searchsorted(crossing, armed)
+        if found >= len(crossing):
+            break
+        sample = int(crossing[found])
+        before = int(previous[sample])
+        after = int(cfd[sample])
+        frac = min(255, (256 * before) // (before - after))
+        arrivals.append((sample, 256 * (sample - 1) + frac))
+        position = sample + holdoff + 1
+    return arrivals
+
+
+# SPOOL MOTION
+
+def turn_time(profile, start, turns):
+    time = float(start)
+    remaining = turns
+    for length, period_start, period_end in profile:
+        step = min(remaining, length)
+        slope = (period_end - period_start) / length
+        time += period_start * step + 0.5 * slope * step * step
+        remaining -= step
+        if remaining <= 0:
+            return time
+    raise ValueError("profile too short")
+
+
+def profile_turns(profile):
+    return sum(length for length, _, _ in profile)
+
+
+# INDEXER AND FIT
+
+class Spool:
+    def __init__(self):
+        self.seeded = False
+        self.locked = False
+        self.last = 0
+        self.previous = 0
+        self.period = 0
+        self.rate = 0
+        self.parity = 0
+        self.previous_valid = False
+        self.closes = 0
+        self.held = {}
+
+
+class Core:
+    # One core from a reset on. Its samples count from that reset, and sweeps keep the bench's samples.
+    def __init__(self, config, coefficients, blade_angles, sample_offset):
+        self.config = config
+        self.coefficients = coefficients
+        self.blade_angles = blade_angles
+        self.sample_offset = sample_offset
+        self.spools = [Spool(), Spool()]
+        self.store = {}
+        self.writes = {}
+        self.counters = [0] * COUNTERS
+        self.queue = []
+        self.reads = []
+        self.busy_until = 0
+        self.sweeps = []
+
+    def count(self, index):
+        self.counters[index] = min(0xFFFF, self.counters[index] + 1)
+
+    def check_timeout(self, sample):
+        for stage, spool in enumerate(self.spools):
+            if spool.locked and abs(sample - (spool.last >> 8) - self.config["period_max"]) < 10:
+                print(f"  warning: stage {stage} event at {sample + self.sample_offset} next to the lock timeout")
+            if spool.locked and sample - (spool.last >> 8) > self.config["period_max"]:
+                self.count(LOCK_LOSS[stage])
+                self.discard(stage, spool)
+                spool.seeded = False
+                spool.locked = False
+
+    def discard(self, stage, spool):
+        self.clear(stage, spool.parity)
+        spool.held = {}
+
+    def clear(self, stage, parity, blade=None):
+        for key in [key for key in self.store if key[:2] == (stage, parity) and blade in (None, key[2])]:
+            del self.store[key]
+
+    def opr(self, stage, time, sample):
+        config = self.config
+        spool = self.spools[stage]
+        if not spool.seeded:
+            spool.seeded = True
+            spool.locked = False
+            spool.last = time
+            return
+        distance = min((time - spool.last) % TIME_MOD, (1 << 32) - 1)
+        period = distance >> 8
+        tolerance = config["lock_tolerance"]
+        in_window = config["period_min"] <= period <= config["period_max"]
+        if in_window and (not spool.locked or abs(period - spool.period) <= tolerance):
+            self.count(REVOLUTION[stage])
+            spool.previous_valid = spool.locked
+            spool.closes = (time >> 8) + (period >> config["guard_shift"])
+            for other in self.queue + self.sweeps[-2:]:
+                if abs(other["ready"] - spool.closes) < 40:
+                    print(f"  warning: sweeps of both stages due at {spool.closes + self.sample_offset}")
+            if spool.locked:
+                self.queue.append({"stage": stage, "parity": spool.parity, "period256": distance,
+                                   "ready": (time >> 8) + (period >> config["guard_shift"]), "reads": {},
+                                   "opened": (spool.last >> 8) + self.sample_offset})
+            spool.period = period
+            spool.rate = (1 << 48) // distance
+            spool.previous = spool.last
+            spool.last = time
+            spool.parity ^= 1
+            spool.locked = True
+            for probe, (value_time, blade) in spool.held.items():
+                self.write(stage, spool.parity, blade, probe, (value_time - time) % REL_MOD, sample)
+            spool.held = {}
+            return
+        self.count(OPR_REJECT[stage])
+        if period < config["period_min"] or (spool.locked and period < spool.period - tolerance):
+            return
+        self.discard(stage, spool)
+        spool.locked = False
+        spool.last = time
+
+    def write(self, stage, parity, blade, probe, value, sample):
+        key = (stage, parity, blade, probe)
+        self.writes[(stage, parity, blade)] = sample
+        if key in self.store:
+            self.count(DUPLICATE)
+            return
+        self.store[key] = value
+
+    def arrival(self, probe_number, time, sample):
+        config = self.config
+        stage = probe_number // PROBES
+        probe = probe_number % PROBES
+        spool = self.spools[stage]
+        if not spool.locked:
+            return
+        current = time >= spool.last
+        base = spool.last if current else spool.previous
+        delta = min((time - base) % TIME_MOD, REL_MOD - 1)
+        phase = min((delta * spool.rate) >> 32, (1 << 18) - 1)
+        offset = phase - config["probe_angles"][probe_number]
+        wrapped = offset % 65536
+        blades = config["blades"][stage]
+        angles = self.blade_angles[stage]
+        guess = ((wrapped * blades + (1 << 15)) >> 16) % blades
+        best = None
+        for candidate in sorted({(guess - 1) % blades, guess, (guess + 1) % blades}):
+            gap = (wrapped - angles[candidate]) % 65536
+            gap = min(gap, 65536 - gap)
+            if best is None or gap < best[0]:
+                best = (gap, candidate)
+        gap, blade = best
+        if gap > config["half_pitch"][stage]:
+            self.count(UNMATCHED)
+            return
+        error = offset - angles[blade]
+        if error >= (1 << 15):
+            if not current:
+                self.write(stage, spool.parity, blade, probe, (time - spool.last) % REL_MOD, sample)
+            elif probe not in spool.held:
+                spool.held[probe] = (time, blade)
+            else:
+                self.count(DUPLICATE if spool.held[probe][1] == blade else UNMATCHED)
+            return
+        previous = error < -(1 << 15) or not current
+        if error < -(1 << 15) and not current:
+            self.count(UNMATCHED)
+            return
+        if previous:
+            # The previous revolution takes writes only while it is valid and its sweep has not started.
+            if not spool.previous_valid:
+                return
+            if abs(sample - spool.closes) < 40:
+                print(f"  warning: stage {stage} late arrival at {sample + self.sample_offset} next to the guard")
+            if sample >= spool.closes:
+                self.count(UNMATCHED)
+                return
+            self.write(stage, spool.parity ^ 1, blade, probe, (time - spool.previous) % REL_MOD, sample)
+            return
+        self.write(stage, spool.parity, blade, probe, (time - base) % REL_MOD, sample)
+
+    def sweep_until(self, sample, last_start=None):
+        # Start queued sweeps and take their blade reads, in time order, up to a sample. The guard counts
+        # samples, so no sweep starts after the last sample the core was given.
+        if last_start is None:
+            last_start = sample
+        while True:
+            start = None
+            if self.queue:
+                self.queue.sort(key=lambda item: item["ready"])
+                start = max(self.queue[0]["ready"], self.busy_until)
+            read = self.reads[0][0] if self.reads else None
+            if read is not None and read <= sample and (start is None or read <= start):
+                _, sweep, blade = self.reads.pop(0)
+                self.read_blade(sweep, blade)
+                continue
+            if start is not None and start <= min(sample, last_start) and not self.reads:
+                sweep = self.queue.pop(0)
+                blades = self.config["blades"][sweep["stage"]]
+                sweep["start"] = start + self.sample_offset
+                sweep["finish"] = start + (blades * 256 // LANES + 64) // 2 + self.sample_offset
+                self.busy_until = sweep["finish"] - self.sample_offset
+                self.reads = [(start + blade * 128 // LANES, sweep, blade) for blade in range(blades)]
+                self.sweeps.append(sweep)
+                continue
+            return
+
+    def read_blade(self, sweep, blade):
+        stage = sweep["stage"]
+        written = self.writes.get((stage, sweep["parity"], blade))
+        read_sample = sweep["start"] - self.sample_offset + blade * 128 // LANES
+        if written is not None and -45 <= written - read_sample <= 20:
+            print(f"  warning: stage {stage} blade {blade} written at {written}, read at {read_sample}")
+        sweep["reads"][blade] = [self.store.get((stage, sweep["parity"], blade, probe)) for probe in range(PROBES)]
+        self.clear(stage, sweep["parity"], blade)
+
+    def run(self, arrivals, last, end):
+        for sample, channel, time in arrivals:
+            self.sweep_until(sample - 1)
+            self.check_timeout(sample)
+            if channel in OPR_CHANNELS:
+                self.opr(OPR_CHANNELS.index(channel), time, sample)
+            else:
+                self.arrival(channel if channel < 8 else channel - 1, time, sample)
+        for sweep in self.queue:
+            if abs(sweep["ready"] + self.sample_offset - last) < 40:
+                print(f"  warning: stage {sweep['stage']} sweep due at the last sample")
+        self.sweep_until(end - self.sample_offset, last - self.sample_offset)
+
+    def deflections(self, sweep, blade):
+        stage = sweep["stage"]
+        values = []
+        flags = []
+        for probe, stored in enumerate(sweep["reads"][blade]):
+            angle_sum = self.blade_angles[stage][blade] + self.config["probe_angles"][stage * PROBES + probe]
+            expected = (sweep["period256"] * angle_sum) >> 16
+            raw = to_signed(((stored or 0) - expected) % REL_MOD, 31)
+            clipped = saturate(raw, 16)
+            valid = stored is not None and clipped == raw
+            values.append(clipped if valid else 0)
+            flags.append(valid)
+        return values, flags
+
+    def fit(self, stage, values):
+        words = self.coefficients[stage]
+        deflection = np.array(values, dtype=np.int64)
+        sums = np.einsum("opr,p->or", words[:, :, 0:3], deflection)
+        fitted = np.clip((sums + (1 << 13)) >> 14, -(1 << 19), (1 << 19) - 1)
+        best = (-1, 0, 0, 0)
+        for order in range(ORDERS):
+            a, b, c = (int(value) for value in fitted[order])
+            gram = [int(value) for value in words[order, :, 3]]
+            energy = (gram[0] * a * a + gram[1] * b * b + gram[2] * c * c
+                      + 2 * gram[3] * a * b + 2 * gram[4] * a * c + 2 * gram[5] * b * c) >> 11
+            energy = min(max(energy, 0), ENERGY_MAX)
+            if energy > best[0]:
+                best = (energy, order, a, b)
+        return best
+
+    def record(self, sweep, blade):
+        values, flags = self.deflections(sweep, blade)
+        _, order, a, b = self.fit(sweep["stage"], values)
+        amplitude = min(0xFFFF, round_half_up(math.sqrt(a * a + b * b)))
+        phase = round_half_up(math.atan2(b, a) * 65536.0 / (2.0 * math.pi)) % 65536
+        frequency = min(FREQUENCY_MAX, (order + 1) * (FREQUENCY_NUMERATOR // sweep["period256"]))
+        word = (0 if all(flags) else 1) << 63
+        word |= sweep["stage"] << 61
+        word |= blade << 54
+        word |= order << 49
+        word |= amplitude << 33
+        word |= phase << 17
+        word |= frequency
+        return word
+
+
+# CASES
+
+def blade_angle_table(blades, jitter, seed, fixed=None):
+    generator = np.random.default_rng(seed)
+    pitch = 65536 / blades
+    angles = []
+    for blade in range(blades):
+        shift = int(generator.integers(-jitter, jitter + 1)) if jitter else 0
+        angles.append(int(round(blade * pitch)) + shift)
+    for blade, angle in (fixed or {}).items():
+        angles[blade] = angle
+    return [angle % 65536 for angle in angles]
+
+
+def base_config(case):
+    config = {
+        "cfd_delay": 2, "cfd_fraction": 4, "holdoff": 32,
+        "period_min": 64_000, "period_max": 8_000_000, "lock_tolerance": 4096, "guard_shift": 1,
+        "threshold": 200, "half_pitch": None,
+    }
+    config.update(case.get("registers", {}))
+    config["blades"] = case["blades"]
+    config["probe_angles"] = list(PROBE_ANGLES[0]) + list(PROBE_ANGLES[1])
+    if config["half_pitch"] is None:
+        config["half_pitch"] = [(3 * 65536) // (8 * blades) for blades in case["blades"]]
+    return config
+
+
+def register_writes(config, blade_angles, load_tables):
+    writes = [
+        (REG_CFD, config["cfd_delay"] | (config["cfd_fraction"] << 4) | (config["holdoff"] << 8)),
+        (REG_PERIOD_MIN, config["period_min"]),
+        (REG_PERIOD_MAX, config["period_max"]),
+        (REG_LOCK_TOLERANCE, config["lock_tolerance"]),
+        (REG_GUARD_SHIFT, config["guard_shift"]),
+        (REG_BLADE_COUNT, config["blades"][0] | (config["blades"][1] << 8)),
+        (REG_HALF_PITCH, config["half_pitch"][0]),
+        (REG_HALF_PITCH + 1, config["half_pitch"][1]),
+    ]
+    writes += [(REG_PROBE_ANGLE + g, angle) for g, angle in enumerate(config["probe_angles"])]
+    writes += [(REG_THRESHOLD + k, config["threshold"]) for k in range(18)]
+    for stage in range(2 if load_tables else 0):
+        writes += [(REG_BLADE_ANGLE + 128 * stage + blade, angle) for blade, angle in enumerate(blade_angles[stage])]
+    writes += [(REG_TABLES_VALID, 1), (REG_CONTROL, 3)]
+    return writes
+
+
+def vibration(case, stage, blade, probe, revolution):
+    amplitude, order, phase, step = case["vibration"](stage, blade)
+    theta = 2.0 * math.pi * PROBE_ANGLES[stage][probe] / 65536.0
+    return amplitude * math.sin(order * theta + phase + step * revolution)
+
+
+def ideal_fit(case, stage, blade, revolution):
+    amplitude, order, phase, step = case["vibration"](stage, blade)
+    return order, amplitude * 256.0, (phase + step * revolution) % (2.0 * math.pi) * 65536.0 / (2.0 * math.pi)
+
+
+def build_pulses(case, blade_angles):
+    pulses = [[] for _ in range(18)]
+    limit = case["samples"] * 256
+    if case.get("no_pulses"):
+        return pulses
+    for stage in range(2):
+        profile = case["profiles"][stage]
+        start = case["spool_start"][stage]
+        total = profile_turns(profile)
+        for turn in range(int(math.floor(total)) + 1):
+            opr_time = int(round(turn_time(profile, start, turn) * 256))
+            if (stage, turn) not in case.get("missing_opr", ()):
+                pulses[OPR_CHANNELS[stage]].append((opr_time, 700))
+            for blade, angle in enumerate(blade_angles[stage]):
+                for probe in range(PROBES):
+                    if (stage, turn, blade, probe) in case.get("missing", ()):
+                        continue
+                    turns = turn + (angle + PROBE_ANGLES[stage][probe]) / 65536.0
+                    if turns > total:
+                        continue
+                    peak = turn_time(profile, start, turns) + vibration(case, stage, blade, probe, turn)
+                    pulses[probe + 9 * stage].append((int(round(peak * 256)), 560 + 16 * (blade % 12)))
+
+    # extra pulses and reference glitches
+    for stage, probe, turn, blade, pitches in case.get("extra", ()):
+        blades = len(blade_angles[stage])
+        angle = blade_angles[stage][blade] + PROBE_ANGLES[stage][probe] + pitches * 65536 / blades
+        peak = turn_time(case["profiles"][stage], case["spool_start"][stage], turn + angle / 65536.0)
+        pulses[probe + 9 * stage].append((int(round(peak * 256)), 640))
+    for stage, turn in case.get("opr_glitch", ()):
+        peak = turn_time(case["profiles"][stage], case["spool_start"][stage], turn)
+        pulses[OPR_CHANNELS[stage]].append((int(round(peak * 256)), 700))
+    return [sorted(pulse for pulse in channel if 0 < pulse[0] < limit) for channel in pulses]
+
+
+def simulate(case):
+    config = base_config(case)
+    blade_angles = case["blade_angles"]
+    coefficients = [coefficient_words(stage) for stage in range(2)]
+    case["pulses"] = build_pulses(case, blade_angles)
+    adc = waveform(case)
+
+    # segments between core resets
+    resets = [sample for sample, code, _ in case["actions"] if code == ACTION_CORE_RESET]
+    bounds = [0] + resets + [case["samples"]]
+    sweeps = []
+    core = None
+    for first, last in zip(bounds[:-1], bounds[1:]):
+        end = last if last in resets else last + TAIL_SAMPLES
+        core = Core(config, coefficients, blade_angles, first)
+        arrivals = []
+        for channel in range(18):
+            for sample, time in detect(adc[channel, first:last], config["threshold"], config["cfd_fraction"],
+                                       config["cfd_delay"], config["holdoff"]):
+                arrivals.append((sample, channel, time))
+        arrivals.sort(key=lambda item: (item[0], item[1] not in OPR_CHANNELS, item[1]))
+        core.run(arrivals, last, end)
+        for sweep in core.sweeps:
+            sweep["core"] = core
+            sweep["end"] = end
+        sweeps += core.sweeps
+    return config, blade_angles, coefficients, sweeps, core
+
+
+def expected_stream(case, sweeps, limit):
+    # Records leave one a cycle (half a sample) while res_ready is high. Ready changes lie far from sweeps.
+    changes = sorted((sample, arg) for sample, code, arg in case["actions"] if code == ACTION_READY)
+    mbist = [sample for sample, code, _ in case["actions"] if code == ACTION_MBIST]
+
+    def ready_from(sample):
+        level = 1
+        for when, value in changes:
+            if when <= sample:
+                level = value
+        if level:
+            return sample
+        later = [when for when, value in changes if when > sample and value]
+        return later[0] if later else math.inf
+
+    queue = []
+    pending = {}
+    stream_free = 0
+    for sweep in sweeps:
+        if sweep["finish"] >= sweep["end"] or sweep["finish"] >= limit:
+            continue
+        if mbist and sweep["start"] >= mbist[0]:
+            continue
+        stage = sweep["stage"]
+        sweep["overrun"] = False
+        sweep["skipped"] = False
+        earlier = pending.get(stage)
+        if earlier is not None and earlier["drained"] > sweep["start"]:
+            sweep["overrun"] = True
+            earlier["skipped"] = True
+            sweep["core"].count(OVERRUN)
+        blades = case["blades"][stage]
+        sweep["drained"] = ready_from(max(sweep["finish"], stream_free)) + blades // 2 + 1
+        stream_free = sweep["drained"]
+        pending[stage] = sweep
+        queue.append(sweep)
+
+    records = []
+    for sweep in queue:
+        core = sweep["core"]
+        attribute = ATTR_TRUNCATE if mbist and sweep["finish"] >= mbist[0] else 0
+        for blade in range(case["blades"][sweep["stage"]]):
+            word = core.record(sweep, blade) | (int(sweep["overrun"]) << 62)
+            if sweep["skipped"]:
+                # The record on offer when the overrun came may still be taken.
+                if blade == 0:
+                    records.append((word, ATTR_OPTIONAL))
+                continue
+            records.append((word, attribute))
+    return records
+
+
+def report_fit(case, sweeps):
+    for sweep in sweeps:
+        core = sweep["core"]
+        amplitude_error = []
+        order_hits = 0
+        blades = case["blades"][sweep["stage"]]
+        profile = case["profiles"][sweep["stage"]]
+        start = case["spool_start"][sweep["stage"]]
+        turn = min(range(int(profile_turns(profile)) + 1),
+                   key=lambda index: abs(turn_time(profile, start, index) - sweep["opened"]))
+        for blade in range(blades):
+            word = core.record(sweep, blade)
+            order, amplitude, _ = ideal_fit(case, sweep["stage"], blade, turn)
+            if ((word >> 49) & 31) + 1 == order:
+                order_hits += 1
+            amplitude_error.append(abs(((word >> 33) & 0xFFFF) - amplitude))
+        print(f"  sweep stage {sweep['stage']} start {sweep['start']}: order found on {order_hits}/{blades}, "
+              f"amplitude error mean {np.mean(amplitude_error):.1f}/256 sample")
+
+
+def write_hex(path, generator, header, sections):
+    lines = [f"// generated by {generator}"]
+    lines += [f"{value & ((1 << 64) - 1):016x}" for value in header]
+    for title, words in sections:
+        lines.append(f"// {title}")
+        lines += [f"{value & ((1 << 64) - 1):016x}" for value in words]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_case(name):
+    case = CASES_BY_NAME[name]()
+    config, blade_angles, _, sweeps, core = simulate(case)
+    records = expected_stream(case, sweeps, case["samples"] + TAIL_SAMPLES)
+    writes = register_writes(config, blade_angles, case.get("load_tables", True))
+    actions = [(code << 56) | ((arg & 0xFFFF) << 40) | sample for sample, code, arg in sorted(case["actions"])]
+    pulse_words = []
+    channel_start = []
+    for pulses in case["pulses"]:
+        channel_start.append(len(pulse_words))
+        pulse_words += [(amplitude << 48) | time for time, amplitude in pulses]
+    channel_start.append(len(pulse_words))
+    record_words = []
+    for word, attribute in records:
+        record_words += [word, attribute]
+    counters = core.counters if case.get("check_counters", True) else []
+
+    header = [len(writes), len(actions), len(pulse_words), len(records), case["baseline"], case["noise_mask"],
+              case["seed"], case["rise"], case["fall"], case["samples"], len(counters),
+              int(case.get("load_tables", True))]
+    header += [0] * (16 - len(header))
+    header += channel_start
+    header += [0] * (HEADER_WORDS - len(header))
+    sections = [
+        ("register writes {addr, data}", [(address << 32) | data for address, data in writes]),
+        ("actions {code, arg, sample}", actions),
+        ("pulses per channel {amplitude, peak time}", pulse_words),
+        ("expected records {record, attribute}", record_words),
+        ("expected counters", counters),
+    ]
+    os.makedirs(CASES, exist_ok=True)
+    write_hex(os.path.join(CASES, f"{name}.hex"), f"model/btt_model.py {name}", header, sections)
+    print(f"{name}: {len(pulse_words)} pulses, {len(sweeps)} sweeps, {len(records)} records, counters {counters}")
+    report_fit(case, [sweep for sweep in sweeps if sweep["finish"] < sweep["end"]])
+
+
+def write_coefficients():
+    writes = []
+    for stage in range(2):
+        words = coefficient_words(stage)
+        for order in range(ORDERS):
+            for probe in range(PROBES):
+                index = stage * 256 + order * 8 + probe
+                value = pack_coefficient(words[order, probe])
+                writes.append(((REG_COEFFICIENT + 2 * index) << 32) | (value & 0xFFFFFFFF))
+                writes.append(((REG_COEFFICIENT + 2 * index + 1) << 32) | (value >> 32))
+    os.makedirs(CASES, exist_ok=True)
+    write_hex(os.path.join(CASES, "coefficients.hex"), "model/btt_model.py coefficients", [len(writes)],
+              [("register writes {addr, data}", writes)])
+
+
+def write_signatures():
+    signatures = mbist_signatures()
+    for number, value in enumerate(signatures):
+        print(f"SRAM {number:2d} {BIST_SRAMS[number][0]}x{BIST_SRAMS[number][1]} signature 0x{value:04x}")
+    os.makedirs(CASES, exist_ok=True)
+    write_hex(os.path.join(CASES, "mbist_signatures.hex"), "model/btt_model.py signatures", [], [("SRAM 0 to 17", signatures)])
+
+
+# SCENARIOS
+
+def full_load():
+    # Both spools at 60,000 rpm. The stage 1 sweep is queued behind the stage 0 sweep.
+    blades = 128
+    period = 77_500                     # 60,000 rpm at 77.5 MS/s
+    return {
+        "blades": [blades, blades],
+        "blade_angles": [blade_angle_table(blades, 40, 11), blade_angle_table(blades, 40, 15)],
+        "profiles": [[(2.9, period, period)], [(2.9, period, period)]],
+        "spool_start": [400, 1300],
+        "vibration": lambda stage, blade: (0.4 + 0.02 * (blade % 50), 3 + (blade * 7 + stage) % 26,
+                                           0.05 * blade, 0.0),
+        "samples": 2 * period + period // 2 + 1300 + 4200,
+        "baseline": 64, "noise_mask": 7, "seed": 0xACE1, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
+def idle():
+    # ADC noise below the threshold and no reference pulses. The tables are left unloaded.
+    return {
+        "blades": [128, 128],
+        "blade_angles": [blade_angle_table(128, 0, 0), blade_angle_table(128, 0, 0)],
+        "profiles": [[(1, 1, 1)], [(1, 1, 1)]],
+        "spool_start": [0, 0],
+        "vibration": lambda stage, blade: (0.0, 1, 0.0, 0.0),
+        "samples": 6000,
+        "baseline": 64, "noise_mask": 127, "seed": 0x1D2B, "rise": 8, "fall": 12,
+        "actions": [], "no_pulses": True, "load_tables": False,
+    }
+
+
+FAST_REGISTERS = {"period_min": 1500, "period_max": 6000, "lock_tolerance": 300}
+
+
+def dr_phase():
+    # Spool 0 accelerates and spool 1 decelerates. Blade 0 of stage 0 passes probe 0 and blade 8 of
+    # stage 1 passes probe 6 within a sample of the reference pulse, on either side of it from one
+    # revolution to the next.
+    return {
+        "blades": [15, 13],
+        "blade_angles": [blade_angle_table(15, 60, 21, {0: 3}),
+                         blade_angle_table(13, 60, 22, {8: 65532 - 26561})],
+        "profiles": [[(9.5, 3600, 3505)], [(9.5, 2700, 2795)]],
+        "spool_start": [200, 700],
+        "registers": FAST_REGISTERS,
+        "vibration": lambda stage, blade: (1.5 if blade == 8 * stage else 0.6 + 0.1 * (blade % 5),
+                                           2 + (3 * blade + 5 * stage) % 20, 0.3 * blade,
+                                           1.9 if blade == 8 * stage else 0.2),
+        "missing": {(0, 4, 6, 3), (1, 5, 2, 0)},
+        "extra": [(0, 2, 5, 4, 0.5), (1, 3, 6, 3, 0.25)],
+        "samples": 30_000,
+        "baseline": 80, "noise_mask": 15, "seed": 0x5EED, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
+def dr_stream():
+    # Spool 1 turns 1.5 times as fast as spool 0. The stream stalls across two stage 1 sweeps and one of
+    # stage 0, so the second stage 1 sweep overruns the first.
+    return {
+        "blades": [12, 10],
+        "blade_angles": [blade_angle_table(12, 50, 31), blade_angle_table(10, 50, 32)],
+        "profiles": [[(10.2, 3000, 3000)], [(15.2, 2000, 2000)]],
+        "spool_start": [300, 1300],
+        "registers": FAST_REGISTERS,
+        "vibration": lambda stage, blade: (0.8 + 0.1 * (blade % 4), 1 + (5 * blade + 3 * stage) % 24,
+                                           0.4 * blade, 0.3),
+        "samples": 31_000,
+        "baseline": 64, "noise_mask": 7, "seed": 0x3C1A, "rise": 8, "fall": 12,
+        "actions": [(16_000, ACTION_READY, 0), (19_000, ACTION_READY, 1)],
+    }
+
+
+def dr_opr():
+    # A core reset in mid-revolution, two reference glitches and a missing reference pulse on spool 0,
+    # and spool 1 slowed below the minimum speed for about three turns.
+    registers = dict(FAST_REGISTERS, period_max=4890)
+    return {
+        "blades": [12, 10],
+        "blade_angles": [blade_angle_table(12, 50, 41), blade_angle_table(10, 50, 42)],
+        "profiles": [[(15.6, 3000, 3000)], [(8.1, 2600, 2600), (2.9, 5600, 5600), (6, 2600, 2600)]],
+        "spool_start": [300, 800],
+        "registers": registers,
+        "vibration": lambda stage, blade: (0.8 + 0.1 * (blade % 4), 1 + (7 * blade + stage) % 30,
+                                           0.5 * blade, 0.0),
+        "missing_opr": {(0, 10)},
+        "opr_glitch": [(0, 7.4), (0, 8.7)],
+        "samples": 47_000,
+        "baseline": 64, "noise_mask": 7, "seed": 0x7A11, "rise": 8, "fall": 12,
+        "actions": [(10_800, ACTION_CORE_RESET, 0)],
+    }
+
+
+def dr_mbist():
+    # BIST started through the TAP while a 64-blade sweep of stage 0 is in progress.
+    return {
+        "blades": [64, 10],
+        "blade_angles": [blade_angle_table(64, 20, 51), blade_angle_table(10, 50, 52)],
+        "profiles": [[(3.3, 9000, 9000)], [(11.5, 2600, 2600)]],
+        "spool_start": [300, 800],
+        "registers": dict(FAST_REGISTERS, period_max=12_000, lock_tolerance=900),
+        "vibration": lambda stage, blade: (0.7 + 0.1 * (blade % 4), 1 + (3 * blade + stage) % 30,
+                                           0.2 * blade, 0.0),
+        "samples": 29_000,
+        "baseline": 64, "noise_mask": 7, "seed": 0x2B2B, "rise": 8, "fall": 12,
+        "actions": [(22_815, ACTION_MBIST, 0)],
+        "check_counters": False,
+    }
+
+
+CASES_BY_NAME = {"full_load": full_load, "idle": idle, "dr_phase": dr_phase, "dr_stream": dr_stream,
+                 "dr_opr": dr_opr, "dr_mbist": dr_mbist}
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: btt_model.py SCENARIO | coefficients | signatures | all")
+        print("scenarios: " + " ".join(CASES_BY_NAME))
+        return 2
+    target = argv[1]
+    if target in ("coefficients", "all"):
+        write_coefficients()
+    if target in ("signatures", "all"):
+        write_signatures()
+    for name in CASES_BY_NAME:
+        if target in (name, "all"):
+            write_case(name)
+    if target not in CASES_BY_NAME and target not in ("coefficients", "signatures", "all"):
+        print(f"unknown scenario {target}")
+        return 2
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

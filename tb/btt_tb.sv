@@ -1,0 +1,512 @@
+// Top-level testbench that plays the reference model's cases and checks the stream and counters.
+module btt_tb;
+  import btt_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         hclk = 1'b0;
+  logic         hrst_n;
+  logic         tck = 1'b0;
+  logic         trst_n;
+
+  // ADC CHANNELS
+  logic [179:0] adc_data;
+  logic         adc_valid;
+
+  // RESULT STREAM
+  logic [63:0]  res_data;
+  logic         res_valid;
+  logic         res_ready;
+
+  // REGISTER PORT
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // SCAN
+  logic [15:0]  scan_in;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_out;
+
+  // JTAG
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+
+  btt_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hrst_n(hrst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .adc_data(adc_data),
+    .adc_valid(adc_valid),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_in(scan_in),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_out(scan_out),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  `include "btt_access.svh"
+
+  // CASE FILE LAYOUT
+  localparam int CASE_WORDS = 32768;
+  localparam int HEADER_WORDS = 48;
+  localparam int CHANNEL_START = 16;           // 19 pulse offsets, one per channel and the end
+  localparam int TAIL_SAMPLES = 1500;          // run on after the last sample
+  localparam int STREAM_LEAD = 64;             // cycles from a sweep's start to its first record
+  localparam int BIST_POLLS = 400;
+
+  localparam int ACTION_READY = 1;
+  localparam int ACTION_CORE_RESET = 2;
+  localparam int ACTION_MBIST = 3;
+
+  localparam logic [1:0] ATTR_OPTIONAL = 2'b01;
+  localparam logic [1:0] ATTR_TRUNCATE = 2'b10;
+
+  logic [63:0]  case_words [CASE_WORDS];
+  logic [63:0]  coefficient_words [1025];
+  logic [63:0]  signature_words [18];
+
+  int           write_count;
+  int           action_count;
+  int           pulse_count;
+  int           record_count;
+  int           counter_count;
+  int           write_base;
+  int           action_base;
+  int           pulse_base;
+  int           record_base;
+  int           counter_base;
+
+  // BENCH STATE
+  string        test_name;
+  real          period_ns;
+  int           failures;
+  longint       cycle;
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 6.4516;
+    end
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  always #10ns hclk = ~hclk;
+  always #20ns tck = ~tck;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // FAILURES
+  task automatic fail(input string reason);
+    failures++;
+    $display("[%0t] MISMATCH %s", $time, reason);
+  endtask
+
+  // ADC STIMULUS
+  // Samples change on the falling edge of clk, one every second cycle, while sample_index < sample_limit.
+  longint       sample_index;
+  longint       sample_limit;
+  logic         adc_run;
+  logic         adc_phase;
+  logic [15:0]  lfsr;
+  int           pulse_next [18];
+
+  function automatic longint pulse_time(input int index);
+    return longint'(case_words[pulse_base + index][47:0]);
+  endfunction
+
+  function automatic longint pulse_amplitude(input int index);
+    return longint'(case_words[pulse_base + index][59:48]);
+  endfunction
+
+  task automatic drive_sample();
+    longint now;
+    longint rise;
+    longint fall;
+    longint offset;
+    longint level;
+    int     last;
+    now = sample_index * 256;
+    rise = longint'(case_words[7]) * 256;
+    fall = longint'(case_words[8]) * 256;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      last = int'(case_words[CHANNEL_START + channel + 1]);
+      while (pulse_next[channel] < last && pulse_time(pulse_next[channel]) + fall <= now) begin
+        pulse_next[channel]++;
+      end
+      level = longint'(case_words[4]) + longint'(16'(lfsr >> (channel % 8)) & 16'(case_words[5]));
+      for (int index = pulse_next[channel]; index < last && pulse_time(index) - rise < now; index++) begin
+        offset = now - pulse_time(index);
+        if (offset <= 0) begin
+          level += (pulse_amplitude(index) * (rise + offset)) / rise;
+        end else if (offset < fall) begin
+          level += (pulse_amplitude(index) * (fall - offset)) / fall;
+        end
+      end
+      adc_data[10 * channel +: 10] = (level > 1023) ? 10'd1023 : 10'(level);
+    end
+    lfsr = lfsr[0] ? ((lfsr >> 1) ^ 16'hB400) : (lfsr >> 1);
+  endtask
+
+  always @(negedge clk) begin
+    if (adc_run) begin
+      if (!adc_phase && sample_index < sample_limit) begin
+        drive_sample();
+        adc_valid = 1'b1;
+        sample_index++;
+      end else begin
+        adc_valid = 1'b0;
+      end
+      adc_phase = ~adc_phase;
+    end
+  end
+
+  // STREAM CHECK
+  int           record_next;
+  int           records_taken;
+  longint       first_record_cycle;
+  longint       last_record_cycle;
+  realtime      first_record_time;
+  realtime      last_record_time;
+
+  function automatic logic [63:0] expected_record(input int index);
+    return case_words[record_base + 2 * index];
+  endfunction
+
+  function automatic logic [1:0] expected_attribute(input int index);
+    return case_words[record_base + 2 * index + 1][1:0];
+  endfunction
+
+  // Amplitude may differ by 2 and phase by 4 (modulo a turn). Every other field must be equal.
+  function automatic bit record_matches(input logic [63:0] actual, input logic [63:0] expected);
+    int          amplitude_error;
+    logic [15:0] phase_error;
+    amplitude_error = int'(actual[48:33]) - int'(expected[48:33]);
+    phase_error = actual[32:17] - expected[32:17];
+    return actual[63:49] == expected[63:49] && actual[16:0] == expected[16:0]
+           && amplitude_error <= 2 && amplitude_error >= -2
+           && (phase_error <= 16'd4 || phase_error >= 16'hFFFC);
+  endfunction
+
+  function automatic string describe(input logic [63:0] word);
+    return $sformatf("flag %0b overrun %0b stage %0d blade %0d order %0d amplitude %0d phase %0d frequency %0d",
+                     word[63], word[62], word[61], word[60:54], word[53:49] + 1, word[48:33], word[32:17],
+                     word[16:0]);
+  endfunction
+
+  // An optional record is skipped unless the record taken is for its stage and blade.
+  task automatic take_record(input logic [63:0] word);
+    while (record_next < record_count && (expected_attribute(record_next) & ATTR_OPTIONAL) != 0
+           && word[61:54] != expected_record(record_next)[61:54]) begin
+      record_next++;
+    end
+    if (record_next >= record_count) begin
+      fail($sformatf("record %0d not expected: %s", records_taken, describe(word)));
+    end else begin
+      if (!record_matches(word, expected_record(record_next))) begin
+        fail($sformatf("record %0d: %s, expected %s", records_taken, describe(word),
+                       describe(expected_record(record_next))));
+      end
+      record_next++;
+    end
+    if (records_taken == 0) begin
+      first_record_cycle = cycle;
+      first_record_time = $realtime;
+    end
+    last_record_cycle = cycle;
+    last_record_time = $realtime;
+    records_taken++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1) begin
+      take_record(res_data);
+    end
+  end
+
+  task automatic check_stream_end();
+    int missing;
+    missing = 0;
+    for (int index = record_next; index < record_count; index++) begin
+      if ((expected_attribute(index) & (ATTR_OPTIONAL | ATTR_TRUNCATE)) == 0) begin
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("%0d of %0d expected records never arrived, next %s", missing, record_count,
+                     describe(expected_record(record_next))));
+    end
+  endtask
+
+  // CASE LOADING
+  task automatic load_case(input string name);
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      case_words[index] = '0;
+    end
+    $readmemh($sformatf("tests/cases/%s.hex", name), case_words);
+    $readmemh("tests/cases/coefficients.hex", coefficient_words);
+    $readmemh("tests/cases/mbist_signatures.hex", signature_words);
+    write_count = int'(case_words[0]);
+    action_count = int'(case_words[1]);
+    pulse_count = int'(case_words[2]);
+    record_count = int'(case_words[3]);
+    counter_count = int'(case_words[10]);
+    write_base = HEADER_WORDS;
+    action_base = write_base + write_count;
+    pulse_base = action_base + action_count;
+    record_base = pulse_base + pulse_count;
+    counter_base = record_base + 2 * record_count;
+    if (case_words[9] == 0 || coefficient_words[0] != 1024) begin
+      fail($sformatf("case files for %s missing or empty", name));
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic load_coefficients();
+    for (int index = 1; index <= 1024; index++) begin
+      host_write(coefficient_words[index][43:32], coefficient_words[index][31:0]);
+    end
+  endtask
+
+  task automatic write_registers(input bit registers_only);
+    logic [11:0] addr;
+    for (int index = 0; index < write_count; index++) begin
+      addr = case_words[write_base + index][43:32];
+      if (!registers_only || addr < REG_COEFFICIENT) begin
+        host_write(addr, case_words[write_base + index][31:0]);
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int index = 0; index < counter_count; index++) begin
+      host_read(REG_COUNTER + 12'(index), value);
+      if (value != case_words[counter_base + index][31:0]) begin
+        fail($sformatf("counter %0d reads %0d, expected %0d", index, value, case_words[counter_base + index][31:0]));
+      end
+    end
+  endtask
+
+  // ACTIONS
+  task automatic core_reset();
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    #60ns;
+    rst_n = 1'b1;
+    repeat (8) @(negedge hclk);
+    write_registers(1'b1);
+  endtask
+
+  // BIST from the TAP in mid-sweep. TABLES_VALID must read 0 once it is done.
+  task automatic mbist_run();
+    logic [511:0] captured;
+    logic [31:0]  value;
+    int           polls;
+    tap_shift_ir(IR_MBIST_CTRL);
+    tap_shift_dr(20, 512'd1, captured);
+    polls = 0;
+    do begin
+      tap_shift_dr(20, 512'd1, captured);
+      polls++;
+    end while (captured[1] !== 1'b1 && polls < BIST_POLLS);
+    if (captured[1] !== 1'b1) begin
+      fail("BIST done never rose");
+    end
+    if (captured[19:2] !== '0) begin
+      fail($sformatf("BIST fail flags 0x%05h", captured[19:2]));
+    end
+    tap_shift_ir(IR_MBIST_SIG);
+    tap_shift_dr(288, '0, captured);
+    for (int sram = 0; sram < 18; sram++) begin
+      if (captured[16 * sram +: 16] !== signature_words[sram][15:0]) begin
+        fail($sformatf("SRAM %0d signature 0x%04h, expected 0x%04h", sram, captured[16 * sram +: 16],
+                       signature_words[sram][15:0]));
+      end
+    end
+    tap_shift_ir(IR_MBIST_CTRL);
+    tap_shift_dr(20, '0, captured);
+    host_read(REG_TABLES_VALID, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("TABLES_VALID reads %0d after BIST", value));
+    end
+  endtask
+
+  // Samples stop at the next core reset, so the core's sample count restarts on a known sample.
+  function automatic longint next_stop(input int from);
+    for (int index = from; index < action_count; index++) begin
+      if (case_words[action_base + index][63:56] == 8'(ACTION_CORE_RESET)) begin
+        return longint'(case_words[action_base + index][39:0]);
+      end
+    end
+    return longint'(case_words[9]);
+  endfunction
+
+  // SCENARIO RUN
+  realtime      stimulus_start;
+  realtime      stimulus_end;
+
+  task automatic run_case(input string name);
+    logic [63:0] action;
+    logic [31:0] status;
+    load_case(name);
+    deadline = $realtime + 1ms + action_count * 200us
+               + (case_words[9] + TAIL_SAMPLES) * 2.5 * period_ns * 1ns;
+    if (case_words[11][0]) begin
+      load_coefficients();
+    end
+    write_registers(1'b0);
+
+    lfsr = 16'(case_words[6]);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      pulse_next[channel] = int'(case_words[CHANNEL_START + channel]);
+    end
+    sample_limit = next_stop(0);
+    adc_run = 1'b1;
+    stimulus_start = $realtime;
+    $display("%s: samples from %0t, cycle %0d", name, $time, cycle);
+
+    for (int index = 0; index < action_count; index++) begin
+      action = case_words[action_base + index];
+      wait (sample_index >= longint'(action[39:0]));
+      case (int'(action[63:56]))
+        ACTION_READY: res_ready = action[40];
+        ACTION_CORE_RESET: begin
+          core_reset();
+          sample_limit = next_stop(index + 1);
+        end
+        ACTION_MBIST: mbist_run();
+        default: fail($sformatf("unknown action %0d", action[63:56]));
+      endcase
+    end
+
+    wait (sample_index >= longint'(case_words[9]));
+    stimulus_end = $realtime;
+    repeat (2 * TAIL_SAMPLES) @(negedge clk);
+    adc_run = 1'b0;
+    adc_valid = 1'b0;
+
+    check_stream_end();
+    check_counters();
+    $display("%s: %0d records taken, %0d expected", name, records_taken, record_count);
+    if (name == "idle") begin
+      host_read(REG_STATUS, status);
+      if (status[1:0] != 2'b00 || status[2] != 1'b0) begin
+        fail($sformatf("STATUS 0x%02h while idle", status[7:0]));
+      end
+      $display("FIGURE idle_start_ns %0d", longint'(stimulus_start / 1ns));
+      $display("FIGURE idle_end_ns %0d", longint'(stimulus_end / 1ns));
+    end
+    if (name == "full_load" && records_taken > 0) begin
+      $display("FIGURE fit_cycles %0d", last_record_cycle - first_record_cycle + longint'(STREAM_LEAD));
+      $display("FIGURE sweep_start_ns %0d", longint'(first_record_time / 1ns - STREAM_LEAD * period_ns));
+      $display("FIGURE sweep_end_ns %0d", longint'(last_record_time / 1ns));
+    end
+  endtask
+
+  function automatic bit is_case(input string name);
+    return name == "full_load" || name == "idle" || name == "dr_phase" || name == "dr_stream"
+           || name == "dr_opr" || name == "dr_mbist";
+  endfunction
+
+  // WATCHDOG
+  realtime      deadline;
+
+  task automatic watchdog();
+    while ($realtime < deadline) begin
+      #10us;
+    end
+    $error("BENCH FAIL watchdog at %0t in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    bit known;
+    failures = 0;
+    cycle = 0;
+    record_next = 0;
+    records_taken = 0;
+    sample_index = 0;
+    sample_limit = 0;
+    adc_run = 1'b0;
+    adc_phase = 1'b0;
+
+    rst_n = 1'b0;
+    hrst_n = 1'b0;
+    trst_n = 1'b0;
+    adc_data = '0;
+    adc_valid = 1'b0;
+    res_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "full_load";
+    end
+    deadline = is_case(test_name) ? 2ms : 20ms;
+    fork
+      watchdog();
+    join_none
+
+    // RESETS
+    #100ns;
+    rst_n = 1'b1;
+    hrst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (8) @(negedge hclk);
+    tap_reset();
+
+    // TEST
+    if (is_case(test_name)) begin
+      run_case(test_name);
+    end else begin
+      run_access_test(test_name, known);
+      if (!known) begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    end
+
+    if (failures != 0 || access_failures != 0) begin
+      $error("BENCH FAIL %s: %0d checks failed", test_name, failures + access_failures);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
