@@ -1,0 +1,835 @@
+// Unit testbench of the blade indexer against a model of the revolution and numbering rules.
+`timescale 1ns / 1ps
+
+module blade_indexer_tb;
+
+  localparam longint unsigned MASK48 = 64'hFFFF_FFFF_FFFF;
+  localparam longint unsigned MASK31 = 64'h7FFF_FFFF;
+  localparam int REVOLUTIONS_0 = 11;
+  localparam int REVOLUTIONS_1 = 11;
+  localparam int MISSING_OPR = 4;               // spool 1 OPR that never comes
+  localparam int GLITCH_AFTER = 5;              // spool 0 OPR followed by a glitch
+  localparam int MISSED_REVOLUTION = 3;
+  localparam int TIE_REVOLUTION = 5;            // stage 0 pulse half way between blades 2 and 3
+  localparam int TIE_BLADE = 2;
+  localparam int LATE_OPR = 7;                  // spool 0 OPR 15% of a turn late
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.2258 clk = ~clk;
+
+  // SAMPLE COUNTER
+  logic        adc_phase;
+  logic [39:0] sample_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_phase <= 1'b0;
+      sample_count <= '0;
+    end else begin
+      adc_phase <= !adc_phase;
+      if (adc_phase) begin
+        sample_count <= sample_count + 40'd1;
+      end
+    end
+  end
+
+  // CONFIGURATION
+  bit                tables_loaded = 0;
+  logic              index_enable = 1'b1;
+  logic              tables_valid = 1'b1;
+  logic [23:0]       period_min;
+  logic [23:0]       period_max;
+  logic [23:0]       lock_tolerance;
+  logic [3:0]        guard_shift = 4'd1;
+  logic [1:0][7:0]   blade_count;
+  logic [1:0][15:0]  half_pitch;
+  logic [15:0][15:0] probe_angle;
+
+  // DUT
+  logic              arr_valid = 1'b0;
+  logic [4:0]        arr_channel = '0;
+  logic [47:0]       arr_time = '0;
+  logic              arr_ready;
+  logic              defl_req;
+  logic              defl_write;
+  logic [2:0]        defl_sram;
+  logic              defl_half;
+  logic [7:0]        defl_addr;
+  logic [31:0]       defl_wdata;
+  logic [31:0]       defl_rdata;
+  logic              defl_rvalid;
+  logic              store_busy = 1'b0;
+  logic              sweep_valid;
+  logic              sweep_stage;
+  logic              sweep_parity;
+  logic [31:0]       sweep_period;
+  logic              sweep_ready = 1'b1;
+  logic              angle_req = 1'b0;
+  logic [7:0]        angle_addr = '0;
+  logic [15:0]       angle_data;
+  logic              angle_valid;
+  logic              tbl_req = 1'b0;
+  logic              tbl_write = 1'b0;
+  logic [7:0]        tbl_addr = '0;
+  logic [15:0]       tbl_wdata = '0;
+  logic              tbl_ack;
+  logic [15:0]       tbl_rdata;
+  logic [1:0]        opr_reject;
+  logic [1:0]        lock_loss;
+  logic [1:0]        revolution_done;
+  logic [1:0]        locked;
+  logic              duplicate;
+  logic              unmatched;
+  logic              bist_hold = 1'b0;
+  logic              mem_idle;
+  logic              bist_done;
+  logic              bist_fail;
+  logic [15:0]       bist_signature;
+
+  blade_indexer dut (
+    .clk(clk),
+    .bist_clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .arr_valid(arr_valid),
+    .arr_channel(arr_channel),
+    .arr_time(arr_time),
+    .arr_ready(arr_ready),
+    .sample_count(sample_count),
+    .index_enable(index_enable),
+    .tables_valid(tables_valid),
+    .period_min(period_min),
+    .period_max(period_max),
+    .lock_tolerance(lock_tolerance),
+    .guard_shift(guard_shift),
+    .blade_count(blade_count),
+    .half_pitch(half_pitch),
+    .probe_angle(probe_angle),
+    .defl_req(defl_req),
+    .defl_write(defl_write),
+    .defl_sram(defl_sram),
+    .defl_half(defl_half),
+    .defl_addr(defl_addr),
+    .defl_wdata(defl_wdata),
+    .defl_rdata(defl_rdata),
+    .defl_rvalid(defl_rvalid),
+    .store_busy(store_busy),
+    .sweep_valid(sweep_valid),
+    .sweep_stage(sweep_stage),
+    .sweep_parity(sweep_parity),
+    .sweep_period(sweep_period),
+    .sweep_ready(sweep_ready),
+    .angle_req(angle_req),
+    .angle_addr(angle_addr),
+    .angle_data(angle_data),
+    .angle_valid(angle_valid),
+    .tbl_req(tbl_req),
+    .tbl_write(tbl_write),
+    .tbl_addr(tbl_addr),
+    .tbl_wdata(tbl_wdata),
+    .tbl_ack(tbl_ack),
+    .tbl_rdata(tbl_rdata),
+    .opr_reject(opr_reject),
+    .lock_loss(lock_loss),
+    .revolution_done(revolution_done),
+    .locked(locked),
+    .duplicate(duplicate),
+    .unmatched(unmatched),
+    .bist_hold(bist_hold),
+    .mem_idle(mem_idle),
+    .bist_en(1'b0),
+    .bist_start(1'b0),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .bist_signature(bist_signature)
+  );
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20) begin
+        $display("FAIL at %0t: %s", $time, what);
+      end
+    end
+  endfunction
+
+  // DEFLECTION STORE MODEL
+  // Reads return exactly 3 cycles after the request; writes land at once.
+  logic [63:0] store [8][256];
+  logic [2:0]  read_valid;
+  logic [31:0] read_data [3];
+
+  assign defl_rvalid = read_valid[2];
+  assign defl_rdata = read_data[2];
+
+  initial begin
+    foreach (store[sram, addr]) begin
+      store[sram][addr] = '0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[1:0], defl_req && !defl_write};
+      read_data[1] <= read_data[0];
+      read_data[2] <= read_data[1];
+      read_data[0] <= defl_half ? store[defl_sram][defl_addr][63:32] : store[defl_sram][defl_addr][31:0];
+      if (defl_req && defl_write) begin
+        if (defl_wdata != 32'd0) begin
+          check(!(defl_half ? store[defl_sram][defl_addr][63] : store[defl_sram][defl_addr][31]),
+                "write over a valid half word");
+        end
+        if (defl_half) begin
+          store[defl_sram][defl_addr][63:32] <= defl_wdata;
+        end else begin
+          store[defl_sram][defl_addr][31:0] <= defl_wdata;
+        end
+      end
+    end
+  end
+
+  // SCENARIO TABLES
+  logic [15:0] blade_angle [2][128];
+  int          pulse_seed = 1;
+
+  function automatic int jitter(input int range);
+    pulse_seed = (pulse_seed * 1103515245 + 12345) & 32'h7FFF_FFFF;
+    return ((pulse_seed >>> 8) % (2 * range + 1)) - range;
+  endfunction
+
+  // REFERENCE MODEL
+  bit               ref_seeded [2];
+  bit               ref_locked [2];
+  bit               ref_parity [2];
+  bit               ref_prev_valid [2];
+  longint unsigned  ref_last [2];
+  longint unsigned  ref_prev [2];
+  longint unsigned  ref_p256 [2];
+  longint unsigned  ref_rate [2];
+  longint unsigned  ref_period [2];
+  bit [31:0]        ref_mem [2][2][128][8];
+  bit               ref_carry_valid [2][8];
+  int               ref_carry_blade [2][8];
+  longint unsigned  ref_carry_time [2][8];
+  int               ref_carried = 0;
+  int               ref_previous = 0;
+  int               ref_duplicates = 0;
+  int               ref_unmatched = 0;
+  int               ref_rejects [2] = '{0, 0};
+  int               ref_losses [2] = '{0, 0};
+  int               ref_revolutions [2] = '{0, 0};
+  int               dut_duplicates = 0;
+  int               dut_unmatched = 0;
+  int               dut_rejects [2] = '{0, 0};
+  int               dut_losses [2] = '{0, 0};
+  int               dut_revolutions [2] = '{0, 0};
+
+  typedef struct {
+    bit              stage;
+    bit              parity;
+    longint unsigned period;
+  } sweep_t;
+
+  sweep_t expected_sweeps [$];
+
+  function automatic void ref_write(input int stage, input bit parity, input int blade, input int probe,
+                                    input longint unsigned value);
+    if (ref_mem[stage][parity][blade][probe][31]) begin
+      ref_duplicates++;
+    end else begin
+      ref_mem[stage][parity][blade][probe] = {1'b1, value[30:0]};
+    end
+  endfunction
+
+  function automatic void ref_discard(input int stage);
+    for (int blade = 0; blade < 128; blade++) begin
+      for (int probe = 0; probe < 8; probe++) begin
+        ref_mem[stage][ref_parity[stage]][blade][probe] = '0;
+      end
+    end
+    for (int probe = 0; probe < 8; probe++) begin
+      ref_carry_valid[stage][probe] = 0;
+    end
+  endfunction
+
+  function automatic void ref_opr(input int spool, input longint unsigned opr_time);
+    longint unsigned distance;
+    longint unsigned samples;
+    bit              in_window;
+    distance = (opr_time - ref_last[spool]) & MASK48;
+    if (distance > 64'hFFFF_FFFF) begin
+      distance = 64'hFFFF_FFFF;
+    end
+    samples = distance >> 8;
+    if (!ref_seeded[spool]) begin
+      ref_last[spool] = opr_time;
+      ref_seeded[spool] = 1;
+      return;
+    end
+    in_window = (samples >= period_min) && (samples <= period_max);
+    if (ref_locked[spool]) begin
+      in_window = in_window && (samples <= ref_period[spool] + lock_tolerance) && (samples + lock_tolerance >= ref_period[spool]);
+    end
+    if (in_window) begin
+      ref_revolutions[spool]++;
+      if (ref_locked[spool]) begin
+        expected_sweeps.push_back('{spool[0], ref_parity[spool], distance});
+      end
+      ref_period[spool] = samples;
+      ref_p256[spool] = distance;
+      ref_rate[spool] = (64'd1 << 48) / distance;
+      if (ref_rate[spool] > 64'h3FFF_FFFF) begin
+        ref_rate[spool] = 64'h3FFF_FFFF;
+      end
+      ref_prev[spool] = ref_last[spool];
+      ref_last[spool] = opr_time;
+      ref_prev_valid[spool] = ref_locked[spool];
+      ref_parity[spool] = !ref_parity[spool];
+      ref_locked[spool] = 1;
+      for (int probe = 0; probe < 8; probe++) begin
+        if (ref_carry_valid[spool][probe]) begin
+          ref_carry_valid[spool][probe] = 0;
+          if (!bist_hold) ref_write(spool, ref_parity[spool], ref_carry_blade[spool][probe], probe,
+                    (ref_carry_time[spool][probe] - opr_time) & MASK31);
+        end
+      end
+    end else if ((samples < period_min) || (ref_locked[spool] && (samples + lock_tolerance < ref_period[spool]))) begin
+      ref_rejects[spool]++;
+    end else begin
+      ref_rejects[spool]++;
+      if (ref_locked[spool]) begin
+        ref_discard(spool);
+      end
+      ref_locked[spool] = 0;
+      ref_last[spool] = opr_time;
+      ref_seeded[spool] = 1;
+    end
+  endfunction
+
+  function automatic void ref_timeout(input int spool);
+    ref_losses[spool]++;
+    ref_discard(spool);
+    ref_locked[spool] = 0;
+    ref_seeded[spool] = 0;
+  endfunction
+
+  function automatic int circle_distance(input int a, input int b);
+    int gap;
+    gap = (a - b) & 16'hFFFF;
+    return (gap >= 32768) ? (65536 - gap) : gap;
+  endfunction
+
+  function automatic void ref_arrival(input int stage, input int probe, input longint unsigned arrival);
+    longint unsigned since;
+    longint unsigned delta;
+    longint unsigned phase;
+    bit              from_prev;
+    int              offset;
+    int              wrapped;
+    int              count;
+    int              guess;
+    int              candidates [3];
+    int              best;
+    int              best_distance;
+    int              distance;
+    int              error;
+    int              relative;
+    if (!ref_locked[stage] || !index_enable || bist_hold) begin
+      return;
+    end
+    since = (arrival - ref_last[stage]) & MASK48;
+    from_prev = since >= (64'd1 << 47);
+    delta = from_prev ? ((arrival - ref_prev[stage]) & MASK48) : since;
+    if (delta > MASK31) begin
+      delta = MASK31;
+    end
+    phase = (delta * ref_rate[stage]) >> 32;
+    if (phase > 64'h3FFFF) begin
+      phase = 64'h3FFFF;
+    end
+    offset = int'(phase) - int'(probe_angle[8 * stage + probe]);
+    wrapped = offset & 16'hFFFF;
+    count = blade_count[stage];
+    guess = ((wrapped * count + 32768) >> 16) % count;
+    candidates[0] = (guess + count - 1) % count;
+    candidates[1] = guess;
+    candidates[2] = (guess + 1) % count;
+    best = candidates[0];
+    best_distance = circle_distance(wrapped, blade_angle[stage][best]);
+    for (int k = 1; k < 3; k++) begin
+      distance = circle_distance(wrapped, blade_angle[stage][candidates[k]]);
+      if ((distance < best_distance) || ((distance == best_distance) && (candidates[k] < best))) begin
+        best = candidates[k];
+        best_distance = distance;
+      end
+    end
+    if (best_distance > half_pitch[stage]) begin
+      ref_unmatched++;
+      return;
+    end
+    error = offset - int'(blade_angle[stage][best]);
+    relative = from_prev ? -1 : 0;
+    if (error < -32768) begin
+      relative--;
+    end else if (error >= 32768) begin
+      relative++;
+    end
+    if (relative == -2) begin
+      ref_unmatched++;
+    end else if (relative == 1) begin
+      if (ref_carry_valid[stage][probe]) begin
+        if (ref_carry_blade[stage][probe] == best) begin
+          ref_duplicates++;
+        end else begin
+          ref_unmatched++;
+        end
+      end else begin
+        ref_carried++;
+        ref_carry_valid[stage][probe] = 1;
+        ref_carry_blade[stage][probe] = best;
+        ref_carry_time[stage][probe] = arrival;
+      end
+    end else if (relative == -1) begin
+      if (ref_prev_valid[stage]) begin
+        ref_previous++;
+        ref_write(stage, !ref_parity[stage], best, probe, (arrival - ref_prev[stage]) & MASK31);
+      end
+    end else begin
+      ref_write(stage, ref_parity[stage], best, probe, (arrival - ref_last[stage]) & MASK31);
+    end
+  endfunction
+
+  // SPEED
+  // The default run turns at 40,000 and 46,913 samples with 128 and 100
+  // blades. +fast turns at 3,600 and 2,700 samples with 15 and 13 blades,
+  // where the phase rate needs more than 25 bits.
+  bit              fast;
+  longint unsigned base_period [2];
+
+  // ARRIVAL LIST
+  typedef struct {
+    longint unsigned key;
+    logic [4:0]      channel;
+    longint unsigned stamp;
+  } pulse_t;
+
+  pulse_t pulses [$];
+  pulse_t taken [$];
+  longint unsigned opr_time [2][12];
+  int     near_opr_cases = 0;
+
+  function automatic void add_pulse(input int channel, input longint unsigned stamp);
+    pulse_t pulse;
+    bit     opr;
+    opr = (channel == 8) || (channel == 17);
+    pulse.key = ((stamp >> 8) << 6) | (opr ? 0 : 32) | channel;
+    pulse.channel = channel[4:0];
+    pulse.stamp = stamp;
+    pulses.push_back(pulse);
+  endfunction
+
+  function automatic void build_pulses();
+    longint unsigned period256;
+    longint unsigned stamp;
+    longint unsigned rate;
+    int              revolutions;
+    int              channel;
+    int              shift;
+
+    // Reference pulses
+    opr_time[0][0] = 64'd3000 * 256 + 100;
+    opr_time[1][0] = 64'd5000 * 256 + 37;
+    for (int r = 1; r < 12; r++) begin
+      opr_time[0][r] = opr_time[0][r-1] + base_period[0] * 256 + 77 + 300 * r;
+      opr_time[1][r] = opr_time[1][r-1] + base_period[1] * 256 + 179 - 200 * r;
+    end
+    for (int r = 0; r < REVOLUTIONS_0; r++) begin
+      add_pulse(8, opr_time[0][r] + ((r == LATE_OPR) ? base_period[0] * 256 * 15 / 100 : 64'd0));
+    end
+    for (int r = 0; r < REVOLUTIONS_1; r++) begin
+      if (r != MISSING_OPR) begin
+        add_pulse(17, opr_time[1][r]);
+      end
+    end
+    add_pulse(8, opr_time[0][GLITCH_AFTER] + (opr_time[0][GLITCH_AFTER + 1] - opr_time[0][GLITCH_AFTER]) / 3);
+
+    // Glitch inside the period window but short of the lock tolerance
+    add_pulse(17, opr_time[1][2] + (opr_time[1][3] - opr_time[1][2]) * 85 / 100);
+
+    // A pulse whose phase lies exactly half a pitch from two blades; the lower one is taken
+    period256 = opr_time[0][TIE_REVOLUTION] - opr_time[0][TIE_REVOLUTION - 1];
+    rate = (64'd1 << 48) / period256;
+    stamp = (longint'(blade_angle[0][TIE_BLADE]) + half_pitch[0] + probe_angle[3]) << 32;
+    add_pulse(3, opr_time[0][TIE_REVOLUTION] + (stamp + rate - 1) / rate);
+
+    // Blade passings, from the revolution before the first OPR on
+    for (int stage = 0; stage < 2; stage++) begin
+      revolutions = (stage == 0) ? REVOLUTIONS_0 : REVOLUTIONS_1;
+      for (int r = -1; r < revolutions - 1; r++) begin
+        period256 = (r < 0) ? (opr_time[stage][1] - opr_time[stage][0]) : (opr_time[stage][r + 1] - opr_time[stage][r]);
+        for (int blade = 0; blade < blade_count[stage]; blade++) begin
+          for (int probe = 0; probe < 8; probe++) begin
+            channel = (stage == 0) ? probe : probe + 9;
+            stamp = ((r < 0) ? opr_time[stage][0] - period256 : opr_time[stage][r])
+                    + ((period256 * (blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16);
+            if ((stage == 0) && (probe == 0) && (blade == blade_count[0] - 1) && (r >= 1)) begin
+              // Passes within a sample of the next OPR: after it, before it, before it in its own sample
+              shift = (r % 3 == 0) ? 100 : ((r % 3 == 1) ? -100 : -int'(opr_time[0][r + 1] & 64'hFF) / 2 - 1);
+              stamp = opr_time[0][r + 1] + longint'(shift);
+              near_opr_cases++;
+            end else if ((stage == 1) && (probe == 0) && (blade == 0) && (r >= 1)) begin
+              // Passes within a sample of its own OPR: in the sample before, after it, before it in its own sample
+              stamp = opr_time[1][r];
+              shift = (r % 3 == 0) ? -int'(stamp & 64'hFF) - 1 : ((r % 3 == 1) ? 100 : -int'(stamp & 64'hFF) / 2 - 1);
+              stamp = stamp + longint'(shift);
+              near_opr_cases++;
+            end else begin
+              stamp = stamp + longint'(jitter(150));
+            end
+            if ((stage == 0) && (r == MISSED_REVOLUTION) && (blade == 5) && (probe == 2)) begin
+              continue;
+            end
+            if ((stamp > 64'd1000 * 256) && (stamp < (64'd1 << 40))) begin
+              add_pulse(channel, stamp);
+            end
+            if ((stage == 0) && (r == MISSED_REVOLUTION) && (blade == 6) && (probe == 5)) begin
+              add_pulse(channel, stamp + base_period[0] * 256 / 2000);
+            end
+          end
+        end
+      end
+    end
+    pulses.sort() with (item.key);
+  endfunction
+
+  // SEQUENCER MODEL AND ARRIVAL DRIVER
+  // One process in a fixed order: lock losses seen in this cycle, then a
+  // sweep and an arrival that the next edge takes.
+  int presented = 0;
+  int sweeps_taken = 0;
+  int physical_checks = 0;
+  bit consumed = 0;
+  int unknown_cycles = 0;
+  bit chained = 0;
+  int last_take = 0;
+  int cycle = 0;
+  int backlog_takes = 0;
+  int backlog_cycles = 0;
+  int slowest_take = 0;
+
+  task automatic take_sweep();
+    sweep_t          expected;
+    int              found;
+    int              stage;
+    int              valid_words;
+    logic [31:0]     word;
+    longint unsigned nominal;
+    longint signed   offset;
+    stage = sweep_stage;
+    found = -1;
+    foreach (expected_sweeps[k]) begin
+      if ((found < 0) && (expected_sweeps[k].stage == sweep_stage)) begin
+        found = k;
+      end
+    end
+    check(found >= 0, "sweep request without a valid revolution");
+    if (found >= 0) begin
+      expected = expected_sweeps[found];
+      expected_sweeps.delete(found);
+      check(expected.parity == sweep_parity, "sweep parity");
+      check(expected.period == sweep_period, "sweep period");
+      check(dut.rate[stage] == ref_rate[stage], $sformatf("phase rate %0d, model %0d", dut.rate[stage], ref_rate[stage]));
+    end
+    valid_words = 0;
+    for (int blade = 0; blade < 128; blade++) begin
+      for (int probe = 0; probe < 8; probe++) begin
+        word = probe[0] ? store[4 * stage + probe / 2][{sweep_parity, blade[6:0]}][63:32]
+                        : store[4 * stage + probe / 2][{sweep_parity, blade[6:0]}][31:0];
+        check(word == ref_mem[stage][sweep_parity][blade][probe],
+              $sformatf("stage %0d parity %0d blade %0d probe %0d: %h, model %h", stage, sweep_parity,
+                        blade, probe, word, ref_mem[stage][sweep_parity][blade][probe]));
+        if (ref_mem[stage][sweep_parity][blade][probe][31]) begin
+          valid_words++;
+          nominal = (longint'(sweep_period) * (blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16;
+          offset = longint'(ref_mem[stage][sweep_parity][blade][probe][30:0]) - longint'(nominal);
+          offset = ((offset + (64'sd1 << 30)) & MASK31) - (64'sd1 << 30);
+          check((offset > -256) && (offset < 256) || ((stage == 1) && (blade == 0) && (probe == 0)), $sformatf("stage %0d blade %0d probe %0d far from nominal: %0d",
+                                                         stage, blade, probe, offset));
+          physical_checks++;
+        end
+        ref_mem[stage][sweep_parity][blade][probe] = '0;
+        if (probe[0]) begin
+          store[4 * stage + probe / 2][{sweep_parity, blade[6:0]}][63:32] = '0;
+        end else begin
+          store[4 * stage + probe / 2][{sweep_parity, blade[6:0]}][31:0] = '0;
+        end
+      end
+    end
+    $display("sweep %0d: stage %0d parity %0d period %0d, %0d valid half words", sweeps_taken, stage,
+             sweep_parity, sweep_period, valid_words);
+    sweeps_taken++;
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      cycle++;
+      if ($isunknown({arr_ready, defl_req, sweep_valid, angle_valid, tbl_ack, opr_reject, lock_loss, revolution_done,
+                      locked, duplicate, unmatched, mem_idle})) begin
+        unknown_cycles++;
+      end
+
+      // Event counts and timeouts
+      for (int spool = 0; spool < 2; spool++) begin
+        if (lock_loss[spool]) begin
+          dut_losses[spool]++;
+          ref_timeout(spool);
+        end
+        dut_rejects[spool] += opr_reject[spool];
+        dut_revolutions[spool] += revolution_done[spool];
+      end
+      dut_duplicates += duplicate;
+      dut_unmatched += unmatched;
+
+      // Sweep requests
+      if (sweep_valid && sweep_ready) begin
+        take_sweep();
+      end
+
+      // Arrivals
+      if (consumed) begin
+        arr_valid = 1'b0;
+        consumed = 0;
+      end
+      if (!arr_valid && (pulses.size() > 0) && ((pulses[0].stamp >> 8) + 8 <= sample_count)) begin
+        arr_valid = 1'b1;
+        arr_channel = pulses[0].channel;
+        arr_time = pulses[0].stamp[47:0];
+        void'(pulses.pop_front());
+      end
+      // The model takes an arrival when the indexer takes it from its queue
+      if (dut.arrival_take) begin
+        if ((taken[0].channel == 5'd8) || (taken[0].channel == 5'd17)) begin
+          ref_opr(taken[0].channel == 5'd17, taken[0].stamp);
+          chained = 0;
+        end else begin
+          ref_arrival(taken[0].channel > 5'd8, (taken[0].channel > 5'd8) ? taken[0].channel - 9 : taken[0].channel,
+                      taken[0].stamp);
+
+          // Spacing of probe arrivals that waited in the queue
+          if (chained) begin
+            backlog_takes++;
+            backlog_cycles += cycle - last_take;
+            if (cycle - last_take > slowest_take) begin
+              slowest_take = cycle - last_take;
+            end
+          end
+          last_take = cycle;
+          chained = (taken.size() > 1);
+        end
+        void'(taken.pop_front());
+      end
+
+      if (arr_valid && arr_ready) begin
+        taken.push_back('{0, arr_channel, arr_time});
+        presented++;
+        consumed = 1;
+      end
+    end
+  end
+
+  // SEQUENCER MODEL: BLADE-ANGLE READS
+  logic [2:0]  angle_expect = '0;
+  logic [15:0] angle_expect_data [3];
+  int          angle_reads = 0;
+
+  always @(negedge clk) begin
+    logic [7:0] address;
+    if (rst_n) begin
+      check(angle_valid == angle_expect[2], "angle_valid three cycles after angle_req");
+      if (angle_expect[2]) begin
+        check(angle_data == angle_expect_data[2], "angle_data");
+        angle_reads++;
+      end
+      angle_expect = {angle_expect[1:0], 1'b0};
+      angle_expect_data[2] = angle_expect_data[1];
+      angle_expect_data[1] = angle_expect_data[0];
+      angle_req = 1'b0;
+      if (tables_loaded && (($urandom % 40) == 0)) begin
+        address = 8'($urandom);
+        angle_req = 1'b1;
+        angle_addr = address;
+        angle_expect[0] = 1'b1;
+        angle_expect_data[0] = blade_angle[address[7]][address[6:0]];
+      end
+    end
+  end
+
+  // HOST TABLE ACCESS
+  task automatic host_access(input bit write, input int stage, input int blade, input logic [15:0] data,
+                             output logic [15:0] read_back);
+    @(negedge clk);
+    tbl_req <= 1'b1;
+    tbl_write <= write;
+    tbl_addr <= {stage[0], blade[6:0]};
+    tbl_wdata <= data;
+    do begin
+      @(negedge clk);
+    end while (!tbl_ack);
+    read_back = tbl_rdata;
+    tbl_req <= 1'b0;
+  endtask
+
+  // SCENARIO
+  logic [15:0] read_back;
+  int          idle_cycles;
+  int          hold_checked;
+
+  initial begin
+    fast = $test$plusargs("fast");
+    base_period[0] = fast ? 3600 : 40000;
+    base_period[1] = fast ? 2700 : 46913;
+    period_min = fast ? 24'd1500 : 24'd36000;
+    period_max = fast ? 24'd6000 : 24'd60000;
+    lock_tolerance = fast ? 24'd300 : 24'd1000;
+    blade_count[0] = fast ? 8'd15 : 8'd128;
+    blade_count[1] = fast ? 8'd13 : 8'd100;
+    half_pitch[0] = 16'(65536 / blade_count[0] / 2);
+    half_pitch[1] = 16'(65536 / blade_count[1] / 2 - 7);
+    for (int probe = 0; probe < 8; probe++) begin
+      probe_angle[probe] = 16'(512 + probe * 2300);
+      probe_angle[8 + probe] = 16'(700 + probe * 3000);
+    end
+    probe_angle[8] = 16'd64;
+    for (int blade = 0; blade < 128; blade++) begin
+      blade_angle[0][blade] = (blade < blade_count[0]) ? 16'((blade * 65536) / blade_count[0] + ((blade * 37) % 41) - 20) : 16'd0;
+      blade_angle[1][blade] = (blade < blade_count[1]) ? 16'((blade * 65536) / blade_count[1] + ((blade * 23) % 31) - 15) : 16'd0;
+    end
+    blade_angle[0][blade_count[0] - 1] = 16'd65024;
+    blade_angle[1][0] = 16'd0;
+    blade_angle[0][TIE_BLADE] = 16'((TIE_BLADE * 65536) / blade_count[0]);
+    blade_angle[0][TIE_BLADE + 1] = blade_angle[0][TIE_BLADE] + 2 * half_pitch[0];
+    build_pulses();
+    $display("%0d arrivals and OPRs, %0d passings next to an OPR", pulses.size(), near_opr_cases);
+
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Table load: no OPR has been seen, so the unit clock stays off
+    idle_cycles = 0;
+    for (int stage = 0; stage < 2; stage++) begin
+      for (int blade = 0; blade < 128; blade++) begin
+        host_access(1'b1, stage, blade, blade_angle[stage][blade], read_back);
+        idle_cycles += (dut.gate_enable == 1'b0);
+      end
+    end
+    host_access(1'b0, 0, 77, 16'd0, read_back);
+    check(read_back == blade_angle[0][77], "table read back");
+    host_access(1'b0, 1, 3, 16'd0, read_back);
+    check(read_back == blade_angle[1][3], "table read back");
+    check(idle_cycles == 256, "clock gate off during table load");
+    tables_loaded = 1;
+
+    // Run until every pulse has gone in, with indexing off and then a
+    // memory BIST hold for a while in the middle
+    hold_checked = 0;
+    for (int step = 0; pulses.size() > 0; step++) begin
+      repeat (5000) @(negedge clk);
+
+      // Host accesses wait while the hold is up
+      if (!bist_hold) begin
+        host_access(1'b0, $urandom % 2, $urandom % 100, 16'd0, read_back);
+        check(read_back == blade_angle[tbl_addr[7]][tbl_addr[6:0]], "table read in traffic");
+      end
+
+      if ((step == 20) || (step == 24) || (step == 40) || (step == 44)) begin
+        do begin
+          @(negedge clk);
+        end while ((taken.size() != 0) || (dut.front_state != 0) || arr_valid);
+        if (step == 20) begin
+          index_enable = 1'b0;
+        end else if (step == 24) begin
+          index_enable = 1'b1;
+        end else if (step == 40) begin
+          bist_hold = 1'b1;
+          repeat (100) begin
+            @(negedge clk);
+            hold_checked += mem_idle;
+          end
+          check(hold_checked > 0, "mem_idle under hold in traffic");
+        end else begin
+          bist_hold = 1'b0;
+        end
+      end
+    end
+
+    // Both spools go silent and time out
+    wait (locked == 2'b00);
+    tables_loaded = 0;
+    repeat (3000) @(negedge clk);
+    check(dut.gate_enable == 1'b0, "clock gate off after both spools time out");
+
+    // Hold for memory BIST with the unit stopped
+    bist_hold = 1'b1;
+    repeat (4) @(negedge clk);
+    check(mem_idle, "mem_idle under hold");
+    bist_hold = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // Totals against the model
+    check(unknown_cycles == 0, $sformatf("control outputs unknown in %0d cycles", unknown_cycles));
+    check(expected_sweeps.size() == 0, $sformatf("%0d sweeps never requested", expected_sweeps.size()));
+    check(dut_duplicates == ref_duplicates, $sformatf("duplicates %0d, model %0d", dut_duplicates, ref_duplicates));
+    check(dut_unmatched == ref_unmatched, $sformatf("unmatched %0d, model %0d", dut_unmatched, ref_unmatched));
+    for (int spool = 0; spool < 2; spool++) begin
+      check(dut_rejects[spool] == ref_rejects[spool], $sformatf("spool %0d rejects %0d, model %0d", spool,
+                                                                dut_rejects[spool], ref_rejects[spool]));
+      // The missing OPR of spool 1 times out at the slow speed and comes too late at the fast one
+      check(dut_losses[spool] == ((spool == 1) && !fast ? 2 : 1), $sformatf("spool %0d lock losses %0d", spool,
+                                                                             dut_losses[spool]));
+      check(dut_revolutions[spool] == ref_revolutions[spool], $sformatf("spool %0d revolutions %0d, model %0d",
+                                                                         spool, dut_revolutions[spool], ref_revolutions[spool]));
+    end
+    for (int stage = 0; stage < 2; stage++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int blade = 0; blade < 128; blade++) begin
+          for (int probe = 0; probe < 8; probe++) begin
+            check((probe[0] ? store[4 * stage + probe / 2][{parity[0], blade[6:0]}][63:32]
+                            : store[4 * stage + probe / 2][{parity[0], blade[6:0]}][31:0])
+                  == ref_mem[stage][parity][blade][probe], "store contents at the end");
+          end
+        end
+      end
+    end
+    $display("%0d arrivals taken, %0d sweeps, %0d values near nominal, %0d angle reads", presented, sweeps_taken,
+             physical_checks, angle_reads);
+    $display("%0d carried to the next OPR, %0d written to the previous revolution, %0d duplicates, %0d unmatched",
+             ref_carried, ref_previous, dut_duplicates, dut_unmatched);
+    $display("%0d arrivals waited in the queue, %0.2f cycles apart on average, %0d at most", backlog_takes,
+             real'(backlog_cycles) / backlog_takes, slowest_take);
+    check(backlog_cycles <= 16 * backlog_takes, "one arrival per 16 cycles on average");
+    check(ref_carried > 0, "carry entries used");
+    check(ref_previous > 0, "previous revolution written");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #40ms;
+    $display("FAIL: watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
