@@ -131,8 +131,18 @@ be the last two accepted OPR times. On an OPR at time O:
 5. Otherwise (too long) the OPR is counted (``OPR_REJECT``), the lock is
    dropped and the spool is re-seeded at O.
 
-A locked spool that sees no OPR for P_max samples after O_last loses its
-lock (``LOCK_LOSS``) and becomes unseeded. A revolution in progress when the
+A locked spool loses its lock (``LOCK_LOSS``) and becomes unseeded when
+the sample count exceeds floor(O_last / 256) + P_max. Because of the
+detector and queue latency, an OPR within about 30 samples of that limit
+may lose to the timeout. A too-long OPR counts only ``OPR_REJECT``, and
+``REVOLUTION_s`` counts accepted OPRs.
+
+R is 30 bits and saturates for periods of 1,024 samples or less. While R
+is being divided (about 31 cycles after an accepted OPR) the spool's
+arrivals and OPRs wait; the other spool's go on. The indexer takes one
+probe arrival in 13 to 17 cycles and holds two more in a queue, so the
+merge's two snapshots and the queue absorb bursts from every probe. When
+both stages are due for a sweep together stage 0 goes first. A revolution in progress when the
 lock is lost is discarded and never swept. The first sweep therefore follows
 the third accepted OPR.
 
@@ -154,13 +164,20 @@ on probe g (stage s, probe angle p_g):
    taken, the lower number on a tie. If it lies further than
    ``HALF_PITCH_s`` from w the arrival is dropped and counted
    (``UNMATCHED``).
-6. e = u - a_b decides the revolution: e < -2^15 gives the previous one,
-   e >= 2^15 the next one, otherwise the revolution of O_k.
+6. The blade passes the probe at phase x = (a_b + p_g) mod 2^16 of every
+   revolution. e = phi - x decides the revolution: e < -2^15 gives the
+   previous one, e >= 2^15 the next one, otherwise the revolution of O_k.
+   Only passages within half a pitch of an OPR can fall to a neighbouring
+   revolution, so every arrival of a revolution is written before the
+   guard time after its closing OPR.
 7. The stored value is t minus the OPR of that revolution, modulo 2^31.
    An arrival for the next revolution is held (one entry per probe) until
    the next OPR is accepted, then written with that OPR's time; it is
-   dropped if the lock is lost first. An arrival for the revolution before
-   O_prev is dropped and counted as unmatched.
+   dropped if the lock is lost first. A second arrival for an occupied
+   entry counts ``DUPLICATE`` for the same blade and ``UNMATCHED`` for
+   another. An arrival for the previous revolution is dropped and counted
+   ``UNMATCHED`` once that revolution's guard time has passed, and dropped
+   without a count if that revolution was not valid.
 8. The indexer reads the half word first. If its valid bit is set, the
    arrival is a duplicate: it is counted (``DUPLICATE``) and the first is
    kept. Otherwise it writes {1, value}.
@@ -195,7 +212,7 @@ A ``BLADE_COUNT`` of 0 or above 128 acts as 128.
 For each blade b = 0 to N_s - 1 the sequencer reads the four SRAMs of the
 stage at {parity, b} and the blade angle a_b, and forms eight deflections:
 
-  E_j = (P256 * (a_b + p_j)) >> 16, with a_b + p_j as a 17-bit sum
+  E_j = (P256 * ((a_b + p_j) mod 2^16)) >> 16
 
   D_j = (v_j - E_j) mod 2^31, read as a signed 31-bit number
 
@@ -297,17 +314,52 @@ Throughput
 ==========
 
 A blade takes 256 / LANES cycles in every lane, so both stages of 128 blades
-take 2 x 128 x 32 = 8,192 cycles at 8 lanes, plus the pipeline. The first
+take 2 x 128 x 256 / LANES cycles plus the pipeline: 8,192 at 8 lanes and
+16,384 at the 4 lanes that this implementation has (see Size). The first
 record of a sweep leaves the stream at most 128 cycles after the sweep
 starts when ``res_ready`` is high (a blade's sweep, the lanes' 24-cycle
 pipeline and the result unit). The figure ``fit_cycles`` is measured on the
 stream as the cycles from the first record of a pair of sweeps to the last
-one, plus those 128 cycles. Its goal is at most 8,300.
+one, plus those 128 cycles. Its goal is at most 8,300, which needs 8 lanes.
+
+Size
+====
+
+The specification plans 8 lanes at about 108,000 cells and accepts 2 to 8.
+The first synthesis of the complete RTL at the slow corner gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Registers
+     - SRAMs
+   * - 2
+     - 89,668
+     - 17,343
+     - 12
+   * - 4
+     - 115,546
+     - 20,473
+     - 14
+   * - 8
+     - about 167,000 (extrapolated, 12,900 a lane)
+     - about 26,700
+     - 18
+
+``LANES`` is 4, the value nearest to the planned size. Each lane then sweeps
+8 orders from a 256x64 coefficient SRAM, there are 14 SRAMs, and both stages
+take 16,384 cycles, a ninth of a revolution at 60,000 rpm. The throughput
+goal of 8,300 cycles is not met at this size. The lanes came out at 12,900
+cells against 6,750 planned, mostly in the exact explained-energy datapath
+and its pipeline registers.
 
 Memory BIST
 ===========
 
-All 18 collars run March C- together at 155 MHz through the BIST ports:
+All collars, one per SRAM (10 + LANES, so 14), run March C- together at
+155 MHz through the BIST ports:
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +449,12 @@ register has its standard length.
      - 32
    * - 0x8
      - MBIST_CTRL
-     - capture {fail[17:0], done, start}; update takes ``start`` from bit 0
-     - 20
+     - capture {fail[N-1:0], done, start} for N SRAMs; update takes ``start`` from bit 0
+     - N + 2 (16)
    * - 0x9
      - MBIST_SIG
-     - signatures of SRAMs 0 to 17, SRAM 0 in bits 15:0; all zero unless done
-     - 288
+     - signatures of SRAMs 0 to N-1, SRAM 0 in bits 15:0; all zero unless done
+     - 16 N (224)
    * - 0xA
      - STATUS
      - {24'b0, status[7:0]} as in the STATUS register
@@ -413,8 +465,8 @@ register has its standard length.
      - 1
 
 The instruction register captures 0b0001. SRAM numbering for BIST: 0 to 7
-deflection SRAMs D0 to D7, 8 the result SRAM, 9 the blade-angle SRAM, 10 to
-17 the coefficient SRAMs of lanes 0 to 7.
+deflection SRAMs D0 to D7, 8 the result SRAM, 9 the blade-angle SRAM, and
+10 onwards the coefficient SRAMs of lanes 0 to LANES - 1.
 
 Clocks and resets
 =================

@@ -2,7 +2,7 @@
 module btt_top
   import btt_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
