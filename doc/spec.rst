@@ -308,7 +308,11 @@ same stage has produced its last record, and the overrun test is made then.
   carries the saturated frequency.
 - With ``res_ready`` high a record goes out as it is written. After a stall
   the stream catches up from the SRAM at one record per 5 cycles.
-- Records completed during a BIST hold are neither written nor sent.
+- Records completed during a BIST hold are neither written nor sent, and
+  never count as written. The stream issues no read in the cycle in which
+  the hold falls.
+- A coefficient access pending when A_BIST_EN falls starts no earlier than
+  the second cycle after the fall.
 
 Throughput
 ==========
@@ -316,11 +320,12 @@ Throughput
 A blade takes 256 / LANES cycles in every lane, so both stages of 128 blades
 take 2 x 128 x 256 / LANES cycles plus the pipeline: 8,192 at 8 lanes and
 16,384 at the 4 lanes that this implementation has (see Size). The first
-record of a sweep leaves the stream at most 128 cycles after the sweep
-starts when ``res_ready`` is high (a blade's sweep, the lanes' 24-cycle
-pipeline and the result unit). The figure ``fit_cycles`` is measured on the
-stream as the cycles from the first record of a pair of sweeps to the last
-one, plus those 128 cycles. Its goal is at most 8,300, which needs 8 lanes.
+record of a sweep leaves the stream at most 2 x 256 / LANES + 64 cycles
+after the sweep starts when ``res_ready`` is high (192 at 4 lanes, 128 at
+8): blade 0 can wait one blade slot for the previous sweep's last blade,
+then takes a blade's sweep, the lanes' 24-cycle pipeline and the result
+unit. The figure ``fit_cycles`` is measured on the stream as the cycles from
+the first record of a pair of sweeps to the last one, plus that bound. Its goal is at most 8,300, which needs 8 lanes.
 
 Size
 ====

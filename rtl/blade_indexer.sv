@@ -429,7 +429,7 @@ module blade_indexer (
   logic [2:0]        received;
   logic [2:0]        received_next;
   logic [2:0][15:0]  candidate_distance;
-  logic [2:0][1:0]   candidate_offset;    // revolution of e = u - a, signed
+  logic [2:0][1:0]   candidate_offset;    // revolution of e = phi - x, signed
   logic [2:0]        beats;               // 1 over 0, 2 over 0, 2 over 1
   logic [1:0]        winner;
   logic [6:0]        chosen_blade;
@@ -464,9 +464,15 @@ module blade_indexer (
     return gap[15] ? (16'd0 - gap) : gap;
   endfunction
 
-  function automatic logic [1:0] revolution_offset(input logic [18:0] phase, input logic [15:0] angle);
+  // e = phi - x with the passage phase x = (a + p) mod 2^16, formed as
+  // u - a plus a turn where a + p wraps. The wrap is a compare beside the
+  // subtraction, which keeps an adder off the path from the angle SRAM.
+  function automatic logic [1:0] revolution_offset(input logic [18:0] phase, input logic [15:0] angle,
+                                                   input logic [15:0] probe);
+    logic        wraps;
     logic [19:0] error;
-    error = {phase[18], phase} - {4'd0, angle};
+    wraps = angle > ~probe;
+    error = {phase[18], phase} - {4'd0, angle} + {3'd0, wraps, 16'd0};
     if ($signed(error) < -20'sd32768) begin
       return 2'b11;
     end else if ($signed(error) >= 20'sd32768) begin
@@ -706,7 +712,7 @@ module blade_indexer (
       F_LOOK: begin
         if (lookup_return) begin
           candidate_distance[index_out] <= circle_distance(wrapped, angle_dout);
-          candidate_offset[index_out] <= revolution_offset(probe_phase, angle_dout);
+          candidate_offset[index_out] <= revolution_offset(probe_phase, angle_dout, probe_offset);
         end
       end
       F_PICK: begin

@@ -49,15 +49,18 @@ module fit_lane #(
   logic lane_clk;
   logic clock_enable;
   logic blade_pending;
+  logic bist_en_delayed;
   logic activity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
       blade_pending <= 1'b0;
+      bist_en_delayed <= 1'b0;
     end else begin
       clock_enable <= activity;
       blade_pending <= blade_start;
+      bist_en_delayed <= bist_en;
     end
   end
 
@@ -106,13 +109,15 @@ module fit_lane #(
 
   // TABLE ACCESS
   // Served only between blades. A request pending under the BIST hold is
-  // still served, but never while the BIST port owns the macro. A read
-  // returns through the coefficient register, three cycles after the access
-  // reaches the pins.
+  // still served, but never while the BIST port owns the macro. It also
+  // waits out the cycle in which bist_en falls, because the macro takes no
+  // access in the cycle after an A_BIST_EN change. A read returns through
+  // the coefficient register, three cycles after the access reaches the pins.
   logic       table_start;
   logic [2:0] table_step;
 
-  assign table_start = tbl_req && !(|table_step) && !tbl_ack && !bist_en && !blade_start && !blade_pending && !issue_active;
+  assign table_start = tbl_req && !(|table_step) && !tbl_ack && !bist_en && !bist_en_delayed && !blade_start
+                       && !blade_pending && !issue_active;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -277,11 +277,11 @@ module fit_sequencer #(
   end
 
   // DEFLECTION PIPELINE
-  // E_j = (P256 * (a_b + p_j)) >> 16 and D_j = (v_j - E_j) mod 2^31. The
-  // 32x17 product is split at bit 8 of the angle sum over two stages.
+  // The angle sum wraps at a turn, so the passage phase matches the
+  // indexer's revolution choice. The 32x16 product is split at bit 8.
   logic        angle_sum_valid;
   logic [2:0]  angle_sum_probe;
-  logic [16:0] angle_sum;
+  logic [15:0] angle_sum;
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,12 +293,12 @@ module fit_sequencer #(
 
   always_ff @(posedge seq_clk) begin
     angle_sum_probe <= compute_probe;
-    angle_sum <= {1'b0, blade_angle} + {1'b0, probe_angle[{sweep_begin_stage, compute_probe}]};
+    angle_sum <= blade_angle + probe_angle[{sweep_begin_stage, compute_probe}];
   end
 
   logic        partial_valid;
   logic [2:0]  partial_probe;
-  logic [40:0] partial_high;
+  logic [39:0] partial_high;
   logic [39:0] partial_low;
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
@@ -311,7 +311,7 @@ module fit_sequencer #(
 
   always_ff @(posedge seq_clk) begin
     partial_probe <= angle_sum_probe;
-    partial_high <= sweep_begin_period * angle_sum[16:8];
+    partial_high <= sweep_begin_period * angle_sum[15:8];
     partial_low <= sweep_begin_period * angle_sum[7:0];
   end
 
@@ -329,7 +329,7 @@ module fit_sequencer #(
 
   always_ff @(posedge seq_clk) begin
     expected_probe <= partial_probe;
-    expected <= 31'(({partial_high, 8'd0} + {9'd0, partial_low}) >> 16);
+    expected <= 31'(({partial_high, 8'd0} + {8'd0, partial_low}) >> 16);
   end
 
   // SATURATION

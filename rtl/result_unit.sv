@@ -42,7 +42,7 @@ module result_unit #(
   localparam logic [15:0] CORDIC_GAIN = 16'd39797;              // 2^16 / 1.64676 for 14 iterations
   localparam logic [36:0] FREQUENCY_DIVIDEND = 37'd79360000000; // 310e6 x 256, 1/4 Hz x 1/256 sample
   localparam logic [16:0] FREQUENCY_MAX = 17'h1FFFF;
-  localparam int FIRST_RECORD_LIMIT = 128;                       // cycles from sweep_begin
+  localparam int FIRST_RECORD_LIMIT = 2 * (256 / LANES) + 64;    // cycles from sweep_begin
   localparam logic [31:0] DIVIDEND_HIGH = 32'(FREQUENCY_DIVIDEND >> 17);
   localparam logic [16:0] DIVIDEND_LOW = FREQUENCY_DIVIDEND[16:0];
 
@@ -463,6 +463,7 @@ module result_unit #(
   logic            older_stage;
   logic            hold_seen;
   logic            hold_fall;
+  logic            stream_hold;
   logic            head_live;
   logic            head_stage;
   logic [7:0]      head_next;
@@ -480,6 +481,7 @@ module result_unit #(
 
   // stream head
   assign hold_fall = hold_seen & ~bist_hold;
+  assign stream_hold = bist_hold | hold_seen;
   assign head_live = |live;
   assign head_stage = (live[0] & live[1]) ? older_stage : live[1];
   assign head_next = next_blade[head_stage];
@@ -495,12 +497,14 @@ module result_unit #(
   assign apply_go = |apply;
   assign apply_stage = apply[1];
 
-  // Records complete under the hold are dropped. BIST clears the table and
-  // the queue is emptied when the hold falls, so none of them is ever sent.
-  assign write_go = record_valid & ~bist_hold;
+  // Records complete under the hold are dropped and never count as done.
+  // The stream also stays stopped in the cycle after the hold, in which the
+  // queue is emptied, because its head still points into the table that
+  // BIST has cleared.
+  assign write_go = record_valid & ~stream_hold;
   assign bypass = write_go & head_live & ~res_valid & ~|stream_inflight
                 & record_stage == head_stage & {1'b0, record_blade} == head_next;
-  assign stream_go = ~write_go & ~bist_hold & head_live & ~res_valid & ~|stream_inflight
+  assign stream_go = ~write_go & ~stream_hold & head_live & ~res_valid & ~|stream_inflight
                    & head_next < done_count[head_stage];
   assign host_go = ~write_go & ~stream_go & tbl_req & ~host_busy & ~mem_idle;
   assign commit = bypass | stream_go;
@@ -552,7 +556,7 @@ module result_unit #(
               live[stage] <= 1'b0;
             end
           end
-          if (record_valid && record_stage == 1'(stage)) begin
+          if (write_go && record_stage == 1'(stage)) begin
             done_count[stage] <= {1'b0, record_blade} + 8'd1;
           end
         end
@@ -673,8 +677,10 @@ module result_unit #(
 
   // ASSERTIONS
   // The first-record bound is checked while res_ready stays high and only for
-  // a sweep that starts with no written record waiting in the stream.
-  logic [7:0] first_record_wait;
+  // a sweep that starts with no written record waiting in the stream. Blade 0
+  // may wait up to one blade slot for the previous sweep's last blade, so the
+  // bound is two slots and 64 cycles of lane and result pipeline.
+  logic [8:0] first_record_wait;
   logic       first_record_pending;
   logic       first_record_stage;
 
@@ -685,29 +691,33 @@ module result_unit #(
       first_record_stage <= 1'b0;
     end else if (sweep_begin) begin
       first_record_pending <= sweep_begin_blades != '0 && backlog == '0;
-      first_record_wait <= 8'd1;
+      first_record_wait <= 9'd1;
       first_record_stage <= sweep_begin_stage;
     end else if (first_record_pending) begin
       if (!res_ready || bist_hold
           || (res_valid && res_data[61] == first_record_stage && res_data[60:54] == '0)) begin
         first_record_pending <= 1'b0;
       end
-      first_record_wait <= first_record_wait + 8'd1;
+      first_record_wait <= first_record_wait + 9'd1;
     end
   end
 
   // checks
+  // Skipped in reset, where a four-state simulation still sees unknown
+  // lane outputs at the first edges.
   always_ff @(posedge clk) begin
-    assert (!(first_record_pending && first_record_wait > 8'(FIRST_RECORD_LIMIT)))
-      else $error("first record of a sweep later than 128 cycles after its start");
-    assert (lane_valid == '0 || lane_valid == '1)
-      else $error("lane results do not coincide");
-    assert (!(lane_valid[0] && (tree_valid != '0 || cordic_busy || cordic_done || product_valid)))
-      else $error("lane result while the previous blade is in the pipeline");
-    assert (!(cordic_done && pending[capture_stage] && !open[capture_stage]))
-      else $error("record of a sweep that is not yet applied");
-    assert (!(begin_pulse && (divide_busy || pending != '0)))
-      else $error("sweep start while an earlier start is still pending");
+    if (rst_n) begin
+      assert (!(first_record_pending && first_record_wait > 9'(FIRST_RECORD_LIMIT)))
+        else $error("first record of a sweep later than %0d cycles after its start", FIRST_RECORD_LIMIT);
+      assert (lane_valid == '0 || lane_valid == '1)
+        else $error("lane results do not coincide");
+      assert (!(lane_valid[0] && (tree_valid != '0 || cordic_busy || cordic_done || product_valid)))
+        else $error("lane result while the previous blade is in the pipeline");
+      assert (!(cordic_done && pending[capture_stage] && !open[capture_stage]))
+        else $error("record of a sweep that is not yet applied");
+      assert (!(begin_pulse && (divide_busy || pending != '0)))
+        else $error("sweep start while an earlier start is still pending");
+    end
   end
 
 endmodule

@@ -75,4 +75,26 @@ module sram_256x64 (
     .read_data(dout)
   );
 
+  // BIST ENABLE CHANGE
+  // The datasheet allows no access next to a change of A_BIST_EN. A_MEN must
+  // be low in the cycle before, of and after the change, and A_BIST_MEN in
+  // the cycle of and after it. The macro clock is used because the macro
+  // samples its pins on it. The change is tested with != rather than
+  // $changed, so the unknown sample that a gated clock keeps from before
+  // reset does not count as a change in a four-state simulation.
+  property quiet_at_change;
+    @(posedge clk) disable iff (!rst_n)
+      (bist_en != $past(bist_en)) |-> !($past(men_pin) || men_pin || bist_men_pin);
+  endproperty
+
+  property quiet_after_change;
+    @(posedge clk) disable iff (!rst_n)
+      (bist_en != $past(bist_en)) |=> !(men_pin || bist_men_pin);
+  endproperty
+
+  assert property (quiet_at_change)
+    else $error("memory enable high in or before an A_BIST_EN change");
+  assert property (quiet_after_change)
+    else $error("memory enable high in the cycle after an A_BIST_EN change");
+
 endmodule

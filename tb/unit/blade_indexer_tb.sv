@@ -378,7 +378,7 @@ module blade_indexer_tb;
       ref_unmatched++;
       return;
     end
-    error = offset - int'(blade_angle[stage][best]);
+    error = int'(phase) - int'(16'(blade_angle[stage][best] + probe_angle[8 * stage + probe]));
     relative = from_prev ? -1 : 0;
     if (error < -32768) begin
       relative--;
@@ -482,10 +482,10 @@ module blade_indexer_tb;
           for (int probe = 0; probe < 8; probe++) begin
             channel = (stage == 0) ? probe : probe + 9;
             stamp = ((r < 0) ? opr_time[stage][0] - period256 : opr_time[stage][r])
-                    + ((period256 * (blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16);
+                    + ((period256 * 16'(blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16);
             if ((stage == 0) && (probe == 0) && (blade == blade_count[0] - 1) && (r >= 1)) begin
               // Passes within a sample of the next OPR: after it, before it, before it in its own sample
-              shift = (r % 3 == 0) ? 100 : ((r % 3 == 1) ? -100 : -int'(opr_time[0][r + 1] & 64'hFF) / 2 - 1);
+              shift = (r % 3 == 0) ? 64 : ((r % 3 == 1) ? -100 : -int'(opr_time[0][r + 1] & 64'hFF) / 2 - 1);
               stamp = opr_time[0][r + 1] + longint'(shift);
               near_opr_cases++;
             end else if ((stage == 1) && (probe == 0) && (blade == 0) && (r >= 1)) begin
@@ -561,7 +561,7 @@ module blade_indexer_tb;
                         blade, probe, word, ref_mem[stage][sweep_parity][blade][probe]));
         if (ref_mem[stage][sweep_parity][blade][probe][31]) begin
           valid_words++;
-          nominal = (longint'(sweep_period) * (blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16;
+          nominal = (longint'(sweep_period) * 16'(blade_angle[stage][blade] + probe_angle[8 * stage + probe])) >> 16;
           offset = longint'(ref_mem[stage][sweep_parity][blade][probe][30:0]) - longint'(nominal);
           offset = ((offset + (64'sd1 << 30)) & MASK31) - (64'sd1 << 30);
           check((offset > -256) && (offset < 256) || ((stage == 1) && (blade == 0) && (probe == 0)), $sformatf("stage %0d blade %0d probe %0d far from nominal: %0d",
@@ -715,7 +715,8 @@ module blade_indexer_tb;
       blade_angle[0][blade] = (blade < blade_count[0]) ? 16'((blade * 65536) / blade_count[0] + ((blade * 37) % 41) - 20) : 16'd0;
       blade_angle[1][blade] = (blade < blade_count[1]) ? 16'((blade * 65536) / blade_count[1] + ((blade * 23) % 31) - 15) : 16'd0;
     end
-    blade_angle[0][blade_count[0] - 1] = 16'd65024;
+    // The last stage 0 blade passes probe 0 at phase 65535, the end of the turn.
+    blade_angle[0][blade_count[0] - 1] = 16'd65023;
     blade_angle[1][0] = 16'd0;
     blade_angle[0][TIE_BLADE] = 16'((TIE_BLADE * 65536) / blade_count[0]);
     blade_angle[0][TIE_BLADE + 1] = blade_angle[0][TIE_BLADE] + 2 * half_pitch[0];

@@ -206,10 +206,11 @@ module fit_sequencer_tb;
   end
 
   // DEFLECTION REFERENCE
+  // The passage phase wraps at a turn.
   function automatic longint expected_time(logic [31:0] period, logic stage, logic [6:0] blade, int probe);
-    longint angle_sum;
-    angle_sum = longint'(angle_table[{stage, blade}]) + longint'(probe_angle[8*stage + probe]);
-    return (longint'(period) * angle_sum) >> 16;
+    logic [15:0] passage;
+    passage = angle_table[{stage, blade}] + probe_angle[8*stage + probe];
+    return (longint'(period) * longint'(passage)) >> 16;
   endfunction
 
   typedef struct {

@@ -460,6 +460,7 @@ module result_unit_tb #(
   int first_delay;
   logic [63:0] hold_data;
   int hold_wait;
+  int release_records;
 
   initial begin
     #1;
@@ -542,6 +543,29 @@ module result_unit_tb #(
     run_sweep(0, 6, 41, 0);
     repeat (400) @(posedge clk);
     check(sent_count[sweep_count - 2] == 6 && sent_count[sweep_count - 1] == 6, "sweeps after the hold incomplete");
+
+    // Hold in mid-sweep with res_ready high. The records that finish under
+    // the hold are dropped, and nothing may leave once it is released.
+    fork
+      begin
+        repeat (150) @(posedge clk);
+        bist_hold <= 1'b1;
+      end
+    join_none
+    run_sweep(1, 12, 40, 100);
+    release_records = records;
+    check(sent_count[sweep_count - 1] > 0 && sent_count[sweep_count - 1] < 12, "hold did not start in mid-sweep");
+    bist_hold <= 1'b0;
+    repeat (100) @(posedge clk);
+    check(records == release_records, "record streamed after the hold was released");
+    epoch++;
+    for (int id = 0; id < sweep_count; id++) begin
+      sweep_closed[id] = 1'b1;
+    end
+    current_sweep = sweep_count;
+    run_sweep(1, 4, 41, 0);
+    repeat (200) @(posedge clk);
+    check(sent_count[sweep_count - 1] == 4, "sweep after the second hold incomplete");
     check(!dut.gate_enable, "unit clock on in the idle state");
 
     // TOTALS
