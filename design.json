@@ -43,10 +43,12 @@
     "plusargs": [
       "+test=full_load",
       "+test=idle",
-      "+test=dr_phase",
+      "+test=dr_indexing",
+      "+test=dr_speed",
       "+test=dr_stream",
       "+test=dr_opr",
       "+test=dr_mbist",
+      "+test=dr_limits",
       "+test=registers",
       "+test=resets",
       "+test=tap_mbist"

@@ -24,12 +24,12 @@ First review
      - Numbering blades by counting from the OPR: with 128 blades and a probe at 45 degrees the first arrival is blade 113, and one missed pulse shifts every later number.
      - serious
      - Blades are numbered by phase against the blade-angle table, within half a pitch; revolutions are chosen by time stamp; the first of two arrivals for a slot is kept and the second counted.
-     - bench ``dr_indexing``: probes at non-zero angles, a missed and an extra pulse, a blade within one sample of the OPR
+     - bench ``dr_indexing``: every probe at a non-zero angle, missed and extra pulses, blades within one sample of the OPR on both sides
    * - DR-2
      - The expected time taken from the previous revolution's period: an accelerating spool biases the deflections by up to a period change of 140 samples.
      - serious
      - The indexer stores t - t_OPR; the sequencer forms deflections with the completed revolution's own period.
-     - bench ``dr_speed``: one spool accelerating, one decelerating
+     - bench ``dr_speed``: spool 0 speeding up by 8 samples a revolution, spool 1 slowing by 6
    * - DR-3
      - The result table walked in address order as the stream's buffer loses one stage-1 revolution in three at unequal spool speeds.
      - serious
@@ -39,7 +39,7 @@ First review
      - An XOR fold of a 64-bit read word into 16 bits maps solid all-ones data to zero, so whole-word faults are invisible.
      - serious
      - Four register steps per word, one slice each; an all-ones error changes the signature by 0x0005.
-     - bench ``tap_mbist``; netlist BIST run with a macro forced to a solid wrong word
+     - bench ``tap_mbist``; the netlist BIST check with D0's read data forced to all ones (signature d510 against cbf8)
    * - DR-5
      - A retimed ``tdo`` flop lengthens every TAP register by one bit.
      - serious
@@ -54,12 +54,12 @@ First review
      - A BIST start in mid-sweep changes A_BIST_EN under live reads, the lanes accumulate March data, and cleared tables give valid-looking zero records.
      - serious
      - Quiesce before A_BIST_EN, A_BIST_MEN low a cycle before A_BIST_EN falls, unsent records discarded, fitting stopped until the tables are reloaded, ``scan_en`` forces both enables low.
-     - bench ``dr_speed``: BIST started in mid-sweep through the TAP
+     - bench ``dr_mbist``: BIST started in the middle of a sweep with another queued and the stream stalled; the SRAM wrappers assert the enable order in every run
    * - DR-8
      - OPRs used unchecked: a core reset while the engine turns, a 17-sample OPR glitch, or a spool below 277 rpm corrupts the period and the parity.
      - serious
      - OPR window and lock tolerance, rejected OPRs counted, a timeout drops the lock, differences modulo 2^48 then saturated, only valid revolutions fitted.
-     - bench ``dr_speed``: core reset in mid-revolution, a glitch, a missing OPR, a spool below the minimum speed
+     - bench ``dr_opr``: core reset in mid-revolution, a glitch, a missing OPR, a spool below the minimum speed
    * - DR-9
      - The outline sized before clock tree and repair growth ends at 68 to 70% instead of 62%.
      - serious
@@ -94,7 +94,7 @@ First review
      - A synchronized ``trst_n`` leaves the TAP out of step with the chip's other TAPs.
      - minor
      - ``trst_n`` resets the TAP directly.
-     - bench ``tap_mbist``: the TAP moves on the first TCK edge after ``trst_n`` rises
+     - bench ``resets``: the TAP moves on the first TCK edge after ``trst_n`` rises
 
 Later cases
 ===========
@@ -112,7 +112,7 @@ Later cases
      - Ranking orders by A^2 + B^2 picks the largest amplitude, not the best fit: order 1 with offset beats an exact order-9 fit.
      - serious
      - Fixed. Orders are ranked by explained energy, the quadratic form of A, B and C with the order's Gram matrix, carried in the coefficient words.
-     - bench ``full_load`` and the model's order-9 case
+     - bench ``full_load``
    * - 2
      - 16-bit deflections and angles: at 600 rpm angle rounding alone uses most of the 128-sample range, and saturated deflections stay valid.
      - serious
@@ -122,7 +122,7 @@ Later cases
      - Valid bits are never cleared, so a missed arrival reads an arrival two revolutions old.
      - serious
      - Fixed. The sequencer clears each word after reading it, a discarded revolution's parity is cleared, and the store is cleared after reset.
-     - bench ``dr_indexing``: a pulse missed in the third revolution
+     - bench ``dr_indexing``: pulses missed in revolution 3, the parity of the first sweep, give flagged records
    * - 4
      - A blade just before the OPR gets a deflection of a whole revolution, and an arrival sharing the OPR's snapshot is booked to the old revolution.
      - serious

@@ -168,6 +168,8 @@ Addresses are word addresses on ``reg_addr``. Unnamed bits read 0.
 64-bit tables are written low half first: a write of half 0 is held in a
 staging register and a write of half 1 writes {wdata, staged} to the table.
 A read of either half reads the word from the table and returns that half.
+The two halves of a result word are read by two transfers, so they can
+belong to different records if the result unit writes the word in between.
 
 Collisions
 ==========

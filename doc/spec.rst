@@ -202,7 +202,9 @@ Fit sequencer
 
 A valid revolution of stage s is queued when its closing OPR is accepted.
 Its sweep starts ``P >> GUARD_SHIFT`` samples after that OPR, so that late
-arrivals of the revolution are written first. One sweep of each stage can
+arrivals of the revolution are written first. The guard must exceed the
+largest deflection plus about 20 samples of detector, merge and indexer
+latency; the default of 8 gives 302 samples at 60,000 rpm. One sweep of each stage can
 wait. Sweeps run one at a time, in queue order. A queued sweep that starts
 while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
 of 0, only clears its stage's words of that parity; it forms no deflection

@@ -12,7 +12,7 @@ TIME_MOD = 1 << 48
 REL_MOD = 1 << 31
 ORDERS = 32
 PROBES = 8
-LANES = 8
+LANES = 4
 WEIGHT_ONE = 1 << 14
 GRAM_ONE = 1 << 11
 FREQUENCY_MAX = (1 << 17) - 1
@@ -55,15 +55,16 @@ TAIL_SAMPLES = 1500    # the bench runs on this long after the last sample
 ATTR_OPTIONAL = 1      # the record may be missing
 ATTR_TRUNCATE = 2      # the stream may end before this record
 
-# Probe angles of the two stages. Every order's weights stay below 0.55, and all probes lie within 0.44 of a
-# turn, so with GUARD_SHIFT = 1 the last arrival of a revolution comes before its sweep.
+# Probe angles of the two stages, spread around the circle. Every order's weights stay below 0.51.
 PROBE_ANGLES = (
-    (10, 1441, 9928, 12959, 14585, 17049, 26324, 28265),
-    (1000, 2240, 7870, 13051, 14980, 17591, 26561, 28153),
+    (64, 11355, 18568, 25179, 30518, 39895, 47997, 60121),
+    (3961, 10007, 14409, 26903, 35802, 44633, 49437, 59250),
 )
+RATE_MAX = (1 << 30) - 1
+STREAM_LEAD = 2 * 256 // LANES + 64   # bound from a sweep's start to its first record
 
-# SRAM sizes in BIST order: D0..D7, result, blade angles, coefficients of lanes 0..7
-BIST_SRAMS = [(256, 64)] * 8 + [(256, 64), (256, 16)] + [(64, 64)] * LANES
+# SRAM sizes in BIST order: D0..D7, result, blade angles, then one coefficient SRAM a lane
+BIST_SRAMS = [(256, 64)] * 8 + [(256, 64), (256, 16)] + [(64 if LANES == 8 else 256, 64)] * LANES
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -299,7 +300,7 @@ class Core:
                                    "ready": (time >> 8) + (period >> config["guard_shift"]), "reads": {},
                                    "opened": (spool.last >> 8) + self.sample_offset})
             spool.period = period
-            spool.rate = (1 << 48) // distance
+            spool.rate = min(RATE_MAX, (1 << 48) // distance)
             spool.previous = spool.last
             spool.last = time
             spool.parity ^= 1
@@ -349,7 +350,8 @@ class Core:
         if gap > config["half_pitch"][stage]:
             self.count(UNMATCHED)
             return
-        error = offset - angles[blade]
+        passage = (angles[blade] + config["probe_angles"][probe_number]) % 65536
+        error = phase - passage
         if error >= (1 << 15):
             if not current:
                 self.write(stage, spool.parity, blade, probe, (time - spool.last) % REL_MOD, sample)
@@ -394,7 +396,7 @@ class Core:
                 sweep = self.queue.pop(0)
                 blades = self.config["blades"][sweep["stage"]]
                 sweep["start"] = start + self.sample_offset
-                sweep["finish"] = start + (blades * 256 // LANES + 64) // 2 + self.sample_offset
+                sweep["finish"] = start + (blades * 256 // LANES + STREAM_LEAD) // 2 + self.sample_offset
                 self.busy_until = sweep["finish"] - self.sample_offset
                 self.reads = [(start + blade * 128 // LANES, sweep, blade) for blade in range(blades)]
                 self.sweeps.append(sweep)
@@ -428,8 +430,9 @@ class Core:
         values = []
         flags = []
         for probe, stored in enumerate(sweep["reads"][blade]):
-            angle_sum = self.blade_angles[stage][blade] + self.config["probe_angles"][stage * PROBES + probe]
-            expected = (sweep["period256"] * angle_sum) >> 16
+            probe_angle = self.config["probe_angles"][stage * PROBES + probe]
+            passage = (self.blade_angles[stage][blade] + probe_angle) % 65536
+            expected = (sweep["period256"] * passage) >> 16
             raw = to_signed(((stored or 0) - expected) % REL_MOD, 31)
             clipped = saturate(raw, 16)
             valid = stored is not None and clipped == raw
@@ -486,7 +489,7 @@ def blade_angle_table(blades, jitter, seed, fixed=None):
 def base_config(case):
     config = {
         "cfd_delay": 2, "cfd_fraction": 4, "holdoff": 32,
-        "period_min": 64_000, "period_max": 8_000_000, "lock_tolerance": 4096, "guard_shift": 1,
+        "period_min": 64_000, "period_max": 8_000_000, "lock_tolerance": 4096, "guard_shift": 8,
         "threshold": 200, "half_pitch": None,
     }
     config.update(case.get("registers", {}))
@@ -541,10 +544,11 @@ def build_pulses(case, blade_angles):
             if (stage, turn) not in case.get("missing_opr", ()):
                 pulses[OPR_CHANNELS[stage]].append((opr_time, 700))
             for blade, angle in enumerate(blade_angles[stage]):
+                angle += case.get("angle_error", (0, 0))[stage]
                 for probe in range(PROBES):
                     if (stage, turn, blade, probe) in case.get("missing", ()):
                         continue
-                    turns = turn + (angle + PROBE_ANGLES[stage][probe]) / 65536.0
+                    turns = turn + ((angle + PROBE_ANGLES[stage][probe]) % 65536) / 65536.0
                     if turns > total:
                         continue
                     peak = turn_time(profile, start, turns) + vibration(case, stage, blade, probe, turn)
@@ -565,7 +569,10 @@ def build_pulses(case, blade_angles):
 def simulate(case):
     config = base_config(case)
     blade_angles = case["blade_angles"]
-    coefficients = [coefficient_words(stage) for stage in range(2)]
+    if "weights" in case:
+        coefficients = [case["weights"](stage) for stage in range(2)]
+    else:
+        coefficients = [coefficient_words(stage) for stage in range(2)]
     case["pulses"] = build_pulses(case, blade_angles)
     adc = waveform(case)
 
@@ -617,7 +624,12 @@ def expected_stream(case, sweeps, limit):
         stage = sweep["stage"]
         sweep["overrun"] = False
         sweep["skipped"] = False
+        for when, _ in changes:
+            if sweep["start"] - 20 <= when <= sweep["finish"] + 20:
+                print(f"  warning: res_ready changes at {when} during the sweep from {sweep['start']}")
         earlier = pending.get(stage)
+        if earlier is not None and abs(earlier["drained"] - sweep["start"]) < 100:
+            print(f"  warning: overrun test of the sweep from {sweep['start']} is close")
         if earlier is not None and earlier["drained"] > sweep["start"]:
             sweep["overrun"] = True
             earlier["skipped"] = True
@@ -661,6 +673,10 @@ def report_fit(case, sweeps):
             amplitude_error.append(abs(((word >> 33) & 0xFFFF) - amplitude))
         print(f"  sweep stage {sweep['stage']} start {sweep['start']}: order found on {order_hits}/{blades}, "
               f"amplitude error mean {np.mean(amplitude_error):.1f}/256 sample")
+        for stage, missed_turn, blade, probe in sorted(case.get("missing", ())):
+            if stage == sweep["stage"] and missed_turn == turn:
+                flagged = core.record(sweep, blade) >> 63
+                print(f"  missed pulse stage {stage} turn {turn} blade {blade} probe {probe}: flagged {flagged}")
 
 
 def write_hex(path, generator, header, sections):
@@ -675,9 +691,11 @@ def write_hex(path, generator, header, sections):
 
 def write_case(name):
     case = CASES_BY_NAME[name]()
-    config, blade_angles, _, sweeps, core = simulate(case)
+    config, blade_angles, coefficients, sweeps, core = simulate(case)
     records = expected_stream(case, sweeps, case["samples"] + TAIL_SAMPLES)
     writes = register_writes(config, blade_angles, case.get("load_tables", True))
+    if "weights" in case:
+        writes = [(word >> 32, word & 0xFFFFFFFF) for word in coefficient_writes(coefficients)] + writes
     actions = [(code << 56) | ((arg & 0xFFFF) << 40) | sample for sample, code, arg in sorted(case["actions"])]
     pulse_words = []
     channel_start = []
@@ -692,7 +710,7 @@ def write_case(name):
 
     header = [len(writes), len(actions), len(pulse_words), len(records), case["baseline"], case["noise_mask"],
               case["seed"], case["rise"], case["fall"], case["samples"], len(counters),
-              int(case.get("load_tables", True))]
+              int(case.get("load_tables", True) and "weights" not in case), int(case.get("host_traffic", False))]
     header += [0] * (16 - len(header))
     header += channel_start
     header += [0] * (HEADER_WORDS - len(header))
@@ -709,16 +727,21 @@ def write_case(name):
     report_fit(case, [sweep for sweep in sweeps if sweep["finish"] < sweep["end"]])
 
 
-def write_coefficients():
+def coefficient_writes(tables):
     writes = []
     for stage in range(2):
-        words = coefficient_words(stage)
+        words = tables[stage]
         for order in range(ORDERS):
             for probe in range(PROBES):
                 index = stage * 256 + order * 8 + probe
                 value = pack_coefficient(words[order, probe])
                 writes.append(((REG_COEFFICIENT + 2 * index) << 32) | (value & 0xFFFFFFFF))
                 writes.append(((REG_COEFFICIENT + 2 * index + 1) << 32) | (value >> 32))
+    return writes
+
+
+def write_coefficients():
+    writes = coefficient_writes([coefficient_words(stage) for stage in range(2)])
     os.makedirs(CASES, exist_ok=True)
     write_hex(os.path.join(CASES, "coefficients.hex"), "model/btt_model.py coefficients", [len(writes)],
               [("register writes {addr, data}", writes)])
@@ -729,7 +752,8 @@ def write_signatures():
     for number, value in enumerate(signatures):
         print(f"SRAM {number:2d} {BIST_SRAMS[number][0]}x{BIST_SRAMS[number][1]} signature 0x{value:04x}")
     os.makedirs(CASES, exist_ok=True)
-    write_hex(os.path.join(CASES, "mbist_signatures.hex"), "model/btt_model.py signatures", [], [("SRAM 0 to 17", signatures)])
+    write_hex(os.path.join(CASES, "mbist_signatures.hex"), "model/btt_model.py signatures", [],
+              [(f"SRAM 0 to {len(signatures) - 1}", signatures)])
 
 
 # SCENARIOS
@@ -745,7 +769,7 @@ def full_load():
         "spool_start": [400, 1300],
         "vibration": lambda stage, blade: (0.4 + 0.02 * (blade % 50), 3 + (blade * 7 + stage) % 26,
                                            0.05 * blade, 0.0),
-        "samples": 2 * period + period // 2 + 1300 + 4200,
+        "samples": 2 * period + 1300 + 2 * (blades * 128 // LANES) + 1500,
         "baseline": 64, "noise_mask": 7, "seed": 0xACE1, "rise": 8, "fall": 12,
         "actions": [],
     }
@@ -765,52 +789,121 @@ def idle():
     }
 
 
-FAST_REGISTERS = {"period_min": 1500, "period_max": 6000, "lock_tolerance": 300}
+# At these short periods P >> 8 samples is no longer than the detector and indexer latency, so the guard is
+# P >> 5 instead.
+FAST_REGISTERS = {"period_min": 1500, "period_max": 6000, "lock_tolerance": 300, "guard_shift": 5}
 
 
-def dr_phase():
-    # Spool 0 accelerates and spool 1 decelerates. Blade 0 of stage 0 passes probe 0 and blade 8 of
-    # stage 1 passes probe 6 within a sample of the reference pulse, on either side of it from one
-    # revolution to the next.
+def near_opr(stage, blades, probe, offset):
+    # Blade number and angle that put a blade's passage under a probe this many angle units after the OPR.
+    angle = (offset - PROBE_ANGLES[stage][probe]) % 65536
+    return {round(angle * blades / 65536) % blades: angle}
+
+
+# Blades of dr_indexing that pass a probe next to the OPR
+OPR_BLADES = ((0, 13), (4,))
+
+
+def dr_indexing():
+    # Both spools at constant speed. Blade 0 of stage 0 passes probe 0 three units after the OPR and blade
+    # 4 of stage 1 passes probe 5 four units before it, and their vibration moves the passage to either
+    # side of the OPR from one revolution to the next. Blade 13 of stage 0 also passes probe 1 three units
+    # after the OPR, but its table angle lies 0.4 of a pitch above blade 12, so the first guess is blade 12
+    # and the match is the guess's upper neighbour, whose passage is on the other side of the OPR.
+    # Pulses are missed in the third revolution of the parity of the first sweep, and blade 9 of stage 1
+    # gives no pulse at all in one revolution, which fits to A = B = 0. Two extra pulses give an unmatched
+    # and a duplicate arrival, and two more pulses and two reference pulses follow 24 samples after real
+    # ones, inside the hold-off.
+    missing = {(0, 3, 6, 3), (1, 3, 2, 0), (0, 5, 11, 7), (1, 6, 4, 5)} | {(1, 4, 9, probe) for probe in range(8)}
     return {
         "blades": [15, 13],
-        "blade_angles": [blade_angle_table(15, 60, 21, {0: 3}),
-                         blade_angle_table(13, 60, 22, {8: 65532 - 26561})],
-        "profiles": [[(9.5, 3600, 3505)], [(9.5, 2700, 2795)]],
+        "blade_angles": [blade_angle_table(15, 60, 21, {**near_opr(0, 15, 0, 3), 13: 54184}),
+                         blade_angle_table(13, 60, 22, near_opr(1, 13, 5, -4))],
+        "profiles": [[(9.5, 3600, 3600)], [(11.5, 2700, 2700)]],
         "spool_start": [200, 700],
         "registers": FAST_REGISTERS,
-        "vibration": lambda stage, blade: (1.5 if blade == 8 * stage else 0.6 + 0.1 * (blade % 5),
+        "vibration": lambda stage, blade: (1.5 if blade in OPR_BLADES[stage] else 0.6 + 0.1 * (blade % 5),
                                            2 + (3 * blade + 5 * stage) % 20, 0.3 * blade,
-                                           1.9 if blade == 8 * stage else 0.2),
-        "missing": {(0, 4, 6, 3), (1, 5, 2, 0)},
-        "extra": [(0, 2, 5, 4, 0.5), (1, 3, 6, 3, 0.25)],
+                                           1.9 if blade in OPR_BLADES[stage] else 0.2),
+        "missing": missing,
+        "extra": [(0, 2, 5, 4, 0.5), (1, 4, 6, 3, 0.25), (0, 3, 2, 7, 0.1), (1, 7, 3, 5, 0.116)],
+        "opr_glitch": [(0, 4 + 24 / 3600), (1, 5 + 24 / 2700)],
         "samples": 30_000,
         "baseline": 80, "noise_mask": 15, "seed": 0x5EED, "rise": 8, "fall": 12,
         "actions": [],
     }
 
 
+def dr_speed():
+    # Spool 0 accelerates by 8 samples a revolution and spool 1 decelerates by 6. The detectors run with
+    # another delay, fraction and threshold, and the host reads the tables all along.
+    return {
+        "blades": [16, 11],
+        "blade_angles": [blade_angle_table(16, 60, 23), blade_angle_table(11, 60, 24)],
+        "profiles": [[(9.5, 3600, 3520)], [(10.5, 2500, 2560)]],
+        "spool_start": [300, 900],
+        "registers": dict(FAST_REGISTERS, cfd_delay=3, cfd_fraction=6, holdoff=20, threshold=160),
+        "vibration": lambda stage, blade: (0.6 + 0.1 * (blade % 5), 2 + (5 * blade + 3 * stage) % 24,
+                                           0.4 * blade, 0.3),
+        "samples": 30_000,
+        "baseline": 72, "noise_mask": 15, "seed": 0x51D3, "rise": 8, "fall": 12,
+        "actions": [], "host_traffic": True,
+    }
+
+
+def lane_weights(stage):
+    # Sine and cosine weights of -2 on every probe, no offset weight, and Gram terms that let the last order
+    # of one lane win: lane 1 for stage 0 and lane 3 for stage 1.
+    words = np.zeros((ORDERS, PROBES, 4), dtype=np.int64)
+    words[:, :, 0] = -32768
+    words[:, :, 1] = -32768
+    for order in range(ORDERS):
+        gram = 1000 + order if order // (ORDERS // LANES) == (1, 3)[stage] else 100
+        words[order, 0, 3] = gram
+        words[order, 1, 3] = gram
+    return words
+
+
+def dr_limits():
+    # One blade a stage passes every probe almost 128 samples after its table angle, so the deflections sit
+    # just inside their 16-bit range, and with weights of -2 the sine and cosine sums come within 0.3% of
+    # their 20-bit limit without reaching it.
+    return {
+        "blades": [1, 1],
+        "blade_angles": [[20000], [40000]],
+        "angle_error": (2796, 2796),
+        "profiles": [[(4.6, 3000, 3000)], [(4.6, 3000, 3000)]],
+        "spool_start": [200, 1700],
+        "registers": dict(FAST_REGISTERS, half_pitch=[8000, 8000]),
+        "vibration": lambda stage, blade: (0.0, 1, 0.0, 0.0),
+        "weights": lane_weights,
+        "samples": 15_000,
+        "baseline": 64, "noise_mask": 7, "seed": 0x6A55, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
 def dr_stream():
     # Spool 1 turns 1.5 times as fast as spool 0. The stream stalls across two stage 1 sweeps and one of
-    # stage 0, so the second stage 1 sweep overruns the first.
+    # stage 0, so the second stage 1 sweep overruns the first. The host reads the tables all along.
     return {
         "blades": [12, 10],
         "blade_angles": [blade_angle_table(12, 50, 31), blade_angle_table(10, 50, 32)],
         "profiles": [[(10.2, 3000, 3000)], [(15.2, 2000, 2000)]],
-        "spool_start": [300, 1300],
+        "spool_start": [300, 1800],
         "registers": FAST_REGISTERS,
         "vibration": lambda stage, blade: (0.8 + 0.1 * (blade % 4), 1 + (5 * blade + 3 * stage) % 24,
                                            0.4 * blade, 0.3),
         "samples": 31_000,
         "baseline": 64, "noise_mask": 7, "seed": 0x3C1A, "rise": 8, "fall": 12,
-        "actions": [(16_000, ACTION_READY, 0), (19_000, ACTION_READY, 1)],
+        "actions": [(16_300, ACTION_READY, 0), (20_500, ACTION_READY, 1)], "host_traffic": True,
     }
 
 
 def dr_opr():
     # A core reset in mid-revolution, two reference glitches and a missing reference pulse on spool 0,
-    # and spool 1 slowed below the minimum speed for about three turns.
-    registers = dict(FAST_REGISTERS, period_max=4890)
+    # and spool 1 slowed below the minimum speed for about three turns. A hold-off of 10 acts as 16.
+    registers = dict(FAST_REGISTERS, period_max=4890, cfd_delay=4, cfd_fraction=7, holdoff=10)
     return {
         "blades": [12, 10],
         "blade_angles": [blade_angle_table(12, 50, 41), blade_angle_table(10, 50, 42)],
@@ -828,7 +921,8 @@ def dr_opr():
 
 
 def dr_mbist():
-    # BIST started through the TAP while a 64-blade sweep of stage 0 is in progress.
+    # BIST started through the TAP while a 64-blade sweep of stage 0 is in progress and a stage 1 sweep
+    # waits. The stream stalls just before, so written records are still unsent when the hold comes.
     return {
         "blades": [64, 10],
         "blade_angles": [blade_angle_table(64, 20, 51), blade_angle_table(10, 50, 52)],
@@ -837,15 +931,16 @@ def dr_mbist():
         "registers": dict(FAST_REGISTERS, period_max=12_000, lock_tolerance=900),
         "vibration": lambda stage, blade: (0.7 + 0.1 * (blade % 4), 1 + (3 * blade + stage) % 30,
                                            0.2 * blade, 0.0),
-        "samples": 29_000,
+        "samples": 23_000,
         "baseline": 64, "noise_mask": 7, "seed": 0x2B2B, "rise": 8, "fall": 12,
-        "actions": [(22_815, ACTION_MBIST, 0)],
+        "actions": [(19_000, ACTION_READY, 0), (19_300, ACTION_MBIST, 0), (21_500, ACTION_READY, 1)],
         "check_counters": False,
     }
 
 
-CASES_BY_NAME = {"full_load": full_load, "idle": idle, "dr_phase": dr_phase, "dr_stream": dr_stream,
-                 "dr_opr": dr_opr, "dr_mbist": dr_mbist}
+CASES_BY_NAME = {"full_load": full_load, "idle": idle, "dr_indexing": dr_indexing, "dr_speed": dr_speed,
+                 "dr_stream": dr_stream, "dr_opr": dr_opr, "dr_mbist": dr_mbist,
+                 "dr_limits": dr_limits}
 
 
 def main(argv):

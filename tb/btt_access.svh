@@ -1,6 +1,6 @@
 // SIZES AND CODES
 
-localparam int ACCESS_SRAMS = 18;
+localparam int ACCESS_SRAMS = SRAMS;
 localparam int ACCESS_HOST_TIMEOUT = 20000;     // hclk cycles, longer than one full sweep
 localparam int ACCESS_BIST_POLLS = 200;
 
@@ -16,7 +16,7 @@ realtime access_reset_time;
 
 task automatic access_fail(input string reason);
   access_failures++;
-  $error("BENCH FAIL %s", reason);
+  $display("[%0t] MISMATCH %s", $time, reason);
 endtask
 
 task automatic access_expect(input string what, input logic [31:0] actual, input logic [31:0] expected);
@@ -60,15 +60,23 @@ task automatic host_finish();
   end
 endtask
 
+// Two processes of a test may share the port, one transfer at a time.
+bit host_owned;
+
 task automatic host_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata);
   bit acknowledged;
+  while (host_owned) begin
+    @(host_owned);
+  end
+  host_owned = 1'b1;
   @(negedge hclk);
   host_raise(write, addr, wdata);
   @(negedge hclk);
   host_wait_ack($sformatf("%s 0x%03h", write ? "write" : "read", addr), acknowledged);
   rdata = reg_rdata;
   host_finish();
+  host_owned = 1'b0;
 endtask
 
 task automatic host_write(input logic [11:0] addr, input logic [31:0] data);
@@ -130,6 +138,47 @@ task automatic tap_shift_dr(input int length, input logic [511:0] data_in, outpu
   tap_shift(1'b0, length, data_in, data_out);
 endtask
 
+// A shift that stops after split bits in Pause for two cycles. With resume it goes on through Exit2 to the
+// end, otherwise it updates from Exit2 at once.
+task automatic tap_paused_shift(input bit instruction_path, input int length, input int split, input bit resume,
+                                input logic [511:0] data_in, output logic [511:0] data_out);
+  logic ignored;
+  data_out = '0;
+  tap_step(1'b1, 1'b0, ignored);
+  if (instruction_path) begin
+    tap_step(1'b1, 1'b0, ignored);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  for (int bit_index = 0; bit_index < split; bit_index++) begin
+    tap_step(bit_index == split - 1, data_in[bit_index], data_out[bit_index]);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b1, 1'b0, ignored);
+  if (resume) begin
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = split; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
+    end
+  end
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
+// Capture straight to Exit1 and Update, with no shift.
+task automatic tap_empty_shift(input bit instruction_path);
+  logic ignored;
+  tap_step(1'b1, 1'b0, ignored);
+  if (instruction_path) begin
+    tap_step(1'b1, 1'b0, ignored);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
 // A 32-bit marker shifted in behind the captured bits comes out after exactly the register's length.
 task automatic tap_measure(input bit instruction_path, input int expected_length, input logic [3:0] next_ir,
                            input string name, output logic [511:0] captured);
@@ -178,13 +227,14 @@ function automatic logic [15:0] access_march_signature(input int words, input in
   return signature;
 endfunction
 
+// SRAM 9 holds the blade angles. Coefficient SRAMs have 64 words at 8 lanes and 256 below.
 function automatic logic [15:0] access_expected_signature(input int sram);
-  if (sram <= 8) begin
-    return access_march_signature(256, 64);
-  end else if (sram == 9) begin
+  if (sram == 9) begin
     return access_march_signature(256, 16);
+  end else if (sram >= 10 && LANES == 8) begin
+    return access_march_signature(64, 64);
   end
-  return access_march_signature(64, 64);
+  return access_march_signature(256, 64);
 endfunction
 
 task automatic tap_mbist_ctrl(input logic start, output logic [511:0] captured);
@@ -231,7 +281,7 @@ task automatic tap_bist_run(input string what);
   tap_wait_done(1'b1, what);
   tap_mbist_ctrl(1'b1, captured);
   if (captured[ACCESS_SRAMS + 1:2] !== '0) begin
-    access_fail($sformatf("%s: BIST fail flags 0x%05h", what, captured[ACCESS_SRAMS + 1:2]));
+    access_fail($sformatf("%s: BIST fail flags 0x%04h", what, captured[ACCESS_SRAMS + 1:2]));
   end
   if (captured[0] !== 1'b1) begin
     access_fail($sformatf("%s: start did not read back", what));
@@ -394,6 +444,7 @@ logic [11:0] access_unmapped [12] = '{12'h00C, 12'h00F, 12'h032, 12'h03F, 12'h04
 task automatic access_test_registers();
   logic [31:0] data;
   logic [31:0] first;
+  bit          acknowledged;
   access_reset_all();
 
   // reset values
@@ -404,6 +455,18 @@ task automatic access_test_registers();
   access_check_all("all ones", 1'b1, 32'hFFFF_FFFF);
   access_write_all(32'h5AC3_3CA5);
   access_check_all("pattern", 1'b1, 32'h5AC3_3CA5);
+
+  // a host that keeps reg_req up for three cycles after reg_ack
+  @(negedge hclk);
+  host_raise(1'b0, 12'h004, 32'h0);
+  @(negedge hclk);
+  host_wait_ack("read held after reg_ack", acknowledged);
+  repeat (3) begin
+    access_expect("CFD read while reg_req is held", reg_rdata, (32'h5AC3_3CA5 ^ (32'h0101_0101 * 2)) & 32'h0000_FF77);
+    @(negedge hclk);
+    access_expect("reg_ack while reg_req is held", {31'h0, reg_ack}, 32'h1);
+  end
+  host_finish();
 
   // read-only and unmapped addresses
   host_write(12'h000, 32'hFFFF_FFFF);
@@ -428,7 +491,7 @@ task automatic access_test_registers();
     host_check(12'h040 + 12'(counter), 32'd0);
   end
 
-  // coefficient staging, lanes 0 and 7 and both stages
+  // coefficient staging, first and last lane and both stages
   host_write(12'h400 + 12'h000, 32'h1111_0001);
   host_write(12'h400 + 12'h001, 32'h2222_0002);
   host_write(12'h400 + 12'h3FE, 32'h3333_0003);
@@ -614,6 +677,14 @@ task automatic access_test_resets();
       join
       host_check(12'h001, 32'h3);
 
+      // test_mode takes the core reset straight from its pin
+      test_mode = 1'b1;
+      host_write(12'h00A, 32'h0000_0321);
+      @(negedge hclk);
+      access_pulse_core_reset(40ns);
+      host_check(12'h00A, 32'd256);
+      test_mode = 1'b0;
+
       // all three together, then an access on the first cycle after release
       @(negedge hclk);
       access_reset_time = $realtime;
@@ -649,8 +720,8 @@ task automatic access_test_resets();
         access_reset_in_transfer(1'b0, delay[0], delay, delay[1]);
       end
 
-      // A coefficient read waits in the core for the BIST hold to end. A host reset drops it, and its late
-      // completion must not acknowledge the next request.
+      // A coefficient read raised during the BIST hold, then dropped by a host reset. Its completion in the
+      // core must not acknowledge the next request.
       tap_mbist_ctrl(1'b1, captured);
       repeat (20) @(negedge clk);
       @(negedge hclk);
@@ -685,12 +756,28 @@ task automatic access_test_tap_mbist();
   tap_measure(1'b0, 1, 4'h0, "undefined instruction", captured);
   tap_shift_ir(ACCESS_IR_MBIST_CTRL);
   tap_measure(1'b0, ACCESS_SRAMS + 2, 4'h0, "MBIST_CTRL", captured);
-  access_expect("MBIST_CTRL capture", captured[31:0] & 32'h000F_FFFF, 32'h0);
+  access_expect("MBIST_CTRL capture", captured[31:0] & ((32'h1 << (ACCESS_SRAMS + 2)) - 1), 32'h0);
   tap_shift_ir(ACCESS_IR_MBIST_SIG);
   tap_measure(1'b0, 16 * ACCESS_SRAMS, 4'h0, "MBIST_SIG", captured);
+  if (captured[16 * ACCESS_SRAMS - 1:0] !== '0) begin
+    access_fail("MBIST_SIG captures signatures before any run");
+  end
   tap_shift_ir(ACCESS_IR_STATUS);
   tap_measure(1'b0, 32, 4'h0, "STATUS", captured);
   access_expect("STATUS capture", captured[31:0], 32'h0);
+
+  // shifts through Pause, and captures with no shift
+  tap_paused_shift(1'b1, 4, 2, 1'b1, {508'b0, ACCESS_IR_BYPASS}, captured);
+  access_expect("instruction capture across Pause", {28'h0, captured[3:0]}, 32'h1);
+  tap_measure(1'b0, 1, 4'h0, "BYPASS after a paused instruction shift", captured);
+  tap_paused_shift(1'b1, 4, 1, 1'b0, {508'b0, ACCESS_IR_STATUS}, captured);
+  tap_empty_shift(1'b1);
+  tap_paused_shift(1'b0, 32, 13, 1'b1, '0, captured);
+  access_expect("IDCODE across Pause", captured[31:0], 32'h1B77_0001);
+  tap_paused_shift(1'b0, 32, 7, 1'b0, '0, captured);
+  tap_empty_shift(1'b0);
+  tap_measure(1'b0, 32, 4'h0, "IDCODE after an empty shift", captured);
+  access_expect("IDCODE after an empty shift", captured[31:0], 32'h1B77_0001);
 
   // first run, from valid tables
   host_write(12'h002, 32'h1);
@@ -712,6 +799,8 @@ task automatic access_test_tap_mbist();
 
   // a TAP reset after a finished run ends its handshake and starts nothing
   tap_bist_run("third run");
+  host_write(12'h805, 32'h1357);
+  host_write(12'h002, 32'h1);
   trst_n = 1'b0;
   #80ns;
   trst_n = 1'b1;
@@ -722,8 +811,14 @@ task automatic access_test_tap_mbist();
   tap_mbist_ctrl(1'b0, captured);
   access_expect("MBIST_CTRL after trst_n", captured[31:0] & 32'h3, 32'h0);
 
+  // A run started by the reset would have cleared TABLES_VALID and the blade angles by now.
+  repeat (1000) @(negedge hclk);
+  host_check(12'h002, 32'h1);
+  host_check(12'h805, 32'h1357);
+
   // a core reset after a finished run, with start still high, starts nothing
   tap_bist_run("fourth run");
+  host_write(12'h806, 32'h2468);
   rst_n = 1'b0;
   #40ns;
   rst_n = 1'b1;
@@ -732,6 +827,11 @@ task automatic access_test_tap_mbist();
   access_expect("STATUS after rst_n", data & 32'h18, 32'h0);
   tap_mbist_ctrl(1'b1, captured);
   access_expect("MBIST_CTRL after rst_n", captured[31:0] & 32'h3, 32'h1);
+
+  // The core reset clears TABLES_VALID itself, but the blade angles must survive.
+  repeat (1000) @(negedge hclk);
+  host_check(12'h002, 32'h0);
+  host_check(12'h806, 32'h2468);
 
   // once start has been seen low the next rising edge runs again
   tap_mbist_ctrl(1'b0, captured);

@@ -1,14 +1,17 @@
-// Top-level testbench that plays the reference model's cases and checks the stream and counters.
+// Top-level testbench that plays the reference model's cases and checks the stream, tables and counters.
 module btt_tb;
   import btt_pkg::*;
 
+  localparam int LANES = 4;
+  localparam int SRAMS = 10 + LANES;
+
   // CLOCKS AND RESETS
   logic         clk = 1'b0;
-  logic         rst_n;
+  logic         rst_n = 1'b1;
   logic         hclk = 1'b0;
-  logic         hrst_n;
+  logic         hrst_n = 1'b1;
   logic         tck = 1'b0;
-  logic         trst_n;
+  logic         trst_n = 1'b1;
 
   // ADC CHANNELS
   logic [179:0] adc_data;
@@ -72,8 +75,9 @@ module btt_tb;
   localparam int HEADER_WORDS = 48;
   localparam int CHANNEL_START = 16;           // 19 pulse offsets, one per channel and the end
   localparam int TAIL_SAMPLES = 1500;          // run on after the last sample
-  localparam int STREAM_LEAD = 64;             // cycles from a sweep's start to its first record
+  localparam int STREAM_LEAD = 2 * 256 / LANES + 64;   // bound from a sweep's start to its first record
   localparam int BIST_POLLS = 400;
+  localparam int RESULT_CHECKS = 16;           // result words read back per stage
 
   localparam int ACTION_READY = 1;
   localparam int ACTION_CORE_RESET = 2;
@@ -84,7 +88,7 @@ module btt_tb;
 
   logic [63:0]  case_words [CASE_WORDS];
   logic [63:0]  coefficient_words [1025];
-  logic [63:0]  signature_words [18];
+  logic [63:0]  signature_words [SRAMS];
 
   int           write_count;
   int           action_count;
@@ -102,6 +106,7 @@ module btt_tb;
   real          period_ns;
   int           failures;
   longint       cycle;
+  bit           mbist_seen;
 
   // CLOCKS
   initial begin
@@ -193,6 +198,8 @@ module btt_tb;
   longint       last_record_cycle;
   realtime      first_record_time;
   realtime      last_record_time;
+  logic [63:0]  table_words [256];
+  bit           table_known [256];
 
   function automatic logic [63:0] expected_record(input int index);
     return case_words[record_base + 2 * index];
@@ -241,11 +248,33 @@ module btt_tb;
     last_record_cycle = cycle;
     last_record_time = $realtime;
     records_taken++;
+    table_words[word[61:54]] = word;
+    table_known[word[61:54]] = 1'b1;
   endtask
 
+  // A record on offer stays unchanged until it is taken, and no record is offered in reset. The stream is
+  // watched only from the first reset on, because the start state is random in gate simulation.
+  logic         offer_held;
+  logic [63:0]  offer_word;
+  bit           stream_watched;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1) begin
-      take_record(res_data);
+    if (!stream_watched) begin
+      offer_held <= 1'b0;
+    end else if (rst_n !== 1'b1) begin
+      if (res_valid === 1'b1) begin
+        fail("res_valid high while rst_n is low");
+      end
+      offer_held <= 1'b0;
+    end else begin
+      if (offer_held && (res_valid !== 1'b1 || res_data !== offer_word)) begin
+        fail($sformatf("record on offer withdrawn or changed: %s", describe(offer_word)));
+      end
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        take_record(res_data);
+      end
+      offer_held <= res_valid === 1'b1 && res_ready !== 1'b1;
+      offer_word <= res_data;
     end
   end
 
@@ -260,6 +289,63 @@ module btt_tb;
     if (missing != 0) begin
       fail($sformatf("%0d of %0d expected records never arrived, next %s", missing, record_count,
                      describe(expected_record(record_next))));
+    end
+  endtask
+
+  // The host reads the last streamed record of some blades back from the result table. After a BIST run the
+  // table is cleared.
+  task automatic check_result_table();
+    logic [31:0] low;
+    logic [31:0] high;
+    int          checked;
+    for (int stage = 0; stage < 2; stage++) begin
+      checked = 0;
+      for (int blade = 0; blade < 128 && checked < RESULT_CHECKS; blade++) begin
+        if (table_known[128 * stage + blade] || (mbist_seen && blade < 4)) begin
+          host_read(REG_RESULT + 12'(2 * (128 * stage + blade)), low);
+          host_read(REG_RESULT + 12'(2 * (128 * stage + blade) + 1), high);
+          if (mbist_seen && {high, low} !== 64'h0) begin
+            fail($sformatf("result table stage %0d blade %0d holds %016h after BIST", stage, blade, {high, low}));
+          end else if (!mbist_seen && {high, low} !== table_words[128 * stage + blade]) begin
+            fail($sformatf("result table stage %0d blade %0d: %s, streamed %s", stage, blade,
+                           describe({high, low}), describe(table_words[128 * stage + blade])));
+          end
+          checked++;
+        end
+      end
+    end
+  endtask
+
+  // HOST TRAFFIC
+  // Reads of the coefficient, blade-angle and result tables while the case runs. A coefficient read waits
+  // for the lane's sweep, and a result word may be old or new but always belongs to its own address.
+  logic [15:0]  angle_words [256];
+  bit           traffic_stop;
+  int           traffic_rounds;
+
+  task automatic host_traffic();
+    logic [31:0] data;
+    int          word;
+    int          slot;
+    for (int step = 0; !traffic_stop; step++) begin
+      word = (step * 37) % 512;
+      for (int half = 0; half < 2; half++) begin
+        host_read(REG_COEFFICIENT + 12'(2 * word + half), data);
+        if (data !== coefficient_words[1 + 2 * word + half][31:0]) begin
+          fail($sformatf("coefficient word %0d half %0d reads %08h, loaded %08h", word, half, data,
+                         coefficient_words[1 + 2 * word + half][31:0]));
+        end
+      end
+      slot = (step * 53) % 256;
+      host_read(REG_BLADE_ANGLE + 12'(slot), data);
+      if (data !== {16'h0, angle_words[slot]}) begin
+        fail($sformatf("blade angle %0d reads %0d, loaded %0d", slot, data, angle_words[slot]));
+      end
+      host_read(REG_RESULT + 12'(2 * slot + 1), data);
+      if (data !== 32'h0 && data[29:22] !== 8'(slot)) begin
+        fail($sformatf("result address %0d holds a record of stage %0d blade %0d", slot, data[29], data[28:22]));
+      end
+      traffic_rounds++;
     end
   endtask
 
@@ -297,6 +383,9 @@ module btt_tb;
     logic [11:0] addr;
     for (int index = 0; index < write_count; index++) begin
       addr = case_words[write_base + index][43:32];
+      if (addr >= REG_BLADE_ANGLE && addr < REG_BLADE_ANGLE + 12'd256) begin
+        angle_words[addr[7:0]] = case_words[write_base + index][15:0];
+      end
       if (!registers_only || addr < REG_COEFFICIENT) begin
         host_write(addr, case_words[write_base + index][31:0]);
       end
@@ -314,10 +403,11 @@ module btt_tb;
   endtask
 
   // ACTIONS
+  // Each reset is held for the specification's minimum low time.
   task automatic core_reset();
     repeat (4) @(negedge clk);
     rst_n = 1'b0;
-    #60ns;
+    #40ns;
     rst_n = 1'b1;
     repeat (8) @(negedge hclk);
     write_registers(1'b1);
@@ -328,29 +418,30 @@ module btt_tb;
     logic [511:0] captured;
     logic [31:0]  value;
     int           polls;
+    mbist_seen = 1'b1;
     tap_shift_ir(IR_MBIST_CTRL);
-    tap_shift_dr(20, 512'd1, captured);
+    tap_shift_dr(SRAMS + 2, 512'd1, captured);
     polls = 0;
     do begin
-      tap_shift_dr(20, 512'd1, captured);
+      tap_shift_dr(SRAMS + 2, 512'd1, captured);
       polls++;
     end while (captured[1] !== 1'b1 && polls < BIST_POLLS);
     if (captured[1] !== 1'b1) begin
       fail("BIST done never rose");
     end
-    if (captured[19:2] !== '0) begin
-      fail($sformatf("BIST fail flags 0x%05h", captured[19:2]));
+    if (captured[SRAMS + 1:2] !== '0) begin
+      fail($sformatf("BIST fail flags 0x%04h", captured[SRAMS + 1:2]));
     end
     tap_shift_ir(IR_MBIST_SIG);
-    tap_shift_dr(288, '0, captured);
-    for (int sram = 0; sram < 18; sram++) begin
+    tap_shift_dr(16 * SRAMS, '0, captured);
+    for (int sram = 0; sram < SRAMS; sram++) begin
       if (captured[16 * sram +: 16] !== signature_words[sram][15:0]) begin
         fail($sformatf("SRAM %0d signature 0x%04h, expected 0x%04h", sram, captured[16 * sram +: 16],
                        signature_words[sram][15:0]));
       end
     end
     tap_shift_ir(IR_MBIST_CTRL);
-    tap_shift_dr(20, '0, captured);
+    tap_shift_dr(SRAMS + 2, '0, captured);
     host_read(REG_TABLES_VALID, value);
     if (value !== 32'h0) begin
       fail($sformatf("TABLES_VALID reads %0d after BIST", value));
@@ -390,6 +481,13 @@ module btt_tb;
     adc_run = 1'b1;
     stimulus_start = $realtime;
     $display("%s: samples from %0t, cycle %0d", name, $time, cycle);
+    traffic_stop = 1'b0;
+    traffic_rounds = 0;
+    if (case_words[12][0]) begin
+      fork
+        host_traffic();
+      join_none
+    end
 
     for (int index = 0; index < action_count; index++) begin
       action = case_words[action_base + index];
@@ -407,31 +505,42 @@ module btt_tb;
 
     wait (sample_index >= longint'(case_words[9]));
     stimulus_end = $realtime;
+    traffic_stop = 1'b1;
     repeat (2 * TAIL_SAMPLES) @(negedge clk);
     adc_run = 1'b0;
     adc_valid = 1'b0;
 
     check_stream_end();
     check_counters();
-    $display("%s: %0d records taken, %0d expected", name, records_taken, record_count);
+    check_result_table();
+    $display("%s: %0d records taken, %0d expected, %0d rounds of table reads", name, records_taken, record_count,
+             traffic_rounds);
+
+    host_read(REG_STATUS, status);
     if (name == "idle") begin
-      host_read(REG_STATUS, status);
-      if (status[1:0] != 2'b00 || status[2] != 1'b0) begin
+      if (status[4:0] != 5'b00000) begin
         fail($sformatf("STATUS 0x%02h while idle", status[7:0]));
       end
       $display("FIGURE idle_start_ns %0d", longint'(stimulus_start / 1ns));
       $display("FIGURE idle_end_ns %0d", longint'(stimulus_end / 1ns));
+    end else if (status[2] !== 1'b0 || status[4:3] !== 2'b00 || status[5] !== !mbist_seen) begin
+      fail($sformatf("STATUS 0x%02h at the end", status[7:0]));
     end
-    if (name == "full_load" && records_taken > 0) begin
-      $display("FIGURE fit_cycles %0d", last_record_cycle - first_record_cycle + longint'(STREAM_LEAD));
-      $display("FIGURE sweep_start_ns %0d", longint'(first_record_time / 1ns - STREAM_LEAD * period_ns));
-      $display("FIGURE sweep_end_ns %0d", longint'(last_record_time / 1ns));
+    if (name == "full_load") begin
+      if (status[1:0] !== 2'b11) begin
+        fail($sformatf("STATUS 0x%02h: spools not locked at full load", status[7:0]));
+      end
+      if (records_taken > 0) begin
+        $display("FIGURE fit_cycles %0d", last_record_cycle - first_record_cycle + longint'(STREAM_LEAD));
+        $display("FIGURE sweep_start_ns %0d", longint'(first_record_time / 1ns - STREAM_LEAD * period_ns));
+        $display("FIGURE sweep_end_ns %0d", longint'(last_record_time / 1ns));
+      end
     end
   endtask
 
   function automatic bit is_case(input string name);
-    return name == "full_load" || name == "idle" || name == "dr_phase" || name == "dr_stream"
-           || name == "dr_opr" || name == "dr_mbist";
+    return name == "full_load" || name == "idle" || name == "dr_indexing" || name == "dr_speed"
+           || name == "dr_stream" || name == "dr_opr" || name == "dr_mbist" || name == "dr_limits";
   endfunction
 
   // WATCHDOG
@@ -457,10 +566,13 @@ module btt_tb;
     sample_limit = 0;
     adc_run = 1'b0;
     adc_phase = 1'b0;
+    mbist_seen = 1'b0;
+    stream_watched = 1'b0;
+    for (int index = 0; index < 256; index++) begin
+      table_known[index] = 1'b0;
+      angle_words[index] = '0;
+    end
 
-    rst_n = 1'b0;
-    hrst_n = 1'b0;
-    trst_n = 1'b0;
     adc_data = '0;
     adc_valid = 1'b0;
     res_ready = 1'b1;
@@ -483,7 +595,14 @@ module btt_tb;
     join_none
 
     // RESETS
-    #100ns;
+    // All three start high and fall, so every asynchronous reset sees an edge whatever the start state.
+    #5ns;
+    rst_n = 1'b0;
+    hrst_n = 1'b0;
+    trst_n = 1'b0;
+    #1ns;
+    stream_watched = 1'b1;
+    #99ns;
     rst_n = 1'b1;
     hrst_n = 1'b1;
     trst_n = 1'b1;
