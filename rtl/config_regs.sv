@@ -57,6 +57,7 @@ module config_regs
   typedef enum logic [1:0] {
     IDLE,
     DECODE,
+    READ,
     TABLE
   } state_t;
 
@@ -154,9 +155,7 @@ module config_regs
         end
         DECODE: begin
           if (!table_access) begin
-            state <= IDLE;
-            cfg_done <= 1'b1;
-            cfg_rdata <= write ? '0 : register_rdata;
+            state <= READ;
           end else if (!bist_hold) begin
             state <= TABLE;
             for (int index = 0; index < LANES; index++) begin
@@ -165,6 +164,11 @@ module config_regs
             angle_tbl_req <= sel_angle;
             result_tbl_req <= sel_result;
           end
+        end
+        READ: begin
+          state <= IDLE;
+          cfg_done <= 1'b1;
+          cfg_rdata <= write ? '0 : register_rdata;
         end
         TABLE: begin
           if (table_ack) begin
@@ -281,35 +285,69 @@ module config_regs
   end
 
   // REGISTER READS
+  // The read mux spans registers from the whole die, so it is split: each group is
+  // registered in DECODE next to its registers, and READ picks the group.
+  logic [31:0] fixed_rdata;
+  logic [31:0] probe_rdata;
+  logic [31:0] threshold_rdata;
+  logic [31:0] counter_rdata;
+  logic [31:0] fixed_rdata_q;
+  logic [31:0] probe_rdata_q;
+  logic [31:0] threshold_rdata_q;
+  logic [31:0] counter_rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed_rdata_q <= '0;
+      probe_rdata_q <= '0;
+      threshold_rdata_q <= '0;
+      counter_rdata_q <= '0;
+    end else if (state == DECODE) begin
+      fixed_rdata_q <= fixed_rdata;
+      probe_rdata_q <= probe_rdata;
+      threshold_rdata_q <= threshold_rdata;
+      counter_rdata_q <= counter_rdata;
+    end
+  end
+
+  assign register_rdata = fixed_rdata_q | probe_rdata_q | threshold_rdata_q | counter_rdata_q;
+
   always_comb begin
-    register_rdata = '0;
+    probe_rdata = '0;
+    threshold_rdata = '0;
+    counter_rdata = '0;
+    if (sel_probe_angle) begin
+      probe_rdata = {16'd0, probe_angle[addr[3:0]]};
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (sel_threshold && threshold_index == 5'(channel)) begin
+        threshold_rdata = {22'd0, threshold[channel]};
+      end
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (sel_counter && addr[3:0] == 4'(index)) begin
+        counter_rdata = {16'd0, counter[index]};
+      end
+    end
+  end
+
+  always_comb begin
+    fixed_rdata = '0;
     case (addr)
-      REG_ID: register_rdata = DEVICE_ID;
-      REG_CONTROL: register_rdata = {30'd0, index_enable, fit_enable};
-      REG_TABLES_VALID: register_rdata = {31'd0, tables_valid};
-      REG_STATUS: register_rdata = {24'd0, status};
-      REG_CFD: register_rdata = {16'd0, holdoff, 1'b0, cfd_fraction, 1'b0, cfd_delay};
-      REG_PERIOD_MIN: register_rdata = {8'd0, period_min};
-      REG_PERIOD_MAX: register_rdata = {8'd0, period_max};
-      REG_LOCK_TOLERANCE: register_rdata = {8'd0, lock_tolerance};
-      REG_GUARD_SHIFT: register_rdata = {28'd0, guard_shift};
-      REG_BLADE_COUNT: register_rdata = {16'd0, blade_count};
-      REG_HALF_PITCH_0: register_rdata = {16'd0, half_pitch[0]};
-      REG_HALF_PITCH_1: register_rdata = {16'd0, half_pitch[1]};
+      REG_ID: fixed_rdata = DEVICE_ID;
+      REG_CONTROL: fixed_rdata = {30'd0, index_enable, fit_enable};
+      REG_TABLES_VALID: fixed_rdata = {31'd0, tables_valid};
+      REG_STATUS: fixed_rdata = {24'd0, status};
+      REG_CFD: fixed_rdata = {16'd0, holdoff, 1'b0, cfd_fraction, 1'b0, cfd_delay};
+      REG_PERIOD_MIN: fixed_rdata = {8'd0, period_min};
+      REG_PERIOD_MAX: fixed_rdata = {8'd0, period_max};
+      REG_LOCK_TOLERANCE: fixed_rdata = {8'd0, lock_tolerance};
+      REG_GUARD_SHIFT: fixed_rdata = {28'd0, guard_shift};
+      REG_BLADE_COUNT: fixed_rdata = {16'd0, blade_count};
+      REG_HALF_PITCH_0: fixed_rdata = {16'd0, half_pitch[0]};
+      REG_HALF_PITCH_1: fixed_rdata = {16'd0, half_pitch[1]};
       default: begin
-        if (sel_probe_angle) begin
-          register_rdata = {16'd0, probe_angle[addr[3:0]]};
-        end
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          if (sel_threshold && threshold_index == 5'(channel)) begin
-            register_rdata = {22'd0, threshold[channel]};
-          end
-        end
-        for (int index = 0; index < COUNTERS; index++) begin
-          if (sel_counter && addr[3:0] == 4'(index)) begin
-            register_rdata = {16'd0, counter[index]};
-          end
-        end
+        fixed_rdata = '0;
       end
     endcase
   end
