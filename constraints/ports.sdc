@@ -1,0 +1,40 @@
+# ADC CHANNELS
+set core [at_mean_arrival clk]
+set adc_inputs [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$core -max 3.2 $adc_inputs
+set_input_delay {*}$core -min 0.0 $adc_inputs
+
+# RESULT STREAM
+set_input_delay {*}$core -max 2.6 [get_ports res_ready]
+set_input_delay {*}$core -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core -max 2.6 [get_ports {res_data[*] res_valid}]
+set_output_delay {*}$core -min 0.0 [get_ports {res_data[*] res_valid}]
+
+# REGISTER PORT
+set host [at_mean_arrival hclk]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$host -max 8.0 $reg_inputs
+set_input_delay {*}$host -min 0.0 $reg_inputs
+set_output_delay {*}$host -max 8.0 $reg_outputs
+set_output_delay {*}$host -min 0.0 $reg_outputs
+
+# JTAG
+set test [at_mean_arrival tck]
+set_input_delay {*}$test -max 20.0 [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max 20.0 [get_ports tdo]
+set_output_delay {*}$test -min 0.0 [get_ports tdo]
+
+# SCAN PINS
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core -max 20.0 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# A scan input reaches only the scan data pin of its chain's first flop, whose setup is checked whatever scan_en says.
+# Its setup belongs to shift, at 40 ns. Hold stays timed here, so the repair in these modes covers the shift edge too.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# Scan outputs carry nothing outside shift, where they are timed at 40 ns.
+set_false_path -to [get_ports {scan_out[*]}]

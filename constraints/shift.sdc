@@ -1,0 +1,38 @@
+# CLOCKS
+# The chip drives clk, hclk and tck from its one scan clock in shift, so the three are timed together and lockup paths are checked.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+create_clock -name tck -period 40.0 [get_ports tck]
+
+# MODE
+# In shift every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# In shift the resets come straight from their pins and are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/common.sdc
+
+# PORTS
+set core [at_mean_arrival clk]
+set host [at_mean_arrival hclk]
+set test [at_mean_arrival tck]
+set core_inputs [get_ports {adc_data[*] adc_valid res_ready scan_in[*] scan_en test_mode}]
+set core_outputs [get_ports {res_data[*] res_valid scan_out[*]}]
+set_input_delay {*}$core -max 20.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 20.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$host -max 20.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$host -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$host -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$host -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$test -max 20.0 [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max 20.0 [get_ports tdo]
+set_output_delay {*}$test -min 0.0 [get_ports tdo]
+
+# RESETS
+# Reset pins are asynchronous to the scan clock and held inactive while it runs. Each is bounded by one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n hrst_n trst_n}]
+# Reset assertion has no hold relation to the scan clock.
+set_false_path -hold -from [get_ports {rst_n hrst_n trst_n}]

@@ -1,0 +1,208 @@
+source flow/setup.tcl
+load_stage 08_detail_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal Metal2-Metal5
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The SRAMs are clocked from an early branch, so their pins stay out of the balanced tree and are joined again below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend sram_pins [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+}
+
+# TREE
+# IHP's fanout limit of 8 holds on the tree too, and the skew bound keeps port registers within sign-off's spread.
+clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -max_skew 0.2
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# EARLY BRANCH FOR THE SRAMS
+# Each SRAM's clock pins hang on their own buffer, tapped from the tree that clocks the SRAM's read register at the
+# level that arrives about 1.2 ns before that register. That leaves DOUT its setup slack and covers the up to 1.38 ns
+# of address hold at slow without delay cells.
+proc clock_arrival {pin} {
+    with_output_to_variable text {
+        report_arrival -scene slow -digits 4 $pin
+    }
+    if {[regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set advance 1.2
+set branch_delay 0.15
+set srams {}
+foreach entry $sram_pins {
+    lassign $entry iterm net
+    set inst [$iterm getInst]
+    if {[lsearch -exact $srams $inst] < 0} {
+        lappend srams $inst
+    }
+    lappend pins_of($inst) $iterm
+}
+
+set advance_log [open $build/reports/09_sram_clock.rpt w]
+foreach inst $srams {
+    set name [$inst getName]
+
+    # The read register takes DOUT straight from the pins, at most behind buffers or inverters that the repairs added.
+    set reference ""
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && $reference eq "" && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set cell [[[$load getInst] getMaster] getName]
+                    if {[string match sg13g2_sdfrbp* $cell] && [[$load getMTerm] getName] eq "D"} {
+                        set reference [[$load getInst] findITerm CLK]
+                        break
+                    }
+                    if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+                        foreach output [[$load getInst] getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+                if {$reference ne ""} {
+                    break
+                }
+            }
+            set nets $next
+        }
+        if {$reference ne ""} {
+            break
+        }
+    }
+    if {$reference eq ""} {
+        error "no read register found behind $name"
+    }
+    set register_pin "[[$reference getInst] getName]/CLK"
+    set register_arrival [clock_arrival $register_pin]
+    set target [expr {$register_arrival - $advance - $branch_delay}]
+
+    # Climb the tree from the register until a net arrives early enough and has room for one more load.
+    set net [$reference getNet]
+    set tap $net
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            set tap $net
+            break
+        }
+        set driver_inst [$driver getInst]
+        set arrival [clock_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+        if {$arrival ne "" && $arrival <= $target && [llength [$net getITerms]] <= 8} {
+            set tap $net
+            break
+        }
+        set input [expr {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+        set next [[$driver_inst findITerm $input] getNet]
+        if {$next eq "NULL"} {
+            set tap $net
+            break
+        }
+        set net $next
+    }
+
+    set box [$inst getBBox]
+    set clock_net [odb::dbNet_create $block "${name}_clock"]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "${name}_clock_buffer"]
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $clock_net
+    foreach iterm $pins_of($inst) {
+        $iterm connect $clock_net
+    }
+    set pin_side [expr {[$inst getOrient] eq "MX" ? [$box yMax] + 16000 : [$box yMin] - 16000}]
+    $buffer setLocation [expr {[$box xMin] + 20000}] $pin_side
+    $buffer setPlacementStatus PLACED
+    set branch($name) $register_pin
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach inst $srams {
+    set name [$inst getName]
+    set register_arrival [clock_arrival $branch($name)]
+    set sram_arrival [clock_arrival "$name/A_CLK"]
+    puts $advance_log [format "%s read register %.3f ns, SRAM %.3f ns, advance %.3f ns" \
+        $name $register_arrival $sram_arrival [expr {$register_arrival - $sram_arrival}]]
+}
+close $advance_log
+
+# SLOW TREES IN STEP WITH THE CORE TREE
+# In shift the chip drives all three clocks from its one scan clock, so functional paths between clk and hclk or tck
+# see the difference of the trees as hold, in both directions. Delay cells at the roots of hclk and tck, then buffers
+# for the last steps, bring their registers' mean arrival to within 0.1 ns of that of clk without cutting those paths.
+set core_arrival [mean_clock_arrival clk slow]
+set align_log [open $build/reports/09_tree_align.rpt w]
+foreach clock {hclk tck} {
+    set root [[[$block findBTerm $clock] getNet] getName]
+    set cells 0
+    for {set stage 0} {$stage < 32} {incr stage} {
+        set arrival [mean_clock_arrival $clock slow]
+        set short [expr {$core_arrival - $arrival}]
+        if {$short <= 0.1} {
+            break
+        }
+        set cell [expr {$short > 0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+        insert_buffer -buffer_cell $cell -net $root -buffer_name ${clock}_align -net_name ${clock}_align
+        detailed_placement
+        estimate_parasitics -placement
+        incr cells
+    }
+    puts $align_log [format "%s mean arrival %.3f ns after %d cells, clk %.3f ns" $clock $arrival $cells $core_arrival]
+}
+close $align_log
+
+# REPAIR
+add_shift_scene
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 50 -format end > $build/reports/09_setup_ends.rpt
+report_checks -path_delay min -group_path_count 50 -format end > $build/reports/09_hold_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $build/reports/09_setup_paths.rpt
+
+save_stage 09_cts

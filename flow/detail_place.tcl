@@ -1,0 +1,31 @@
+source flow/setup.tcl
+load_stage 07_scan_stitch
+
+set_routing_layers -signal Metal2-Metal5
+estimate_parasitics -placement
+
+# REPAIR
+# scan_en and test_mode sit under case analysis, and their nets would keep every load without -case_ports; scan_en becomes a buffer tree here.
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZE
+detailed_placement
+improve_placement
+
+# Legalizing moves some cells of the repaired paths far, so setup is repaired once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+file mkdir $build/reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 50 -format end > $build/reports/08_setup_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $build/reports/08_setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/08_electrical.rpt
+
+save_stage 08_detail_place

@@ -1,0 +1,104 @@
+source flow/setup.tcl
+load_stage 02_scan_swap
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set row_height 3.78
+
+# FIND THE SRAMS
+# Lane SRAMs sit under g_lane[k] (64x64 at eight lanes, 256x64 below); deflection SRAMs carry their number as the first index.
+array set deflection {}
+array set coefficient {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+        set coefficient($lane) $name
+    } elseif {[string match *_256x16_* [$master getName]]} {
+        set blade_angle $name
+    } elseif {[string match *u_result* $name]} {
+        set result $name
+    } else {
+        regexp {\\?\[(\d+)\\?\]} $name -> index
+        set deflection($index) $name
+    }
+}
+if {[array size deflection] != 8 || [array size coefficient] < 2 || ![info exists result] || ![info exists blade_angle]} {
+    error "expected 8 deflection, 1 result, 1 blade-angle and the lanes' SRAMs"
+}
+
+proc snap {value step} {
+    expr {floor($value / $step) * $step}
+}
+
+# A placed macro's y is its lower edge whatever the orientation; MX puts the pins on top.
+proc place_sram {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# DEFLECTION COLUMN
+# The detector column takes the 580 um west of it, and the 170 um spine east of it carries the broadcast buses.
+# Five back-to-back pairs, pins facing out, with six equal channels: above, between and below the pairs.
+set deflection_x [expr {$core_x + 580.32}]
+set tall 118.78
+set deflection_channel [expr {($core_height - 10 * $tall) / 6.0}]
+set pairs [list \
+    [list $deflection(0) $deflection(1)] \
+    [list $deflection(2) $deflection(3)] \
+    [list $result $blade_angle] \
+    [list $deflection(4) $deflection(5)] \
+    [list $deflection(6) $deflection(7)]]
+set top [expr {$core_y + $core_height}]
+# Two different SRAMs back to back would touch VDD! of one to VSS! of the other on Metal4, so they keep two rows apart.
+foreach pair $pairs {
+    set top [expr {$top - $deflection_channel}]
+    set back [snap [expr {$top - $tall - $core_y}] $row_height]
+    set upper [$block findInst [lindex $pair 0]]
+    set lower [$block findInst [lindex $pair 1]]
+    set gap [expr {[$upper getMaster] eq [$lower getMaster] ? 0.0 : 2 * $row_height}]
+    place_sram [lindex $pair 0] $deflection_x [expr {$core_y + $back}] MX
+    place_sram [lindex $pair 1] $deflection_x [expr {$core_y + $back - $tall - $gap}] R0
+    set top [expr {$top - 2 * $tall}]
+}
+
+# COEFFICIENT COLUMN
+# The 610 um east strip beyond it holds the lane tails, the stream registers and the host port.
+# C0 sits against the north edge, and every SRAM faces south into its own lane's channel.
+set coefficient_x [expr {$core_x + 1535.04}]
+set lanes [array size coefficient]
+set lane_height [expr {[[[$block findInst $coefficient(0)] getMaster] getHeight] / double($dbu)}]
+set coefficient_channel [expr {($core_height - $lanes * $lane_height) / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lower [expr {$core_height - $lane_height - $lane * ($lane_height + $coefficient_channel)}]
+    place_sram $coefficient($lane) $coefficient_x [expr {$core_y + [snap $lower $row_height]}] R0
+}
+
+# HALOS
+# Rows stop 4 um short of every macro; along the pin edge a 12 um blockage leaves each pin room for its via and first bend.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+
+set pin_halo [expr {round(12 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set low [$box yMax]
+        set high [expr {[$box yMax] + $pin_halo}]
+    } else {
+        set low [expr {[$box yMin] - $pin_halo}]
+        set high [$box yMin]
+    }
+    odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high
+}
+
+save_stage 03_macros
