@@ -1,0 +1,23 @@
+# SIMULATION
+# simulate SOURCES TOP PLUSARGS LOG: a four-state run that fails on $error or a crash, and prints its verdict
+define simulate
+	$(SIM_TOOL) sim $(1) --top $(2) --threads 4 $(3) > $(4) 2>&1 || { grep -v warning $(4) | tail -20; exit 1; }
+	grep -E "(XPROP|SCAN|BIST) PASS" $(4)
+endef
+
+# simulate_case TEST LOG: one bench case on the RTL
+define simulate_case
+	$(SIM_TOOL) sim --top btt_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 -Itb \
+	$(RTL) $(POWER_CELL_MODELS) $(SRAM_MODELS) tb/btt_tb.sv +test=$(1) > $(2) 2>&1
+endef
+
+# simulate_activity TEST WINDOW SAIF LOG: one bench case on the routed netlist, counting activity in the window
+# Registers without a reset start at 0, because a net that stays unknown gets no toggle count and reads as idle.
+define simulate_activity
+	read start end < $(2) && \
+	$(SIM_TOOL) sim --top power_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 2 --x-initial 0 \
+	--cache $(POWER)/sim_cache -Itb \
+	rtl/btt_pkg.sv $(BUILD)/final.v $(POWER)/cells.v $(POWER_CELL_MODELS) $(SRAM_MODELS) tb/btt_tb.sv checks/power_tb.sv \
+	+test=$(1) +window_start_ns=$$start +window_end_ns=$$end \
+	--activity $(3) --activity-from $${start}000 --activity-scope power_tb.bench.dut > $(4) 2>&1
+endef
