@@ -45,3 +45,60 @@ reason = "scan chains and lockup latches are stitched after the first global pla
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+# POWER
+# Feed points from signoff/power_sources.py on the routed DEF.
+[power]
+workload = "test=full_load"
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+sources.VDD = [["TopMetal1", 508.36, 2247.62], ["TopMetal1", 508.36, 5.26], ["TopMetal1", 1468.36, 2247.62], ["TopMetal1", 1468.36, 5.26], ["TopMetal1", 2488.36, 2247.62], ["TopMetal1", 2488.36, 5.26]]
+sources.VSS = [["TopMetal1", 478.36, 2247.62], ["TopMetal1", 478.36, 5.26], ["TopMetal1", 1498.36, 2247.62], ["TopMetal1", 1498.36, 5.26], ["TopMetal1", 2458.36, 2247.62], ["TopMetal1", 2458.36, 5.26]]
+
+# CROSSINGS
+# Capture takes every reset straight from its pin (test_mode bypasses the synchronizers).
+[[crossing]]
+scheme = "other"
+from = ["hrst_n", "rst_n", "trst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers in capture, so the tester controls each reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_host.stage1", "u_core_reset_host.stage2"]
+reason = "core reset, released through a synchronizer in clk and, for the register port, in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_host_reset.stage1", "u_host_reset.stage2"]
+reason = "host reset, released through a synchronizer in hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP is reset directly by trst_n, asynchronously and without a synchronizer, to stay in step with the chip's other TAPs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.acknowledge", "u_host.request", "u_sequencer.run_active", "u_tap.mbist_start", "u_mbist.done", "u_config.tables_valid", "u_indexer.locked", "u_mbist.running"]
+reason = "register-port request and acknowledge, BIST start and done, and status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.request_write", "u_host.request_addr", "u_host.request_wdata"]
+to = ["u_config.write", "u_config.addr", "u_config.wdata"]
+reason = "request fields are held in hclk while the request is up and taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.response_data"]
+to = ["u_host.reg_rdata"]
+reason = "read data is held in clk while the acknowledge is up and registered in hclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.signature"]
+to = ["u_tap.dr_shift"]
+reason = "fail flags and signatures are held after a run and captured in tck only while the synchronized done is high"
