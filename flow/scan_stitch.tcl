@@ -39,6 +39,26 @@ proc clock_root {net} {
     return [list deep $edge]
 }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage is pulled toward its source by placement, which can leave it far from its second
+# stage and from every flop of its own clock. It is moved next to its second stage here, ahead of legalization,
+# so the chain can pass from the first stage straight to the second. The crossing itself is bounded by the SDC.
+set pulled 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] || ![regexp {stage1(\\?\[\d+\\?\])?\$} $name]} {
+        continue
+    }
+    set second [$block findInst [string map {stage1 stage2} $name]]
+    if {$second eq "NULL"} {
+        continue
+    }
+    set box [$second getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    incr pulled
+}
+puts "synchronizer first stages placed beside their second stage: $pulled"
+
 # FLOPS AND PLACES
 set flops {}
 foreach inst [$block getInsts] {
@@ -239,6 +259,47 @@ for {set round 0} {$round < 3} {incr round} {
 proc first_stage {index} {
     regexp {stage1(\\?\[\d+\\?\])?\$} [[lindex $::flops $index] getName]
 }
+# Nor is a first stage the last flop before a change of clock domain, where its lockup latch would become a second reader.
+set moved_first_stages 0
+for {set position 1} {$position < $count - 1} {incr position} {
+    set here [lindex $order $position]
+    set next [lindex $order [expr {$position + 1}]]
+    set before [lindex $order [expr {$position - 1}]]
+    if {[first_stage $here] && $domain($next) ne $domain($here) && $domain($before) eq $domain($here)
+        && ![first_stage $before]} {
+        set order [lreplace $order [expr {$position - 1}] $position $here $before]
+        incr moved_first_stages
+    }
+}
+# A first stage with no neighbour of its own domain goes right in front of its second stage.
+array set index_of {}
+for {set index 0} {$index < $count} {incr index} {
+    set index_of([[lindex $flops $index] getName]) $index
+}
+# Moving one can leave another beside a new domain, so the passes repeat until none moves.
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moved_in_pass 0
+    foreach here [lsearch -all -inline -regexp [lmap index $order {expr {[first_stage $index] ? $index : -1}}] {^\d+$}] {
+        set position [lsearch -exact $order $here]
+        set next [lindex $order [expr {$position + 1}]]
+        if {$next eq "" || $domain($next) eq $domain($here)} {
+            continue
+        }
+        set second_name [string map {stage1 stage2} [[lindex $flops $here] getName]]
+        if {![info exists index_of($second_name)]} {
+            continue
+        }
+        set order [lreplace $order $position $position]
+        set order [linsert $order [lsearch -exact $order $index_of($second_name)] $here]
+        incr moved_first_stages
+        incr moved_in_pass
+    }
+    if {$moved_in_pass == 0} {
+        break
+    }
+}
+puts "first stages moved away from a domain change: $moved_first_stages"
+
 set position [expr {$count - 1}]
 while {[first_stage [lindex $order $position]]} {
     incr position -1
