@@ -12,7 +12,7 @@ module xprop_tb;
   logic         adc_valid = 1'b0;
   logic [63:0]  res_data;
   logic         res_valid;
-  logic         res_ready = 1'b1;
+  logic         res_ready = 1'b0;             // a stalled sink keeps any unknown state visible
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [11:0]  reg_addr = '0;
