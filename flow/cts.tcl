@@ -129,8 +129,12 @@ foreach inst $srams {
             set tap $net
             break
         }
-        set input [expr {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
-        set next [[$driver_inst findITerm $input] getNet]
+        # A clock gate ends the climb: above it the SRAM would run while its unit is stopped, which the RTL never does.
+        if {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]]} {
+            set tap $net
+            break
+        }
+        set next [[$driver_inst findITerm A] getNet]
         if {$next eq "NULL"} {
             set tap $net
             break

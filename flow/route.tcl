@@ -23,7 +23,7 @@ report_worst_slack -min
 
 # Sign-off extracts at its slow corner with 12% more capacitance than the rules give, hence the margins here.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 35
 repair_timing -setup -skip_pin_swap -setup_margin 0.25
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -46,7 +46,7 @@ detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64
 # Extraction uses the same rules as sign-off. It drops the router's patches, so the router runs once more at the end.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 repair_routed_timing -setup_margin 0.25 -hold_margin 0.04 -extract_args [list -ext_model_file $rules] \
-    -design_args {-slew_margin 20 -cap_margin 20}
+    -design_args {-slew_margin 20 -cap_margin 35}
 detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64
 check_antennas -report_file $build/reports/10_antenna.rpt
 

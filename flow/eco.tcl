@@ -1,0 +1,85 @@
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 10_route
+
+set_propagated_clock [all_clocks]
+add_shift_scene
+
+# PARASITICS
+# Sign-off's own extraction is used when it is newer than the routed database, so the repair starts from the
+# slack that sign-off reported. A stale one would describe other nets.
+set parasitics build/signoff/btt_top/parasitics
+if {[info exists ::env(ECO_PARASITICS)]} {
+    set parasitics $::env(ECO_PARASITICS)
+}
+set slow_spef $parasitics/slow_1p08V_125C.spef
+set fast_spef $parasitics/fast_1p32V_m40C.spef
+if {[file exists $slow_spef] && [file exists $fast_spef] && [file mtime $slow_spef] > [file mtime $build/10_route.odb]} {
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+    read_spef -corner shift_fast $fast_spef
+} else {
+    puts "No sign-off parasitics for this database; extracting with the nominal rules."
+    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+set before [cell_masters]
+
+# Zero margins and missed ends only, so that a layout that meets timing comes out unchanged.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# Cells that kept their name and size are locked while the new and resized ones are legalized.
+set after [cell_masters]
+set changed 0
+dict for {name master} $before {
+    if {![dict exists $after $name]} {
+        incr changed
+    }
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO cells added, removed or resized: $changed"
+
+if {$changed} {
+    detailed_placement
+    check_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# ROUTE
+# With no change the routed database is kept exactly as it was.
+if {$changed} {
+    detailed_route -output_drc $build/reports/13_eco_drc.rpt -droute_end_iter 64
+    check_antennas -report_file $build/reports/13_eco_antenna.rpt
+}
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+save_stage 13_eco
