@@ -255,6 +255,8 @@ $(POWER)/power.rpt: $(POWER)/idle.saif $(POWER)/full_load.saif $(BUILD)/final.de
 
 checks: check-routed check-xprop check-scan check-bist check-tm2 check-power
 
+include tools/equivalence.mk
+
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through detailed routing, the early and layout checks,
 # the floorplan check and the equivalence proof of the routed netlist.
