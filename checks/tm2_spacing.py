@@ -13,7 +13,8 @@ RUN_UM = 50.0
 def main(gds_path, report_path):
     layout = kdb.Layout()
     layout.read(gds_path)
-    top = layout.top_cell()
+    # The merged GDS can hold unused library cells beside the block, so the block is taken by name when present.
+    top = layout.cell("btt_top") if layout.cell("btt_top") is not None else layout.top_cell()
     dbu = layout.dbu
     index = layout.find_layer(*TOP_METAL2)
     if index is None:

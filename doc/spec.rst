@@ -522,3 +522,45 @@ Each unit's registers hang on one clock gate at the root of its subtree
 (enabled by ``adc_valid``) and the CFD and divider (enabled while armed),
 per lane, the indexer, the fit sequencer, the result unit and the BIST
 collars. Every gate's enable comes from a register next to the gate.
+
+Floorplan
+=========
+
+Data flows west to east. The ADC pins are on the west edge in channel
+order, channel 0 at the top, and the 18 detectors sit beside their pins.
+The deflection SRAMs D0 to D7 stand in back-to-back pairs in a column from
+x = 580 um, with the result and blade-angle SRAMs as the middle pair, so
+every deflection channel is about 167 um tall. The four coefficient SRAMs
+stand in a second column from x = 1,535 um, pins facing south into their
+own lane's channel. The east strip holds the lane tails, the stream
+registers and the host port, with the result stream and register pins on
+the east edge. Test and JTAG pins are on the south edge, and each scan pin
+sits under its chain's first or last flop. Macros are R0 or MX only, and
+signals use Metal1 to Metal5.
+
+Sizes and margins
+=================
+
+- Timing. Of the 6.4516 ns period, 0.2 ns of uncertainty, 5% derate and
+  0.78 ns of scan-flop clock-to-output and setup leave about 5.2 ns of logic
+  at the slow corner. An ADC input keeps about 2.55 ns to its input
+  register once the 3.2 ns outside budget is taken off.
+- SRAM clocks. DOUT is valid 5.2 to 5.4 ns after the SRAM clock at the slow
+  corner, and A_ADDR needs up to 1.38 ns of hold. The SRAM clock pins of the
+  deflection and blade-angle SRAMs hang on an early branch 1.1 to 1.5 ns
+  ahead of their read registers. The result and coefficient SRAMs are behind
+  their unit's clock gate, so their branch starts at the gate and gives 0.5
+  to 0.9 ns; hold repair covers the rest.
+- Outline. The 4-lane netlist has 2.3 mm2 of cells with scan flops. With 15
+  to 20% of tree and repair growth and 1.24 mm2 of SRAMs, 62% needs a core
+  of about 6.4 mm2, so the core is 2,929.92 x 2,199.96 um (4:3) inside a
+  2,960.64 x 2,252.88 um die.
+- IR drop. Static drop scales with current, so 2% at 1.25 times full load
+  is 1.6% at full load, the limit that sign-off applies with the full-load
+  bench run as the workload. The block is fed at six points per rail on its
+  TopMetal1 straps, three at the north edge at x = W/6, W/2, 5W/6 and three
+  at the south edge.
+
+This is one flat level, so timing across a hierarchy of levels does not
+apply. The RTL is not frozen yet: the idle-power fix in the open items
+changes it.
