@@ -41,3 +41,9 @@ The first version of the reset check drove ``res_ready`` high. The bad RTL
 then passed, because the stream clears ``res_valid`` one cycle after reset
 whatever it held. The check now holds ``res_ready`` low, so a stalled sink
 keeps any unknown state visible.
+
+On the layout of run 06 the shift test failed chain 10 by one cycle. The
+chain passes a falling-edge TAP flop straight into a lockup latch, and that
+latch, clocked by the flop's inverted clock, holds the old bit through the
+next rising edge. The cycle count in ``checks/scan_lengths.awk`` now counts
+such a flop, and all 16 chains pass; the layout itself shifts as defined.
