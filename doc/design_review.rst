@@ -138,3 +138,39 @@ Later cases
      - serious
      - Open. The phase correction from recent matched arrivals is not built.
      - open item in signoff/pending
+
+Found in verification and layout
+================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Found by
+   * - With the passage phase a_b + p_j taken as a 17-bit sum, a blade whose phase passes a full turn was booked to the revolution before, and half of the blade and probe pairs were written after their sweep had read and cleared the word.
+     - serious
+     - The passage phase is (a_b + p_j) mod 2^16 in the indexer and the sequencer.
+     - reference model and bench ``full_load``
+   * - After a BIST run started in mid-sweep, the stream sent one all-zero record read from the cleared result SRAM.
+     - serious
+     - No stream read in the cycle the hold falls; only written records count.
+     - bench ``dr_mbist``
+   * - A coefficient access pending when A_BIST_EN fell started in the next cycle, against the SRAM datasheet.
+     - minor
+     - A one-cycle delay after the fall.
+     - SRAM wrapper assertions in the lane bench
+   * - The configuration read mux missed setup by 0.19 ns on the routed layout.
+     - minor
+     - The read is split over two cycles.
+     - sign-off timing, run 03
+   * - The SRAM clock taps of five SRAMs were taken above their unit's clock gate.
+     - serious
+     - The early branch stops at the gate.
+     - sign-off equivalence, run 05
+   * - Synchronizer first stages were read by scan lockup latches.
+     - serious
+     - The stitcher keeps first stages away from clock-domain changes.
+     - sign-off crossings, before run 05
