@@ -53,7 +53,7 @@ $(eval $(call stage_digest,07_scan_stitch,06_global_place,flow/scan_stitch.tcl))
 $(eval $(call stage_digest,08_detail_place,07_scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_digest,09_cts,08_detail_place,flow/cts.tcl))
 $(eval $(call stage_digest,10_route,09_cts,flow/route.tcl))
-$(eval $(call stage_digest,11_finish,10_route,flow/finish.tcl))
+$(eval $(call stage_digest,11_finish,13_eco,flow/finish.tcl))
 $(eval $(call stage_digest,12_gds,11_finish,flow/merge_gds.py))
 
 # SYNTHESIS
@@ -93,7 +93,7 @@ $(BUILD)/09_cts.odb: $(DIGEST)/09_cts | $(BUILD)/08_detail_place.odb
 $(BUILD)/10_route.odb: $(DIGEST)/10_route | $(BUILD)/09_cts.odb
 	$(call run_stage,flow/route.tcl,$(BUILD)/logs/10_route.log)
 
-$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/10_route.odb
+$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/13_eco.odb
 	$(call run_stage,flow/finish.tcl,$(BUILD)/logs/11_finish.log)
 
 $(BUILD)/final.gds: $(DIGEST)/12_gds | $(BUILD)/final.def

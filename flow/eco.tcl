@@ -36,10 +36,10 @@ proc cell_masters {} {
 }
 set before [cell_masters]
 
-# Zero margins and missed ends only, so that a layout that meets timing comes out unchanged.
+# Missed ends only, with no setup margin and 30 ps of hold, so that a layout that meets timing comes out unchanged.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0.03 -hold_missed_only
 
 # Cells that kept their name and size are locked while the new and resized ones are legalized.
 set after [cell_masters]
