@@ -8,7 +8,7 @@ read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x
 read_def $::env(PICTURE_DEF)
 
 # The supply straps would hide the cells, so only the cells, SRAMs and pins are drawn.
-save_image -resolution 2.5 \
+save_image -resolution 4 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} \
     $::env(PICTURE_PNG)

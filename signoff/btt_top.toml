@@ -2,10 +2,13 @@ include = "signoff/btt_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
@@ -102,3 +105,8 @@ scheme = "qualified"
 from = ["u_mbist.fail", "u_mbist.signature"]
 to = ["u_tap.dr_shift"]
 reason = "fail flags and signatures are held after a run and captured in tck only while the synchronized done is high"
+
+# DECKS
+# Over 10,000 cells a release leaves the extra rules out too; they take most of an hour on this die.
+[decks]
+extra_rules = false

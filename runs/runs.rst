@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+Slack is sign-off's (extracted, 5% derate, worst mode and corner) where a
+sign-off run exists, else the flow's own. Area is the standard cells plus
+the SRAMs. The records beside this table give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Setup WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Global-route overflow
+     - Router DRC
+     - Area (mm2)
+   * - 01
+     - 8, 4 and 2 lanes
+     - synthesis
+     - -0.38 / n/a (estimate, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - 4.10, 3.21, 2.65
+   * - 02a
+     - 8 lanes
+     - routed
+     - not signed off
+     - not signed off
+     - 0
+     - 0
+     - 4.57 placed
+   * - 02b
+     - 4 lanes, e1ce4ee
+     - routed, sign-off timing
+     - -0.029 / -0.029
+     - >= 0
+     - 0
+     - 0
+     - 3.81
+   * - 03a
+     - 4 lanes
+     - routed, sign-off timing
+     - >= 0
+     - >= 0
+     - 0
+     - 0
+     - 3.8 (scan_en slew fails)
+   * - 03b
+     - 4 lanes
+     - routed, sign-off timing
+     - -0.186 / -0.628
+     - -0.003
+     - 0
+     - 0
+     - 3.8
+   * - 03c
+     - 4 lanes
+     - routed, sign-off timing
+     - +0.016
+     - +0.017
+     - 0
+     - 0
+     - 3.76
+   * - 05
+     - 96c4fca
+     - whole sign-off (stopped in DRC)
+     - >= 0
+     - >= 0
+     - 0
+     - 0
+     - 3.79
+   * - 06
+     - 96c4fca, flow 53d6095
+     - whole sign-off
+     - +0.116 / 0
+     - -0.282
+     - 0
+     - 0
+     - 3.81 (2.57 cells, 1.24 SRAMs)
+   * - 07
+     - 96c4fca, ECO round
+     - sign-off of the layout checks
+     - +0.116 / 0 (no setup repair needed)
+     - -0.282 (scan_in, slow); fast met
+     - 0
+     - 0
+     - 3.81
