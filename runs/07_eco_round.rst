@@ -16,8 +16,10 @@ margin and 30 ps of hold margin:
 
 The layout checks were then run on the result with ``signoff run
 signoff/btt_top.toml -D build=build/flow3 --only slack,clocks,electrical,
-equiv,routing,antenna,placement,macros,grid``; drc, lvs, ir and gatesim
-were not run on it.
+equiv,routing,antenna,placement,macros,grid``. Placement, equiv, grid,
+antenna, macros and electrical passed and slack was open; the run was
+stopped before clocks and routing reported. drc, lvs, ir and gatesim were
+not run on this layout.
 
 .. list-table::
    :header-rows: 1
