@@ -174,3 +174,11 @@ Found in verification and layout
      - serious
      - The stitcher keeps first stages away from clock-domain changes.
      - sign-off crossings, before run 05
+   * - The bench's host-read check took a blade-angle or result word that was never written to read zero. Gate simulation fills the SRAMs from random starts, so dr_speed and dr_stream failed on both netlists.
+     - minor (bench)
+     - The bench checks only words it has loaded or seen streamed; the interface states that reset clears no table.
+     - sign-off gate simulation, run 06
+   * - The stream registers were clocked behind the result unit's clock gate, 1.1 ns later than the other port registers.
+     - minor
+     - ``res_data`` and ``res_valid`` are clocked on the free clock.
+     - sign-off port skew, run 06

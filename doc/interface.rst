@@ -170,6 +170,8 @@ staging register and a write of half 1 writes {wdata, staged} to the table.
 A read of either half reads the word from the table and returns that half.
 The two halves of a result word are read by two transfers, so they can
 belong to different records if the result unit writes the word in between.
+Reset clears no table. A blade-angle or result word that has not been
+written since power-up, or since a BIST run, reads whatever the SRAM holds.
 
 Collisions
 ==========

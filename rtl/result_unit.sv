@@ -653,7 +653,12 @@ module result_unit #(
   // STREAM OUTPUT
   // res_ready drives res_valid alone, to keep the input path to one gate.
   // The control sees the output free one cycle after a transfer.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  //
+  // The port registers are on the free clock to match the clock arrival of
+  // the other port registers. Every load comes from the gated logic and
+  // res_valid holds the gate open, so they change only in cycles in which
+  // the gate is open.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
@@ -661,7 +666,7 @@ module result_unit #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (bypass) begin
       res_data <= record;
     end else if (stream_inflight[2]) begin

@@ -319,7 +319,10 @@ module btt_tb;
   // HOST TRAFFIC
   // Reads of the coefficient, blade-angle and result tables while the case runs. A coefficient read waits
   // for the lane's sweep, and a result word may be old or new but always belongs to its own address.
+  // Only loaded angles and streamed result addresses are checked, because an SRAM word that was never
+  // written holds its power-up content, which gate simulation randomizes.
   logic [15:0]  angle_words [256];
+  bit           angle_known [256];
   bit           traffic_stop;
   int           traffic_rounds;
 
@@ -338,11 +341,11 @@ module btt_tb;
       end
       slot = (step * 53) % 256;
       host_read(REG_BLADE_ANGLE + 12'(slot), data);
-      if (data !== {16'h0, angle_words[slot]}) begin
+      if (angle_known[slot] && data !== {16'h0, angle_words[slot]}) begin
         fail($sformatf("blade angle %0d reads %0d, loaded %0d", slot, data, angle_words[slot]));
       end
       host_read(REG_RESULT + 12'(2 * slot + 1), data);
-      if (data !== 32'h0 && data[29:22] !== 8'(slot)) begin
+      if (table_known[slot] && data !== 32'h0 && data[29:22] !== 8'(slot)) begin
         fail($sformatf("result address %0d holds a record of stage %0d blade %0d", slot, data[29], data[28:22]));
       end
       traffic_rounds++;
@@ -385,6 +388,7 @@ module btt_tb;
       addr = case_words[write_base + index][43:32];
       if (addr >= REG_BLADE_ANGLE && addr < REG_BLADE_ANGLE + 12'd256) begin
         angle_words[addr[7:0]] = case_words[write_base + index][15:0];
+        angle_known[addr[7:0]] = 1'b1;
       end
       if (!registers_only || addr < REG_COEFFICIENT) begin
         host_write(addr, case_words[write_base + index][31:0]);
@@ -571,6 +575,7 @@ module btt_tb;
     for (int index = 0; index < 256; index++) begin
       table_known[index] = 1'b0;
       angle_words[index] = '0;
+      angle_known[index] = 1'b0;
     end
 
     adc_data = '0;
