@@ -518,10 +518,43 @@ Clock gating
 ============
 
 Each unit's registers hang on one clock gate at the root of its subtree
-(sg13g2_slgcp_1, test enable ``scan_en``): per detector the front end
-(enabled by ``adc_valid``) and the CFD and divider (enabled while armed),
-per lane, the indexer, the fit sequencer, the result unit and the BIST
-collars. Every gate's enable comes from a register next to the gate.
+(sg13g2_slgcp_1, test enable ``scan_en``). Every gate's enable comes from a
+register next to the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - detector front end
+     - ``adc_valid`` (77.5 MHz)
+   * - detector history, two banks
+     - every other sample each (38.75 MHz)
+   * - detector CFD and divider
+     - the channel is armed above threshold
+   * - arrival merge
+     - an arrival is one cycle away or pending
+   * - blade indexer, fit sequencer, each lane
+     - the unit has work
+   * - deflection store
+     - the indexer's or sequencer's clock runs, an access is in flight, or after reset for the clear
+   * - result unit
+     - a sweep start, a host table request, a record in flight
+   * - configuration registers
+     - a host request or a BIST hold
+   * - BIST controller
+     - a start edge until the end of the handshake
+
+The sample counter, the configuration request and event registers, the
+BIST start synchronizer and the stream registers stay on the free clock.
+In idle (ADC noise, no OPR, fit idle) only the detector front ends and
+history banks, the sample counter, the trunk and the host port are
+clocked.
+
+Every SRAM macro has a gate of its own with its unit's enable, so the two
+gates open in the same cycles. The macro's gate is fed from an early branch
+of the free tree, which the unit's gate would otherwise block (see Sizes
+and margins).
 
 Floorplan
 =========
@@ -546,11 +579,10 @@ Sizes and margins
   at the slow corner. An ADC input keeps about 2.55 ns to its input
   register once the 3.2 ns outside budget is taken off.
 - SRAM clocks. DOUT is valid 5.2 to 5.4 ns after the SRAM clock at the slow
-  corner, and A_ADDR needs up to 1.38 ns of hold. The SRAM clock pins of the
-  deflection and blade-angle SRAMs hang on an early branch 1.1 to 1.5 ns
-  ahead of their read registers. The result and coefficient SRAMs are behind
-  their unit's clock gate, so their branch starts at the gate and gives 0.5
-  to 0.9 ns; hold repair covers the rest.
+  corner, and A_ADDR needs up to 1.38 ns of hold. Every SRAM's clock gate
+  hangs on an early branch of the free tree that arrives about 1.2 ns ahead
+  of the SRAM's read register, which covers the hold without delay cells
+  and leaves DOUT its setup slack.
 - Outline. The 4-lane netlist has 2.3 mm2 of cells with scan flops. With 15
   to 20% of tree and repair growth and 1.24 mm2 of SRAMs, 62% needs a core
   of about 6.4 mm2, so the core is 2,929.92 x 2,199.96 um (4:3) inside a

@@ -2,7 +2,9 @@
 module arrival_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             adc_valid,
+  input  logic [17:0]      arrival_next,      // the arrival leaves at the next edge
   input  logic [17:0]      arrival_valid,
   input  logic [17:0][7:0] arrival_frac,
   output logic             out_valid,
@@ -55,6 +57,28 @@ module arrival_merge (
 
   assign arrival_index = count - 40'(recent_samples);
 
+  // CLOCK GATE
+  // The sample count stays on the free clock. The rest wakes a cycle before an arrival, on the
+  // detectors' early flags.
+  logic merge_clk;
+  logic clock_enable;
+  logic activity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= activity;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
   // SNAPSHOT BANKS
   // Each bank holds the arrivals of one cycle with their common index. The serving bank is
   // emptied in service order while the other one waits.
@@ -94,7 +118,7 @@ module arrival_merge (
   assign accept = serve_done | wait_empty;
   assign store = (arrival_valid != 18'd0) & accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       serve_bank <= 1'b0;
       pending <= '0;
@@ -109,7 +133,7 @@ module arrival_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (store) begin
       bank_index[target_bank] <= arrival_index;
       bank_frac[target_bank] <= arrival_frac;
@@ -117,7 +141,7 @@ module arrival_merge (
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -125,7 +149,7 @@ module arrival_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (take) begin
       out_channel <= next_channel;
       out_time <= {bank_index[serve_bank], bank_frac[serve_bank][next_channel]};
@@ -148,7 +172,7 @@ module arrival_merge (
 
   assign drop_total = 6'(drop_backlog) + (accept ? 6'd0 : 6'(dropped));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
       drop_backlog <= 5'd0;
@@ -157,5 +181,9 @@ module arrival_merge (
       drop_backlog <= (drop_total != 6'd0) ? 5'(drop_total - 6'd1) : 5'd0;
     end
   end
+
+  // GATE ENABLE
+  assign activity = (arrival_next != 18'd0) || (arrival_valid != 18'd0) || (pending != '0) || out_valid
+                    || (drop_backlog != 5'd0);
 
 endmodule

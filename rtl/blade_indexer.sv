@@ -50,6 +50,7 @@ module blade_indexer (
   output logic              unmatched,
   input  logic              bist_hold,
   output logic              mem_idle,
+  output logic              clock_active,       // the gated clock runs in the next cycle
   input  logic              bist_en,
   input  logic              bist_start,
   output logic              bist_done,
@@ -110,6 +111,8 @@ module blade_indexer (
     .test_enable(scan_en),
     .gated_clk(gclk)
   );
+
+  assign clock_active = gate_enable;
 
   // SPOOL STATE
   logic [1:0]        seeded;
@@ -922,6 +925,7 @@ module blade_indexer (
 
   sram_256x16 u_angles (
     .clk(clk),
+    .macro_clk(clk),
     .bist_clk(bist_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -110,8 +110,11 @@ module btt_top
   logic [LANES-1:0]       idle_lane;
   logic                   idle_result;
   logic                   idle_config;
+  logic                   indexer_clock_active;
+  logic                   sequencer_clock_active;
 
   // PULSE DETECTORS
+  logic [CHANNELS-1:0]       arrival_next;
   logic [CHANNELS-1:0]       arrival_valid;
   logic [CHANNELS-1:0][7:0]  arrival_frac;
 
@@ -126,6 +129,7 @@ module btt_top
       .cfd_delay(cfd_delay),
       .cfd_fraction(cfd_fraction),
       .holdoff(holdoff),
+      .arrival_next(arrival_next[channel]),
       .arrival_valid(arrival_valid[channel]),
       .arrival_frac(arrival_frac[channel])
     );
@@ -142,7 +146,9 @@ module btt_top
   arrival_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .adc_valid(adc_valid),
+    .arrival_next(arrival_next),
     .arrival_valid(arrival_valid),
     .arrival_frac(arrival_frac),
     .out_valid(merged_valid),
@@ -236,6 +242,7 @@ module btt_top
     .unmatched(unmatched_arrival),
     .bist_hold(bist_hold),
     .mem_idle(idle_indexer),
+    .clock_active(indexer_clock_active),
     .bist_en(bist_en),
     .bist_start(bist_start),
     .bist_done(sram_done[9]),
@@ -257,6 +264,7 @@ module btt_top
     .bist_clk(bist_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .idx_active(indexer_clock_active),
     .idx_req(index_defl_req),
     .idx_write(index_defl_write),
     .idx_sram(index_defl_sram),
@@ -265,6 +273,7 @@ module btt_top
     .idx_wdata(index_defl_wdata),
     .idx_rdata(index_defl_rdata),
     .idx_rvalid(index_defl_rvalid),
+    .seq_active(sequencer_clock_active),
     .seq_req(seq_defl_req),
     .seq_clear(seq_defl_clear),
     .seq_stage(seq_defl_stage),
@@ -331,7 +340,8 @@ module btt_top
     .sweep_begin_blades(sweep_begin_blades),
     .busy(fit_busy),
     .bist_hold(bist_hold),
-    .mem_idle(idle_sequencer)
+    .mem_idle(idle_sequencer),
+    .clock_active(sequencer_clock_active)
   );
 
   // FIT LANES
@@ -481,6 +491,7 @@ module btt_top
   ) u_config (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),

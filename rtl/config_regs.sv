@@ -6,6 +6,7 @@ module config_regs
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   cfg_req,
   input  logic                   cfg_write,
   input  logic [11:0]            cfg_addr,
@@ -53,7 +54,6 @@ module config_regs
   localparam int LOCAL_ORDER_W = $clog2(ORDERS_PER_LANE);
   localparam int LANE_W = $clog2(LANES);
 
-  // REQUEST
   typedef enum logic [1:0] {
     IDLE,
     DECODE,
@@ -61,17 +61,50 @@ module config_regs
     TABLE
   } state_t;
 
-  state_t      state;
+  state_t state;
+
+  // CLOCK GATE
+  // Requests, counter events and the invalidate pulse come from units that never wait for this one. The
+  // request and the events pass one register on the free clock, which opens the gate before they are
+  // used. The invalidate pulse always follows a cycle of bist_hold, which keeps the gate open.
+  logic                config_clk;
+  logic                clock_enable;
+  logic                activity;
+  logic                request;
+  logic [COUNTERS-1:0] event_delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+      request <= 1'b0;
+      event_delayed <= '0;
+    end else begin
+      clock_enable <= activity;
+      request <= cfg_req;
+      event_delayed <= counter_event;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  assign activity = cfg_req || request || (state != IDLE) || (|counter_event) || bist_hold;
+
+  // REQUEST
   logic        write;
   logic [11:0] addr;
   logic [31:0] wdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
       addr <= '0;
       wdata <= '0;
-    end else if (cfg_req && state == IDLE) begin
+    end else if (request && state == IDLE) begin
       write <= cfg_write;
       addr <= cfg_addr;
       wdata <= cfg_wdata;
@@ -137,7 +170,7 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       coef_tbl_req <= '0;
@@ -149,7 +182,7 @@ module config_regs
       cfg_done <= 1'b0;
       case (state)
         IDLE: begin
-          if (cfg_req) begin
+          if (request) begin
             state <= DECODE;
           end
         end
@@ -192,7 +225,7 @@ module config_regs
 
   assign register_write = (state == DECODE) && write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_enable <= 1'b0;
       index_enable <= 1'b0;
@@ -234,7 +267,7 @@ module config_regs
   end
 
   // The invalidate pulse wins over a host write in the same cycle because the run has cleared the tables.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       tables_valid <= 1'b0;
     end else if (tables_invalidate) begin
@@ -244,7 +277,7 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_angle <= '0;
     end else if (register_write && sel_probe_angle) begin
@@ -252,7 +285,7 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= {CHANNELS{10'h3FF}};
     end else if (register_write && sel_threshold) begin
@@ -273,12 +306,12 @@ module config_regs
 
     assign clear = register_write && sel_counter && (addr[3:0] == 4'(index));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
       end else if (clear) begin
-        counter[index] <= {15'd0, counter_event[index]};
-      end else if (counter_event[index] && counter[index] != 16'hFFFF) begin
+        counter[index] <= {15'd0, event_delayed[index]};
+      end else if (event_delayed[index] && counter[index] != 16'hFFFF) begin
         counter[index] <= counter[index] + 16'd1;
       end
     end
@@ -296,7 +329,7 @@ module config_regs
   logic [31:0] threshold_rdata_q;
   logic [31:0] counter_rdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       fixed_rdata_q <= '0;
       probe_rdata_q <= '0;

@@ -4,6 +4,7 @@ module deflection_store (
   input  logic             bist_clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             idx_active,        // the indexer's clock runs in the next cycle
   input  logic             idx_req,
   input  logic             idx_write,
   input  logic [2:0]       idx_sram,
@@ -12,6 +13,7 @@ module deflection_store (
   input  logic [31:0]      idx_wdata,
   output logic [31:0]      idx_rdata,
   output logic             idx_rvalid,
+  input  logic             seq_active,        // the sequencer's clock runs in the next cycle
   input  logic             seq_req,
   input  logic             seq_clear,
   input  logic             seq_stage,
@@ -29,6 +31,30 @@ module deflection_store (
   output logic [7:0][15:0] bist_signature
 );
 
+  // CLOCK GATE
+  // Both requesters drive their requests from gated registers, so a request never comes without its
+  // unit's clock enable a cycle earlier. Taking those enables here opens the gate in time for the
+  // first request. The hold covers the BIST enable changes and the run itself, which read through the
+  // same SRAM clock. The enable starts high because the store clears its SRAMs after reset.
+  logic store_clk;
+  logic clock_enable;
+  logic activity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= activity;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
   // ARBITRATION
   // The indexer always wins. The sequencer takes all four SRAMs of its stage
   // at once, so any indexer access to that stage holds it off for the cycle.
@@ -40,7 +66,7 @@ module deflection_store (
   // CLEAR AFTER RESET
   logic [7:0] init_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
       init_addr <= '0;
@@ -69,7 +95,7 @@ module deflection_store (
     assign idx_hit = idx_req && (idx_sram == 3'(sram));
     assign seq_hit = seq_grant && (seq_stage == 1'(sram / 4));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
       if (!rst_n) begin
         ram_men[sram] <= 1'b0;
         ram_wen[sram] <= 1'b0;
@@ -81,7 +107,7 @@ module deflection_store (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge store_clk) begin
       if (init_busy) begin
         ram_addr[sram] <= init_addr;
         ram_data[sram] <= '0;
@@ -100,8 +126,20 @@ module deflection_store (
       end
     end
 
-    sram_256x64 u_sram (
+    // The macro has a gate of its own with the store's enable, so the clock
+    // tree can feed it from the early branch ahead of the store's gate.
+    logic macro_clk;
+
+    clock_gate u_macro_gate (
       .clk(clk),
+      .enable(clock_enable),
+      .test_enable(scan_en),
+      .gated_clk(macro_clk)
+    );
+
+    sram_256x64 u_sram (
+      .clk(store_clk),
+      .macro_clk(macro_clk),
       .bist_clk(bist_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -129,7 +167,7 @@ module deflection_store (
   logic [2:0]      seq_read;
   logic [2:0]      seq_read_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       idx_read <= '0;
       seq_read <= '0;
@@ -139,7 +177,7 @@ module deflection_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     idx_read_sram <= {idx_read_sram[1:0], idx_sram};
     idx_read_half <= {idx_read_half[1:0], idx_half};
     seq_read_stage <= {seq_read_stage[1:0], seq_stage};
@@ -158,5 +196,9 @@ module deflection_store (
   // The store only serves requests, so it is idle once no request is
   // pending and no pin register holds an access.
   assign mem_idle = !init_busy && !(|ram_men) && !idx_req && !seq_req;
+
+  // GATE ENABLE
+  assign activity = idx_active || seq_active || idx_req || seq_req || init_busy || (|ram_men) || (|idx_read)
+                    || (|seq_read) || bist_hold;
 
 endmodule

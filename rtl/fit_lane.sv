@@ -158,9 +158,21 @@ module fit_lane #(
 
   // Host write data is held stable by the requester from tbl_req to tbl_ack,
   // so it goes to the pins straight from the configuration register.
+  // The macro has a gate of its own with the lane's enable, so the clock tree
+  // can feed it from the early branch ahead of the lane's gate.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   if (LANES == 8) begin : g_sram_64
     sram_64x64 u_sram (
       .clk(lane_clk),
+      .macro_clk(macro_clk),
       .bist_clk(bist_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -180,6 +192,7 @@ module fit_lane #(
   end else begin : g_sram_256
     sram_256x64 u_sram (
       .clk(lane_clk),
+      .macro_clk(macro_clk),
       .bist_clk(bist_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),

@@ -36,7 +36,8 @@ module fit_sequencer #(
   output logic [7:0]        sweep_begin_blades,
   output logic              busy,
   input  logic              bist_hold,
-  output logic              mem_idle
+  output logic              mem_idle,
+  output logic              clock_active       // the gated clock runs in the next cycle
 );
 
   localparam int BLADE_CYCLES = 256 / LANES;
@@ -69,6 +70,8 @@ module fit_sequencer #(
     .test_enable(scan_en),
     .gated_clk(seq_clk)
   );
+
+  assign clock_active = clock_enable;
 
   // SWEEP QUEUE
   // Two entries, at most one waiting sweep per stage. sweep_ready carries the

@@ -34,10 +34,13 @@ module mbist_ctrl #(
   state_t state;
 
   // START LEVEL
-  // The synchronizer and its edge register preset to 1, so a run needs a low level seen after the core reset.
+  // The synchronizer and its edge registers preset to 1, so a run needs a low level seen after the core reset.
+  // They run on the free clock, and the sequence sees each rise one cycle after the gate has been opened for it.
   logic start_level;
   logic start_previous;
-  logic start_rise;
+  logic start_older;
+  logic start_edge;                         // rise seen on the free clock
+  logic start_rise;                         // the same rise a cycle later
 
   sync_2ff #(
     .WIDTH(1),
@@ -52,12 +55,39 @@ module mbist_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_previous <= 1'b1;
+      start_older <= 1'b1;
     end else begin
       start_previous <= start_level;
+      start_older <= start_previous;
     end
   end
 
-  assign start_rise = start_level && !start_previous;
+  assign start_edge = start_level && !start_previous;
+  assign start_rise = start_previous && !start_older;
+
+  // CLOCK GATE
+  // Between runs the gate opens only for a start and for the fall of the level that ends a run.
+  logic control_clk;
+  logic control_enable;
+  logic activity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable <= 1'b0;
+    end else begin
+      control_enable <= activity;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  assign activity = start_edge || start_rise || !(state == IDLE || state == FINISHED)
+                    || (state == FINISHED && !start_level);
 
   // QUIESCE AND COMPLETION
   // The flags come from across the die and are registered first. Each is sampled only in the state that uses
@@ -65,7 +95,7 @@ module mbist_ctrl #(
   logic all_idle;
   logic all_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       all_idle <= 1'b0;
       all_done <= 1'b0;
@@ -78,7 +108,7 @@ module mbist_ctrl #(
   // SEQUENCE
   logic clock_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       bist_hold <= 1'b0;
@@ -141,7 +171,7 @@ module mbist_ctrl #(
   end
 
   // RESULTS FOR THE TAP
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
       signature <= '0;

@@ -9,6 +9,7 @@ module pulse_detector (
   input  logic [2:0] cfd_delay,
   input  logic [2:0] cfd_fraction,
   input  logic [7:0] holdoff,
+  output logic       arrival_next,          // arrival_valid rises at the next edge
   output logic       arrival_valid,
   output logic [7:0] arrival_frac
 );
@@ -52,26 +53,24 @@ module pulse_detector (
   );
 
   // FRONT END
-  // The history keeps x[n-8] as well, because the arithmetic clock starts one cycle after
-  // the arming sample and must then form y[n-1] from the stored samples.
-  logic [8:0][9:0] history;                 // x[n] in entry 0 after the sample's edge
-  logic            armed;
-  logic [7:0]      holdoff_count;
-  logic [7:0]      holdoff_length;
-  logic            crossing;
-  logic            arm_now;
+  logic       armed;
+  logic [7:0] holdoff_count;
+  logic [7:0] holdoff_length;
+  logic       crossing;
+  logic       arm_now;
+  logic       newest;                       // history bank that holds x[n]
 
   assign holdoff_length = (holdoff < 8'd16) ? 8'd16 : holdoff;
   assign arm_now = (sample > threshold) & ~crossing & (holdoff_count == 8'd0);
 
   always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
       armed <= 1'b0;
       holdoff_count <= 8'd0;
+      newest <= 1'b1;
     end else begin
-      history <= {history[7:0], sample};
       armed <= (armed & ~crossing) | arm_now;
+      newest <= ~newest;
       if (crossing) begin
         holdoff_count <= holdoff_length - 8'd1;
       end else if (holdoff_count != 8'd0) begin
@@ -80,7 +79,49 @@ module pulse_detector (
     end
   end
 
+  // SAMPLE HISTORY
+  // Two banks take alternate samples, so each clocks at a quarter of clk and half of the
+  // history moves per sample. After the edge of sample n, entry i of bank newest holds
+  // x[n-2i] and entry i of the other bank x[n-1-2i]. The history reaches back to x[n-8],
+  // because the arithmetic clock starts one cycle after the arming sample and must then
+  // form y[n-1] from the stored samples.
+  logic [1:0]           bank_enable;
+  logic [1:0][4:0][9:0] history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= 2'b00;
+    end else begin
+      bank_enable[0] <= adc_valid & newest;
+      bank_enable[1] <= adc_valid & ~newest;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic            bank_clk;
+    logic [4:0][9:0] entries;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(bank_enable[bank]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= '0;
+      end else begin
+        entries <= {entries[3:0], sample};
+      end
+    end
+
+    assign history[bank] = entries;
+  end
+
   // CFD SIGNAL
+  logic        [9:0]  latest;               // x[n]
+  logic        [9:0]  before_latest;        // x[n-1]
   logic        [12:0] scaled_current;
   logic        [12:0] scaled_previous;
   logic        [9:0]  delayed_current;
@@ -92,10 +133,13 @@ module pulse_detector (
   logic               current_not_positive;
   logic               hit;
 
-  assign scaled_current = 13'(cfd_fraction) * 13'(history[0]);
-  assign scaled_previous = 13'(cfd_fraction) * 13'(history[1]);
-  assign delayed_current = history[cfd_delay];
-  assign delayed_previous = history[4'(cfd_delay) + 4'd1];
+  // An odd delay reads the other bank, at half the delay rounded down.
+  assign latest = history[newest][0];
+  assign before_latest = history[~newest][0];
+  assign delayed_current = history[newest ^ cfd_delay[0]][cfd_delay[2:1]];
+  assign delayed_previous = history[newest ^ ~cfd_delay[0]][3'((4'(cfd_delay) + 4'd1) >> 1)];
+  assign scaled_current = 13'(cfd_fraction) * 13'(latest);
+  assign scaled_previous = 13'(cfd_fraction) * 13'(before_latest);
 
   // The y registers follow the history on every arithmetic edge, so they need no enable.
   always_ff @(posedge cfd_clk) begin
@@ -184,6 +228,8 @@ module pulse_detector (
     align_frac <= g_quotient[8].bits;
     arrival_frac <= align_frac;
   end
+
+  assign arrival_next = align_valid;
 
   // ARITHMETIC CLOCK ENABLE
   // Armed is still high in the cycle that tests for the crossing, so the launch edge needs no

@@ -629,8 +629,20 @@ module result_unit #(
     end
   end
 
+  // The macro has a gate of its own with the unit's enable, so the clock tree
+  // can feed it from the early branch ahead of the unit's gate.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   sram_256x64 u_sram (
     .clk(unit_clk),
+    .macro_clk(macro_clk),
     .bist_clk(bist_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM with its BIST collar and a read register at its pins.
 module sram_256x64 (
   input  logic              clk,
+  input  logic              macro_clk,         // opens in the same cycles as clk, from the early branch
   input  logic              bist_clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -33,7 +34,7 @@ module sram_256x64 (
   assign bist_men_pin = bist_men & ~scan_en;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK(clk),
+    .A_CLK(macro_clk),
     .A_MEN(men_pin),
     .A_WEN(wen),
     .A_REN(ren),
@@ -42,7 +43,7 @@ module sram_256x64 (
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
     .A_BM(bm),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(macro_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_men_pin),
     .A_BIST_WEN(bist_wen),
@@ -83,12 +84,12 @@ module sram_256x64 (
   // $changed, so the unknown sample that a gated clock keeps from before
   // reset does not count as a change in a four-state simulation.
   property quiet_at_change;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge macro_clk) disable iff (!rst_n)
       (bist_en != $past(bist_en)) |-> !($past(men_pin) || men_pin || bist_men_pin);
   endproperty
 
   property quiet_after_change;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge macro_clk) disable iff (!rst_n)
       (bist_en != $past(bist_en)) |=> !(men_pin || bist_men_pin);
   endproperty
 

@@ -85,6 +85,7 @@ module blade_indexer_tb;
   logic              unmatched;
   logic              bist_hold = 1'b0;
   logic              mem_idle;
+  logic              clock_active;
   logic              bist_done;
   logic              bist_fail;
   logic [15:0]       bist_signature;
@@ -140,6 +141,7 @@ module blade_indexer_tb;
     .unmatched(unmatched),
     .bist_hold(bist_hold),
     .mem_idle(mem_idle),
+    .clock_active(clock_active),
     .bist_en(1'b0),
     .bist_start(1'b0),
     .bist_done(bist_done),
@@ -197,6 +199,21 @@ module blade_indexer_tb;
         end
       end
     end
+  end
+
+  // STORE CLOCK LEAD
+  // The store opens its clock on clock_active, so a request must follow an active cycle or another request.
+  logic active_before = 1'b0;
+  logic request_before = 1'b0;
+  int   requests = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && defl_req) begin
+      requests++;
+      check(active_before || request_before, "store request without clock_active a cycle ahead");
+    end
+    active_before <= clock_active;
+    request_before <= defl_req;
   end
 
   // SCENARIO TABLES

@@ -11,6 +11,8 @@ module fit_sequencer_tb;
   always #3.2258 clk = !clk;
 
   // INDEXER SIDE
+  // idx_active leads every request by one cycle, as the indexer's clock enable does.
+  logic              idx_active = 1'b0;
   logic              idx_req = 1'b0;
   logic              idx_write = 1'b0;
   logic [2:0]        idx_sram = '0;
@@ -54,6 +56,7 @@ module fit_sequencer_tb;
   logic              busy;
   logic              bist_hold = 1'b0;
   logic              seq_idle;
+  logic              seq_active;
   logic              store_idle;
   logic [7:0]        bist_done;
   logic [7:0]        bist_fail;
@@ -64,6 +67,7 @@ module fit_sequencer_tb;
     .bist_clk(1'b0),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .idx_active(idx_active),
     .idx_req(idx_req),
     .idx_write(idx_write),
     .idx_sram(idx_sram),
@@ -72,6 +76,7 @@ module fit_sequencer_tb;
     .idx_wdata(idx_wdata),
     .idx_rdata(idx_rdata),
     .idx_rvalid(idx_rvalid),
+    .seq_active(seq_active),
     .seq_req(defl_req),
     .seq_clear(defl_clear),
     .seq_stage(defl_stage),
@@ -126,7 +131,8 @@ module fit_sequencer_tb;
     .sweep_begin_blades(sweep_begin_blades),
     .busy(busy),
     .bist_hold(bist_hold),
-    .mem_idle(seq_idle)
+    .mem_idle(seq_idle),
+    .clock_active(seq_active)
   );
 
   // BOOKKEEPING
@@ -308,6 +314,9 @@ module fit_sequencer_tb;
 
   task automatic write_half(logic [2:0] sram, logic half, logic [7:0] addr, logic [31:0] data);
     @(negedge clk);
+    idx_active = 1'b1;
+    @(negedge clk);
+    idx_active = 1'b0;
     idx_req = 1'b1;
     idx_write = 1'b1;
     idx_sram = sram;
@@ -320,6 +329,9 @@ module fit_sequencer_tb;
 
   task automatic read_half(logic [2:0] sram, logic half, logic [7:0] addr);
     @(negedge clk);
+    idx_active = 1'b1;
+    @(negedge clk);
+    idx_active = 1'b0;
     idx_req = 1'b1;
     idx_write = 1'b0;
     idx_sram = sram;
@@ -361,12 +373,15 @@ module fit_sequencer_tb;
   endtask
 
   // Background indexer traffic on the parity that is not being swept, in
-  // bursts of back-to-back requests
+  // bursts of back-to-back requests. Each request is drawn a cycle ahead, so
+  // that idx_active can announce it.
+  logic traffic_next = 1'b0;
+
   initial begin
     forever begin
       @(negedge clk);
       if (traffic) begin
-        if ($urandom_range(99, 0) < 60) begin
+        if (traffic_next) begin
           logic [2:0] sram;
           sram = 3'($urandom);
           idx_req = 1'b1;
@@ -378,7 +393,22 @@ module fit_sequencer_tb;
         end else begin
           idx_req = 1'b0;
         end
+        traffic_next = $urandom_range(99, 0) < 60;
+        idx_active = traffic_next;
+      end else if (traffic_next) begin
+        traffic_next = 1'b0;
+        idx_active = 1'b0;
       end
+    end
+  end
+
+  // STORE CLOCK
+  // The store must stop its clock between accesses, and never run it without a reason.
+  longint store_clocked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_store.clock_enable) begin
+      store_clocked++;
     end
   end
 
@@ -462,6 +492,11 @@ module fit_sequencer_tb;
     end
     repeat (4) @(negedge clk);
     check("sequencer and store idle", seq_idle && store_idle);
+    repeat (6) @(negedge clk);
+    check("store and sequencer clocks stopped", !u_store.clock_enable && !seq_active);
+    start = store_clocked;
+    repeat (50) @(negedge clk);
+    check($sformatf("store clock runs %0d cycles without a request", store_clocked - start), store_clocked == start);
 
     // Fitting off: the revolution is only cleared
     fill_revolution(1'b0, 1'b0, period_0);

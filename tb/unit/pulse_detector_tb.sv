@@ -20,6 +20,7 @@ module pulse_detector_tb;
   logic [2:0]               cfd_delay = 3'd2;
   logic [2:0]               cfd_fraction = 3'd4;
   logic [7:0]               holdoff = 8'd32;
+  logic [CHANNELS-1:0]      arrival_next;
   logic [CHANNELS-1:0]      arrival_valid;
   logic [CHANNELS-1:0][7:0] arrival_frac;
   logic                     out_valid;
@@ -40,6 +41,7 @@ module pulse_detector_tb;
       .cfd_delay(cfd_delay),
       .cfd_fraction(cfd_fraction),
       .holdoff(holdoff),
+      .arrival_next(arrival_next[channel]),
       .arrival_valid(arrival_valid[channel]),
       .arrival_frac(arrival_frac[channel])
     );
@@ -48,7 +50,9 @@ module pulse_detector_tb;
   arrival_merge u_merge (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .adc_valid(adc_valid),
+    .arrival_next(arrival_next),
     .arrival_valid(arrival_valid),
     .arrival_frac(arrival_frac),
     .out_valid(out_valid),
@@ -162,6 +166,8 @@ module pulse_detector_tb;
   int     last_rank;
   bit     random_ready;
   int     valid_gap_max;
+  logic [CHANNELS-1:0] next_seen;
+  longint merge_clocked;
 
   function automatic int service_rank(int channel);
     if (channel == 8) begin
@@ -233,7 +239,16 @@ module pulse_detector_tb;
       if (overflow) begin
         overflow_pulses++;
       end
+
+      // The early flag leads every arrival by exactly one edge, because the merge opens its clock on it
+      if (arrival_valid != next_seen) begin
+        fail($sformatf("arrival_valid %05h after arrival_next %05h", arrival_valid, next_seen));
+      end
+      if (u_merge.clock_enable) begin
+        merge_clocked++;
+      end
     end
+    next_seen = arrival_next;
     cycle++;
   end
 
@@ -261,12 +276,16 @@ module pulse_detector_tb;
     int  overflow_before;
     int  gap;
     longint load_edge;
+    longint cycle_before;
+    longint clocked_before;
 
     errors_before = errors;
     drops_before = expected_drops;
     arrivals_before = expected_arrivals;
     merged_before = merged;
     overflow_before = overflow_pulses;
+    cycle_before = cycle;
+    clocked_before = merge_clocked;
 
     @(negedge clk);
     rst_n = 1'b0;
@@ -335,10 +354,15 @@ module pulse_detector_tb;
       fail($sformatf("%0d arrivals, %0d intended", expected_arrivals - arrivals_before, arrivals));
     end
 
-    $display("%s, k=%0d D=%0d H=%0d: %0d arrivals, %0d merged, %0d dropped, %0s", name,
-             cfd_fraction, cfd_delay, holdoff, expected_arrivals - arrivals_before,
-             merged - merged_before, expected_drops - drops_before,
-             (errors == errors_before) ? "pass" : "FAIL");
+    // The merge clock must stop once the last arrival has left
+    if (u_merge.clock_enable) begin
+      fail("merge clock still enabled with no arrival pending");
+    end
+
+    $display("%s, k=%0d D=%0d H=%0d: %0d arrivals, %0d merged, %0d dropped, merge clocked %0d of %0d cycles, %0s",
+             name, cfd_fraction, cfd_delay, holdoff, expected_arrivals - arrivals_before,
+             merged - merged_before, expected_drops - drops_before, merge_clocked - clocked_before,
+             cycle - cycle_before, (errors == errors_before) ? "pass" : "FAIL");
     if (errors == errors_before) begin
       passed++;
     end
@@ -362,6 +386,8 @@ module pulse_detector_tb;
     errors = 0;
     passed = 0;
     cycle = 0;
+    merge_clocked = 0;
+    next_seen = '0;
     expected_arrivals = 0;
     expected_drops = 0;
     random_ready = 1'b0;
@@ -369,9 +395,9 @@ module pulse_detector_tb;
     threshold = {CHANNELS{10'd100}};
 
     // Triangular and asymmetric pulses at several k and D
-    for (int config_index = 0; config_index < 6; config_index++) begin
-      automatic int fraction_values [6] = '{4, 2, 7, 1, 3, 6};
-      automatic int delay_values [6] = '{2, 5, 1, 7, 3, 4};
+    for (int config_index = 0; config_index < 7; config_index++) begin
+      automatic int fraction_values [7] = '{4, 2, 7, 1, 3, 6, 5};
+      automatic int delay_values [7] = '{2, 5, 1, 7, 3, 4, 6};
       cfd_fraction = 3'(fraction_values[config_index]);
       cfd_delay = 3'(delay_values[config_index]);
       holdoff = 8'd32;
