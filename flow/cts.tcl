@@ -6,8 +6,18 @@ set db [ord::get_db]
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # SRAM CLOCK PINS OFF THE TREE
 # The SRAMs are clocked from an early branch, so their pins stay out of the balanced tree and are joined again below.
+# An SRAM behind a clock gate of its own keeps that gate, and the gate's clock input leaves the tree instead.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -16,10 +26,22 @@ foreach inst [$block getInsts] {
     foreach pin {A_CLK A_BIST_CLK} {
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            lappend sram_pins [list $iterm $net]
-            $iterm disconnect
+        if {$net eq "NULL"} {
+            continue
         }
+        set driver [driver_of $net]
+        if {$driver ne "" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set macro_gate($inst) $gate
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] ne "NULL"} {
+                lappend sram_pins [list $gate_clock [$gate_clock getNet]]
+                $gate_clock disconnect
+            }
+            continue
+        }
+        lappend sram_pins [list $iterm $net]
+        $iterm disconnect
     }
 }
 
@@ -32,9 +54,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # EARLY BRANCH FOR THE SRAMS
-# Each SRAM's clock pins hang on their own buffer, tapped from the tree that clocks the SRAM's read register at the
+# Each SRAM's clock pins hang on a branch of their own, tapped from the tree that clocks the SRAM's read register at the
 # level that arrives about 1.2 ns before that register. That leaves DOUT its setup slack and covers the up to 1.38 ns
-# of address hold at slow without delay cells.
+# of address hold at slow without delay cells. An SRAM behind its own clock gate gets the branch ahead of that gate,
+# which may start above its unit's gate.
 proc clock_arrival {pin} {
     with_output_to_variable text {
         report_arrival -scene slow -digits 4 $pin
@@ -45,21 +68,18 @@ proc clock_arrival {pin} {
     return ""
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 set advance 1.2
-set branch_delay 0.15
+set branch_delay 0.3
+set gate_delay 0.25
 set srams {}
 foreach entry $sram_pins {
     lassign $entry iterm net
     set inst [$iterm getInst]
+    foreach {sram gate} [array get macro_gate] {
+        if {$gate eq $inst} {
+            set inst $sram
+        }
+    }
     if {[lsearch -exact $srams $inst] < 0} {
         lappend srams $inst
     }
@@ -114,46 +134,102 @@ foreach inst $srams {
     set register_arrival [clock_arrival $register_pin]
     set target [expr {$register_arrival - $advance - $branch_delay}]
 
-    # Climb the tree from the register until a net arrives early enough and has room for one more load.
+    # Climb the tree from the register, noting every net on the way with its arrival. A unit's clock gate ends the
+    # climb for an SRAM without a gate of its own, since above it the SRAM would run while its unit is stopped. An
+    # SRAM's own gate opens in the same cycles as its unit's, so its branch may start above the unit's gate.
+    set gated [info exists macro_gate($inst)]
+    if {$gated} {
+        set target [expr {$target - $gate_delay}]
+    }
+    set steps {}
     set net [$reference getNet]
-    set tap $net
-    while {1} {
+    while {$net ne "NULL"} {
         set driver [driver_of $net]
         if {$driver eq ""} {
-            set tap $net
             break
         }
         set driver_inst [$driver getInst]
-        set arrival [clock_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-        if {$arrival ne "" && $arrival <= $target && [llength [$net getITerms]] <= 8} {
-            set tap $net
-            break
-        }
-        # A clock gate ends the climb: above it the SRAM would run while its unit is stopped, which the RTL never does.
+        lappend steps [list $net [clock_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]]
         if {[string match sg13g2_slgcp* [[$driver_inst getMaster] getName]]} {
-            set tap $net
+            if {!$gated} {
+                break
+            }
+            set input [$driver_inst findITerm CLK]
+        } else {
+            set input [$driver_inst findITerm A]
+        }
+        if {$input eq "NULL"} {
             break
         }
-        set next [[$driver_inst findITerm A] getNet]
-        if {$next eq "NULL"} {
-            set tap $net
-            break
-        }
-        set net $next
+        set net [$input getNet]
     }
 
+    # The tap is the first net that arrives early enough and has room for one more load.
+    set step [expr {[llength $steps] - 1}]
+    for {set index 0} {$index < [llength $steps]} {incr index} {
+        lassign [lindex $steps $index] net arrival
+        if {$arrival ne "" && $arrival <= $target && [llength [$net getITerms]] <= 8} {
+            set step $index
+            break
+        }
+    }
+    set tap [lindex $steps $step 0]
+
+    # The branch starts with a buffer beside the tap's driver, so that the tap sees one small load. Hung straight on
+    # the tap, the wire of up to 1 mm to the SRAM slowed a unit's clock gate (sg13g2_slgcp_1) by 0.6 ns, and every
+    # register behind it, which hold repair then made up for.
     set box [$inst getBBox]
+    set tap_box [[[driver_of $tap] getInst] getBBox]
+    set branch_net [odb::dbNet_create $block "${name}_clock_branch"]
+    set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "${name}_clock_driver"]
+    [$driver findITerm A] connect $tap
+    [$driver findITerm X] connect $branch_net
+    $driver setLocation [$tap_box xMax] [$tap_box yMin]
+    $driver setPlacementStatus PLACED
+
     set clock_net [odb::dbNet_create $block "${name}_clock"]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "${name}_clock_buffer"]
-    [$buffer findITerm A] connect $tap
+    [$buffer findITerm A] connect $branch_net
     [$buffer findITerm X] connect $clock_net
     foreach iterm $pins_of($inst) {
         $iterm connect $clock_net
     }
+    set pin_box [[$inst findITerm A_CLK] getBBox]
     set pin_side [expr {[$inst getOrient] eq "MX" ? [$box yMax] + 16000 : [$box yMin] - 16000}]
-    $buffer setLocation [expr {[$box xMin] + 20000}] $pin_side
+    $buffer setLocation [$pin_box xMin] $pin_side
     $buffer setPlacementStatus PLACED
+    if {$gated} {
+        $macro_gate($inst) setLocation [expr {[$pin_box xMin] + 4000}] $pin_side
+        $macro_gate($inst) setPlacementStatus PLACED
+    }
     set branch($name) $register_pin
+
+    # The branch delay grows with the way to the SRAM, so the tap moves one level at a time while the advance
+    # misses its aim by more than a quarter of a nanosecond.
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set error [expr {[clock_arrival $register_pin] - [clock_arrival "$name/A_CLK"] - $advance}]
+        if {$error > 0.25} {
+            set next [expr {$step - 1}]
+        } elseif {$error < -0.25} {
+            set next [expr {$step + 1}]
+        } else {
+            break
+        }
+        if {$next < 0 || $next >= [llength $steps]} {
+            break
+        }
+        set net [lindex $steps $next 0]
+        if {$next > $step && [llength [$net getITerms]] > 8} {
+            break
+        }
+        set step $next
+        set tap $net
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $tap
+        set tap_box [[[driver_of $tap] getInst] getBBox]
+        $driver setLocation [$tap_box xMax] [$tap_box yMin]
+    }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -194,6 +270,8 @@ close $align_log
 
 # REPAIR
 add_shift_scene
+add_slow_scene capture
+add_slow_scene mbist
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05

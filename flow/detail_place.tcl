@@ -11,7 +11,9 @@ repair_timing -setup -skip_pin_swap
 
 # LEGALIZE
 detailed_placement
-improve_placement
+# Annealing may move a cell by six rows at most, because the scan chains are already stitched and it had moved
+# flops of the indexer by over 200 um, off their chain neighbours.
+improve_placement -max_displacement 6
 
 # Legalizing moves some cells of the repaired paths far, so setup is repaired once more on the legal places.
 estimate_parasitics -placement

@@ -5,6 +5,8 @@ load_stage 10_route
 
 set_propagated_clock [all_clocks]
 add_shift_scene
+add_slow_scene capture
+add_slow_scene mbist
 
 # PARASITICS
 # Sign-off's own extraction is used when it is newer than the routed database, so the repair starts from the
@@ -19,6 +21,8 @@ if {[file exists $slow_spef] && [file exists $fast_spef] && [file mtime $slow_sp
     read_spef -corner slow $slow_spef
     read_spef -corner fast $fast_spef
     read_spef -corner shift_fast $fast_spef
+    read_spef -corner capture_slow $slow_spef
+    read_spef -corner mbist_slow $slow_spef
 } else {
     puts "No sign-off parasitics for this database; extracting with the nominal rules."
     extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules

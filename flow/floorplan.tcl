@@ -6,10 +6,11 @@ read_sdc -mode func $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # OUTLINE
-# 582 rows of 3.78 um and 6104 sites of 0.48 um give a 2929.92 x 2199.96 um core, 4:3 and wider than tall.
-# Synthesis gives 2.3 mm2 of cells with scan flops at four lanes; with 15 to 20% of tree and repair growth and
-# 1.24 mm2 of SRAMs, this core lands near 62% when routed. The margins (7 rows, 32 sites) hold the supply ring.
-initialize_floorplan -site CoreSite -die_area {0 0 2960.64 2252.88} -core_area {15.36 26.46 2945.28 2226.42}
+# The die is 6174 sites by 588 rows, 2963.52 x 2222.64 um, exactly 4:3 because 10.5 sites span the width of 4/3 of a row.
+# The core keeps 6110 sites and 554 rows, 2932.8 x 2094.12 um. The 2.58 mm2 of routed cells expected from the four-lane
+# netlist with clock gating and the 1.24 mm2 of SRAMs fill 62% of it. The margins are 32 sites at the sides and 17 rows
+# at the north and south edges, where the supply ring's two 28 um Metal5 collectors lie 2 um outside the core.
+initialize_floorplan -site CoreSite -die_area {0 0 2963.52 2222.64} -core_area {15.36 64.26 2948.16 2158.38}
 
 # TRACKS
 # Metal1 to Metal5 on the cells' own 0.48 x 0.42 grid; the kit's pitches miss it.

@@ -14,14 +14,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 straps are kept under 5 um wide, so the wide-metal spacing rule never applies between them.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 13.0 -extend_to_core_ring
+# TopMetal1 straps of 10 um carry the feed points' current from the Metal5 collectors to mid-height. TopMetal1 carries
+# no signals, and the kit has no wide-line spacing rule on it. Their centres lie at x = 10 um modulo 30 um, which keeps
+# every strap at least 7 um clear of the SRAMs' east and west edges. A strap across an edge put the SRAM grid's
+# TopVia1 cuts too close to those of the rail stacks.
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 60.0 -offset 24.64 -extend_to_core_ring
 
-# The ring's Metal5 sides are the collectors along the north and south edges that carry the six taps into every TopMetal1 strap.
-# Lines stay under 10 um, so the wide-line spacing of Metal5 never applies.
-add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {9.6 4.0} -spacings {1.0 2.0} -core_offsets {2.0 2.0}
+# The ring's Metal5 sides are the collectors along the north and south edges that carry the six taps into every TopMetal1
+# strap. At 9.6 um they took two thirds of the static drop, so each is 28 um wide, which stays under the 30 um above which
+# the kit asks for slits. The 2 um between them clears the 0.6 um that Metal5 needs beside a line over 10 um wide.
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {28.0 4.0} -spacings {2.0 2.0} -core_offsets {2.0 2.0}
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails stay four cuts wide whatever the strap width, so that they block no more of Metal2 to
+# Metal5 than under 4 um straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID

@@ -6,6 +6,8 @@ load_stage 09_cts
 
 set_propagated_clock [all_clocks]
 add_shift_scene
+add_slow_scene capture
+add_slow_scene mbist
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # GLOBAL ROUTE

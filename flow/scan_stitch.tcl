@@ -163,14 +163,20 @@ foreach key $visits {
 
 # LONG STEPS
 # A flop that the walk reaches late or out of turn is moved between the two neighbouring flops where it fits best,
-# so every step stays under 200 um. Flops in tiles that the walk cannot reach go in the same way.
-set limit [expr {200 * $dbu}]
+# so every step stays under 150 um, or under the 200 um limit where no place is that close. Flops in tiles that the walk
+# cannot reach go in the same way. The margin is kept for legalization and repair, which still move a few flops by
+# over 100 um.
+set limit [expr {150 * $dbu}]
+set hard_limit [expr {200 * $dbu}]
 proc distance {a b} {
     global x y
     expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}
 }
-proc best_place {flop} {
+proc best_place {flop {reach 0}} {
     global order near tile limit x y
+    if {$reach == 0} {
+        set reach $limit
+    }
     set best ""
     set best_added 0
     set column [expr {$x($flop) / $tile}]
@@ -204,7 +210,7 @@ proc best_place {flop} {
                     if {$before ne "" && $after ne ""} {
                         incr added [expr {-[step_cost $before $after]}]
                     }
-                    if {$longest <= $limit && ($best eq "" || $added < $best_added)} {
+                    if {$longest <= $reach && ($best eq "" || $added < $best_added)} {
                         set best $position
                         set best_added $added
                     }
@@ -218,6 +224,9 @@ proc best_place {flop} {
 foreach key [array names tile_flops] {
     foreach stray $tile_flops($key) {
         set position [best_place $stray]
+        if {$position eq ""} {
+            set position [best_place $stray $hard_limit]
+        }
         if {$position eq ""} {
             set position [llength $order]
         }
@@ -240,6 +249,9 @@ for {set round 0} {$round < 3} {incr round} {
             }
             set order [lreplace $order $end $end]
             set target [best_place $flop]
+            if {$target eq ""} {
+                set target [best_place $flop $hard_limit]
+            }
             if {$target eq ""} {
                 set order [linsert $order $end $flop]
                 continue
@@ -357,6 +369,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     $port_net setDoNotTouch 1
+
+    # The port buffer is kept from repair, so the hold delay that a first flop on a late clock branch needs is put in
+    # here, beside that flop. Hold repair can still add more after the delay cell, whose output net it may change.
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] "scan_in_delay_$chain"]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_delayed_$chain"]
+    [$delay findITerm X] connect $net
+    $delay setLocation $x($first) $y($first)
+    $delay setPlacementStatus PLACED
 
     set lines {}
     set previous -1

@@ -44,6 +44,20 @@ proc add_shift_scene {} {
     set_mode func
 }
 
+# Capture and memory BIST join them at the slow corner. Capture takes its resets straight from the pins, which must reach
+# every flop within one period, and BIST times the collars' compare paths; the functional mode sees neither.
+proc add_slow_scene {mode} {
+    set libraries [list $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    foreach size $::sram_sizes {
+        lappend libraries $::kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    }
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $libraries
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 # The functional constraints go in as mode func, so that a second mode can join them later.
 proc load_stage {name} {
     read_db $::build/$name.odb

@@ -55,8 +55,8 @@ reason = "lockup latches where a scan chain changes clock domain"
 workload = "test=full_load"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
-sources.VDD = [["TopMetal1", 508.36, 2247.62], ["TopMetal1", 508.36, 5.26], ["TopMetal1", 1468.36, 2247.62], ["TopMetal1", 1468.36, 5.26], ["TopMetal1", 2488.36, 2247.62], ["TopMetal1", 2488.36, 5.26]]
-sources.VSS = [["TopMetal1", 478.36, 2247.62], ["TopMetal1", 478.36, 5.26], ["TopMetal1", 1498.36, 2247.62], ["TopMetal1", 1498.36, 5.26], ["TopMetal1", 2458.36, 2247.62], ["TopMetal1", 2458.36, 5.26]]
+sources.VDD = [["TopMetal1", 520.0, 2217.38], ["TopMetal1", 520.0, 5.26], ["TopMetal1", 1480.0, 2217.38], ["TopMetal1", 1480.0, 5.26], ["TopMetal1", 2440.0, 2217.38], ["TopMetal1", 2440.0, 5.26]]
+sources.VSS = [["TopMetal1", 490.0, 2217.38], ["TopMetal1", 490.0, 5.26], ["TopMetal1", 1510.0, 2217.38], ["TopMetal1", 1510.0, 5.26], ["TopMetal1", 2470.0, 2217.38], ["TopMetal1", 2470.0, 5.26]]
 
 # CROSSINGS
 # Capture takes every reset straight from its pin (test_mode bypasses the synchronizers).
