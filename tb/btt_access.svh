@@ -299,6 +299,43 @@ task automatic tap_bist_release(input string what);
   end
 endtask
 
+// MBIST_CTRL shifted with start set and left in Pause-DR, so that a later update lands within a tck period.
+task automatic tap_pause_start();
+  logic ignored;
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  for (int bit_index = 0; bit_index < ACCESS_SRAMS + 2; bit_index++) begin
+    tap_step(bit_index == ACCESS_SRAMS + 1, bit_index == 0, ignored);
+  end
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
+task automatic tap_update_start();
+  logic ignored;
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
+// A data-register scan whose capture edge comes half a tck period after rst_n falls. The TAP's copy of
+// done is still high at that edge, but the reset has already cleared done and the results behind it.
+task automatic tap_shift_dr_in_core_reset(input int length, output logic [511:0] data_out);
+  logic ignored;
+  data_out = '0;
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  fork
+    access_pulse_core_reset(40ns);
+  join_none
+  for (int bit_index = 0; bit_index < length; bit_index++) begin
+    tap_step(bit_index == length - 1, 1'b0, data_out[bit_index]);
+  end
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+endtask
+
 // RESETS
 task automatic access_reset_all();
   @(negedge clk);
@@ -435,6 +472,68 @@ task automatic access_opr_pulse();
     adc_data = '0;
   end
   adc_valid = 1'b0;
+endtask
+
+// Eight samples of 512 on channel 8 and then zeros. With D = 7 and k = 4 and no earlier sample the crossing
+// is the eighth sample with a fraction of 128.
+task automatic access_opr_plateau(input int zeros);
+  for (int sample = 0; sample < 8 + zeros; sample++) begin
+    @(negedge clk);
+    adc_valid = 1'b1;
+    adc_data = '0;
+    adc_data[80 +: 10] = (sample < 8) ? 10'd512 : 10'd0;
+    @(negedge clk);
+    adc_valid = 1'b0;
+  end
+endtask
+
+// OPR pulses on channel 8 every spacing samples, zero samples between them and after the last one.
+longint access_samples_sent;
+
+task automatic access_opr_train(input int pulses, input int spacing, input int tail);
+  int shape [7] = '{0, 200, 400, 600, 400, 200, 0};
+  access_samples_sent = 0;
+  for (int sample = 0; sample < pulses * spacing + tail; sample++) begin
+    @(negedge clk);
+    adc_valid = 1'b1;
+    adc_data = '0;
+    if (sample < pulses * spacing && sample % spacing < 7) begin
+      adc_data[80 +: 10] = 10'(shape[sample % spacing]);
+    end
+    @(negedge clk);
+    adc_valid = 1'b0;
+    access_samples_sent++;
+  end
+endtask
+
+// A core reset that ends on a falling clk edge, with one full-scale sample on channel 8 in the second
+// cycle after it. The two-flop release still holds the core then, so that sample must count as 0.
+// A history that kept it would move the first crossing of a plateau a sample and a quarter earlier.
+task automatic access_early_sample();
+  @(negedge clk);
+  access_reset_time = $realtime;
+  rst_n = 1'b0;
+  adc_valid = 1'b0;
+  adc_data = '0;
+  repeat (7) @(negedge clk);
+  rst_n = 1'b1;
+  @(negedge clk);
+  adc_valid = 1'b1;
+  adc_data[80 +: 10] = 10'd1023;
+  @(negedge clk);
+  adc_valid = 1'b0;
+  adc_data = '0;
+
+  // plateaus 100 samples apart measure exactly 100 samples against a PERIOD_MIN of 101
+  host_write(12'h028, 32'd100);
+  host_write(12'h004, 32'h0000_2047);
+  host_write(12'h005, 32'd101);
+  host_write(12'h001, 32'h2);
+  access_opr_plateau(92);
+  access_opr_plateau(40);
+  repeat (200) @(negedge clk);
+  host_check(12'h040, 32'd1);
+  host_check(12'h048, 32'd0);
 endtask
 
 // TEST: REGISTERS
@@ -710,6 +809,9 @@ task automatic access_test_resets();
       host_finish();
       host_check(12'h00A, 32'h0000_0777);
 
+      // a sample in the second cycle after a core reset, then a period measured from an empty history
+      access_early_sample();
+
       // a reset in every cycle of a transfer between clocks
       for (int delay = 0; delay < 32; delay++) begin
         access_reset_in_transfer(1'b1, 1'b0, delay, 1'b0);
@@ -819,9 +921,10 @@ task automatic access_test_tap_mbist();
   // a core reset after a finished run, with start still high, starts nothing
   tap_bist_run("fourth run");
   host_write(12'h806, 32'h2468);
-  rst_n = 1'b0;
-  #40ns;
-  rst_n = 1'b1;
+  tap_shift_dr_in_core_reset(16 * ACCESS_SRAMS, captured);
+  if (captured[16 * ACCESS_SRAMS - 1:0] !== '0) begin
+    access_fail("MBIST_SIG captured during a core reset holds the last run's signatures");
+  end
   repeat (200) @(negedge hclk);
   host_read(12'h003, data);
   access_expect("STATUS after rst_n", data & 32'h18, 32'h0);
@@ -838,6 +941,29 @@ task automatic access_test_tap_mbist();
   repeat (4) @(negedge tck);
   tap_bist_run("run after core reset");
   tap_bist_release("run after core reset");
+
+  // BIST started just after a sweep that overruns
+  // Stage 0 has two blades and a revolution of 1,000 samples, and each sweep starts 62 samples after its
+  // OPR (the crossing of the pulse at sample 1,000 r is at 1,000 r + 3.3). With the stream stalled, the
+  // fourth OPR's sweep finds blade 1 of the third's unsent. Start is updated about ten samples after that
+  // sweep begins, so the hold comes after the sweep's start and its overrun must be counted.
+  res_ready = 1'b0;
+  host_write(12'h028, 32'd100);
+  host_write(12'h005, 32'd500);
+  host_write(12'h008, 32'd4);
+  host_write(12'h009, 32'h0000_8002);
+  host_write(12'h002, 32'h1);
+  host_write(12'h001, 32'h3);
+  tap_shift_ir(ACCESS_IR_MBIST_CTRL);
+  tap_pause_start();
+  fork
+    access_opr_train(4, 1000, 400);
+  join_none
+  wait (access_samples_sent >= 3068);
+  tap_update_start();
+  tap_wait_done(1'b1, "run during a sweep");
+  host_check(12'h047, 32'd1);
+  tap_bist_release("run during a sweep");
 endtask
 
 task automatic run_access_test(input string name, output bit known);
