@@ -178,7 +178,11 @@ Found in verification and layout
      - minor (bench)
      - The bench checks only words it has loaded or seen streamed; the interface states that reset clears no table.
      - sign-off gate simulation, run 06
-   * - The stream registers were clocked behind the result unit's clock gate, 1.1 ns later than the other port registers.
-     - minor
-     - ``res_data`` and ``res_valid`` are clocked on the free clock.
-     - sign-off port skew, run 06
+   * - Each SRAM's clock branch hung on its unit's clock gate, which then drove up to 1 mm of wire and ran 0.6 ns slow. The stream registers behind the result unit's gate arrived 1.1 ns after the other port registers, and hold repair padded every path into the late registers (2.43% of cell area).
+     - serious
+     - The branch starts with a buffer beside its tap, every SRAM has a clock gate of its own with its unit's enable, and ``res_data`` and ``res_valid`` are clocked on the free clock. Port skew 0.22 ns and hold buffers 1.53% in run 08.
+     - sign-off port skew and the floorplan check, run 06
+   * - In idle the configuration registers, the merge's banks, the deflection store, the BIST controller and the detectors' sample history were clocked every cycle, 30.2% of full load.
+     - serious
+     - Each of these units has a clock gate that opens only for work, and the history is split into two banks that take alternate samples.
+     - own idle-power check, run 06

@@ -62,10 +62,26 @@ Test access
 Power
 =====
 
-- The block's grid is Metal1 rails, Metal5 straps and TopMetal1 straps. The
+- The block's grid is Metal1 rails, vertical TopMetal1 straps 10 um wide
+  at a 60 um pitch, Metal5 straps over the SRAMs, and a ring whose north
+  and south sides are 28 um Metal5 collectors under 4 um TopMetal1. The
   chip feeds each rail from its TopMetal2 straps at six taps, three over
-  the north edge at x = W/6, W/2 and 5W/6 and three over the south edge at
-  the same x.
+  the north edge and three over the south edge, each on the rail's
+  TopMetal1 strap nearest to x = W/6, W/2 and 5W/6:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Rail
+       - x of the taps (um)
+       - y, south and north (um)
+     * - VDD
+       - 520.0, 1480.0, 2440.0
+       - 5.26, 2217.38
+     * - VSS
+       - 490.0, 1510.0, 2470.0
+       - 5.26, 2217.38
+
 - TopMetal2 belongs to the chip. The block draws nothing on it, so the
   chip's straps may cross anywhere, keeping the kit's TM2 spacing to each
   other.

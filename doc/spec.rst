@@ -562,9 +562,9 @@ Floorplan
 Data flows west to east. The ADC pins are on the west edge in channel
 order, channel 0 at the top, and the 18 detectors sit beside their pins.
 The deflection SRAMs D0 to D7 stand in back-to-back pairs in a column from
-x = 580 um, with the result and blade-angle SRAMs as the middle pair, so
-every deflection channel is about 167 um tall. The four coefficient SRAMs
-stand in a second column from x = 1,535 um, pins facing south into their
+x = 596 um, with the result and blade-angle SRAMs as the middle pair, so
+every deflection channel is about 150 um tall. The four coefficient SRAMs
+stand in a second column from x = 1,551 um, pins facing south into their
 own lane's channel. The east strip holds the lane tails, the stream
 registers and the host port, with the result stream and register pins on
 the east edge. Test and JTAG pins are on the south edge, and each scan pin
@@ -580,19 +580,34 @@ Sizes and margins
   register once the 3.2 ns outside budget is taken off.
 - SRAM clocks. DOUT is valid 5.2 to 5.4 ns after the SRAM clock at the slow
   corner, and A_ADDR needs up to 1.38 ns of hold. Every SRAM's clock gate
-  hangs on an early branch of the free tree that arrives about 1.2 ns ahead
-  of the SRAM's read register, which covers the hold without delay cells
-  and leaves DOUT its setup slack.
-- Outline. The 4-lane netlist has 2.3 mm2 of cells with scan flops. With 15
-  to 20% of tree and repair growth and 1.24 mm2 of SRAMs, 62% needs a core
-  of about 6.4 mm2, so the core is 2,929.92 x 2,199.96 um (4:3) inside a
-  2,960.64 x 2,252.88 um die.
+  hangs on an early branch of the free tree aimed 1.2 ns ahead of the SRAM's
+  read register. Run 08 reached 0.99 to 1.45 ns on twelve SRAMs and 0.38
+  and 0.66 ns on two, where hold repair covers the rest.
+- Outline. The routed layout of run 08 holds 2.58 mm2 of standard cells and
+  1.24 mm2 of SRAMs. At 62% utilization they need a core of 6.15 mm2. The
+  core is 2,932.8 x 2,094.12 um (6,110 sites by 554 rows, 62.1% used when
+  routed) inside a die of 2,963.52 x 2,222.64 um (6,174 sites by 588 rows),
+  exactly 4:3. The margins are 32 sites at the sides and 17 rows at the
+  north and south edges, where the supply ring's collectors lie.
 - IR drop. Static drop scales with current, so 2% at 1.25 times full load
   is 1.6% at full load, the limit that sign-off applies with the full-load
   bench run as the workload. The block is fed at six points per rail on its
-  TopMetal1 straps, three at the north edge at x = W/6, W/2, 5W/6 and three
-  at the south edge.
+  TopMetal1 straps, three at the north edge near x = W/6, W/2, 5W/6 and
+  three at the south edge. Most of the current flows along the north and
+  south collectors to the straps, so each collector is 28 um of Metal5
+  (under the 30 um at which the kit asks for slits) beside 4 um of
+  TopMetal1, and the straps are 10 um of TopMetal1 at a 60 um pitch. With
+  9.6 um collectors and 4 um straps the drop was 2.10% (run 06). Run 08
+  reads 1.23% on VDD and 1.05% on VSS.
 
 This is one flat level, so timing across a hierarchy of levels does not
-apply. The RTL is not frozen yet: the idle-power fix in the open items
-changes it.
+apply.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8e25b5e, the netlist of run 08. Its routed
+layout has 2.58 mm2 of standard cells and 1.24 mm2 of SRAMs, which give
+the outline above: die 2,963.52 x 2,222.64 um and core 2,932.8 x
+2,094.12 um. A later RTL change needs a reason from a report, a review or
+a failing test, and is listed in the design review.

@@ -89,3 +89,19 @@ the SRAMs. The records beside this table give cause and fix.
      - 0
      - 0
      - 3.81
+   * - 08
+     - 8e25b5e, flow e83be7c
+     - whole sign-off
+     - +0.015 / 0
+     - +0.053
+     - 0 (6,098 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 3.82 (2.58 cells, 1.24 SRAMs)
+   * - 09
+     - as run 08, bench of a51c32b
+     - whole sign-off
+     - +0.015 / 0
+     - +0.053
+     - 0
+     - 0
+     - 3.82
