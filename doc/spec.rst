@@ -526,12 +526,8 @@ register next to the gate.
 
    * - Gate
      - Open while
-   * - detector input register
-     - ``adc_valid`` itself (77.5 MHz)
    * - detector front end
-     - ``adc_valid``, registered (77.5 MHz)
-   * - detector hold-off counter
-     - from a crossing until the count is back at zero
+     - ``adc_valid`` (77.5 MHz)
    * - detector history, two banks
      - every other sample each (38.75 MHz)
    * - detector CFD and divider
@@ -544,8 +540,6 @@ register next to the gate.
      - the indexer's or sequencer's clock runs, an access is in flight, or after reset for the clear
    * - result unit
      - a sweep start, a host table request, a record in flight
-   * - result unit's sweep-start fields
-     - ``sweep_begin``
    * - configuration registers
      - a host request or a BIST hold
    * - BIST controller
@@ -553,8 +547,6 @@ register next to the gate.
 
 The sample counter, the configuration request and event registers, the
 BIST start synchronizer and the stream registers stay on the free clock.
-The CFD operands are held at zero while the CFD gate is closed, so that ADC
-noise does not toggle the arithmetic.
 In idle (ADC noise, no OPR, fit idle) only the detector front ends and
 history banks, the sample counter, the trunk and the host port are
 clocked.

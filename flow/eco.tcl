@@ -41,10 +41,7 @@ proc cell_masters {} {
 set before [cell_masters]
 
 # Missed ends only, with no setup margin and 30 ps of hold, so that a layout that meets timing comes out unchanged.
-# Capacitance first: sign-off's slow corner takes 1.12 times the nominal wire capacitance, and a register output at
-# 301.6 fF against 300 passed every earlier repair, so pins within 15% of their limit on these wires are repaired too.
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
 repair_timing -hold -hold_margin 0.03 -hold_missed_only
 

@@ -59,15 +59,6 @@ sources.VDD = [["TopMetal1", 520.0, 2217.38], ["TopMetal1", 520.0, 5.26], ["TopM
 sources.VSS = [["TopMetal1", 490.0, 2217.38], ["TopMetal1", 490.0, 5.26], ["TopMetal1", 1510.0, 2217.38], ["TopMetal1", 1510.0, 5.26], ["TopMetal1", 2470.0, 2217.38], ["TopMetal1", 2470.0, 5.26]]
 
 # CROSSINGS
-# A chain's last flop may sit in any domain. Its scan_out is read only in shift mode, and the SDC leaves it
-# untimed in the others.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "capture", "mbist"]
-reason = "scan_out carries shift data, which the tester reads only in shift mode; in the other modes the port is false-pathed and unused"
-
 # Capture takes every reset straight from its pin (test_mode bypasses the synchronizers).
 [[crossing]]
 scheme = "other"
