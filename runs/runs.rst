@@ -105,3 +105,11 @@ the SRAMs. The records beside this table give cause and fix.
      - 0
      - 0
      - 3.82
+   * - 10
+     - 5bb1bce (idle follow-up), flow e83be7c and d530153
+     - sign-off to the timing checks; stitch check failed; undone
+     - >= 0
+     - >= 0
+     - 0
+     - 0
+     - 3.81 (2.57 cells, 1.24 SRAMs)
