@@ -2,11 +2,12 @@
 Integration notes
 =================
 
-``btt_top`` is one flat hard block of about 136,000 cells and 14 SRAMs in
-IHP SG13G2, 2,963.52 x 2,222.64 um, with 369 signal pins, its own supply
-grid up to TopMetal1 and nothing on TopMetal2. These notes give what the
-chip must provide around it and what it can rely on. Ports and registers are
-specified in the interface note, behaviour in the specification.
+``btt_top`` is one flat hard block of about 136,000 synthesized cells and
+14 SRAMs in IHP SG13G2, 2,963.52 x 2,222.64 um, with 369 signal pins, its
+own supply grid up to TopMetal1 and nothing on TopMetal2. These notes give
+what the chip must provide around it and what it can rely on. Ports and
+registers are specified in the interface note, behaviour in the
+specification.
 
 Measured figures come from the routed layout of run 22 (``make signoff``
 from a clean checkout of commit 19fffe6) with sign-off's extracted
@@ -42,7 +43,7 @@ of 0.2 x 0.72 um. The north edge has no signal pin.
    * - south
      - Metal2
      - ``scan_in[15:0]``, ``scan_out[15:0]``, each under its chain's first or last flop
-     - x 133.0 to 2,668.3
+     - x 48.0 to 2,935.7
    * - south
      - Metal2
      - ``scan_en``, ``test_mode``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
@@ -56,8 +57,10 @@ Supplies
 ========
 
 The grid is Metal1 followpins, TopMetal1 straps of 10 um at a 60 um pitch
-over the whole core, Metal5 straps over the SRAMs and the logic, and along
-the north and south edges a collector of 28 um Metal5 under 4 um TopMetal1.
+over the whole core, Metal5 straps over the SRAMs and the logic, and a ring
+for each rail. The ring's sides along the north and south edges are 28 um
+Metal5 collectors under the TopMetal1 straps, and its sides along the west
+and east edges are 4 um TopMetal1.
 The chip feeds each rail from its TopMetal2 straps through TopVia2 at six
 taps, three over the south edge and three over the north edge, each on the
 rail's TopMetal1 strap nearest to x = W/6, W/2 and 5W/6.
@@ -126,7 +129,7 @@ Clocks
    * - ``clk``
      - 6.4516 ns (155 MHz)
      - west
-     - 20,514, and the 14 SRAMs on an early branch
+     - 21,282, and the 14 SRAMs on an early branch
    * - ``hclk``
      - 20 ns (50 MHz)
      - east
@@ -210,7 +213,9 @@ their read registers on purpose.
      - 1.165
 
 Port budgets count from the mean arrival, so the chip can time a port
-against its clock pin plus the mean of its corner.
+against its clock pin plus the mean of its corner. Sign-off takes that mean
+over every clock pin of the clock, lockup latches included, which moves it
+by less than 0.02 ns for ``hclk`` and ``tck`` (2.619 and 2.646 ns at slow).
 
 Clock pin skew in shift
 -----------------------
@@ -246,10 +251,13 @@ We derived the figure from the layout of run 08:
 The 310 functional crossings end on D pins of scan flops, which
 ``scan_en`` deselects in shift, so the shift constraints leave hold from
 registers to those pins out (the scan shift simulation shows that every
-chain cell takes its scan input). The two chain 9 stitches are repaired by
-the flow. On the layout of run 22 shift hold is met with the skew in place
-at every corner (+0.030 ns at fast), and the hold buffers take 0.29% of the
-cell area.
+chain cell takes its scan input). The flow repaired the two chain 9
+stitches of run 08. The layout of run 22 has one such stitch, in chain 10,
+where ``u_tap.instruction[1]`` passes ``scan_lockup_10_29`` to
+``u_mbist.signature[15]``, and it keeps 0.044 ns of hold slack at the fast
+corner with the skew in place. Shift hold is met at every corner (+0.030 ns
+at fast, on a path within ``clk``), the worst shift setup slack is 14.89 ns
+at slow, and the hold buffers take 0.29% of the cell area.
 
 Resets
 ======
@@ -318,6 +326,116 @@ In shift every port has 20 ns in and out against the 40 ns scan clock.
 Resets are asynchronous inputs, and each is bounded inside the block by one
 period of the clock whose registers it resets.
 
+Timing exceptions
+=================
+
+The hand-off constraints carry the block's exceptions, one file per mode,
+each with its written reason beside it, and the chip's timing should take
+them over as they stand. The block has no multicycle path, clock group,
+disabled arc or generated clock. The clock pin skew of shift is added as
+inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
+Endpoint counts are sign-off's, from run 22 at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 25 35
+
+   * - Modes
+     - Exception
+     - Covers
+     - Reason
+   * - all
+     - ``set_case_analysis`` on ``scan_en``, 1 in shift and 0 in the others
+     - ``scan_en`` and its fanout (scan muxes, clock gate test enables, SRAM enables)
+     - Shift takes every scan input. The other modes keep shift off, and capture takes the functional inputs at speed.
+   * - all
+     - ``set_case_analysis`` on ``test_mode``, 1 in shift and capture, 0 in func and mbist
+     - the reset synchronizer bypass
+     - In shift and capture the resets come straight from their pins, and shift holds them inactive. Func and mbist take them through their synchronizers.
+   * - func, capture, mbist
+     - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``hclk``, both ways
+     - the register port crossing, 59 ``hclk`` and 72 ``clk`` endpoints
+     - A qualified crossing. Address and data stay still while request and acknowledge pass two-flop synchronizers, and the bound keeps the bits of a word together.
+   * - func, capture, mbist
+     - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
+     - the same 59 and 72 endpoints
+     - The clocks are asynchronous, so there is no hold relation.
+   * - func, capture, mbist
+     - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``tck``, both ways
+     - the BIST handshake and result crossing, 292 ``tck`` and 62 ``clk`` endpoints
+     - BIST start and done are level handshakes through synchronizers, and signatures and status are read only after done has been synchronized.
+   * - func, capture, mbist
+     - ``set_false_path -hold`` between ``clk`` and ``tck``, both ways
+     - the same 292 and 62 endpoints
+     - The clocks are asynchronous, so there is no hold relation.
+   * - func, capture, mbist
+     - ``set_max_delay 6.4516 -ignore_clock_latency -through scan_lockup_*/Q``
+     - the 174 scan data pins after the lockup latches
+     - The scan data pin after a lockup latch is checked whatever ``scan_en`` says. Outside shift such a path crosses asynchronous clocks and carries nothing, so it is bounded like the other crossings.
+   * - func, capture, mbist
+     - ``set_false_path -hold -through scan_lockup_*/Q``
+     - the same 174 pins
+     - No hold relation between asynchronous clocks. Shift times these paths with the clocks in step.
+   * - func, capture, mbist
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (6.4516 ns to ``clk``, 20 ns to ``hclk``), ``hrst_n`` (20 ns) and ``trst_n`` (40 ns)
+     - 2, 2, 3 and 255 endpoints in func and mbist (the synchronizers and the TAP), 4,923, 83, 83 and 255 in capture (every reset pin)
+     - Reset pins are asynchronous to every clock. Each path is bounded by one period of the clock whose registers it resets.
+   * - func, capture, mbist
+     - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
+     - 262 endpoints in func and mbist, 5,263 in capture
+     - Reset assertion has no hold relation to any clock.
+   * - func, capture, mbist
+     - ``set_max_delay 40.0`` from ``scan_in[*]``
+     - 16 scan data pins
+     - A scan input reaches only scan data pins, which these modes never read, and their setup belongs to shift at 40 ns. Hold stays timed, so the repair covers the shift edge too.
+   * - func, capture, mbist
+     - ``set_false_path -to scan_out[*]``
+     - the 16 scan output ports
+     - Scan outputs carry nothing outside shift, where they are timed at 40 ns.
+   * - shift
+     - ``set_false_path -hold`` from every register to the D pins of the scan flops
+     - 21,417 D pins
+     - ``scan_en`` selects the scan input, so D is not sampled. This leaves the 0.5 ns pin skew to the scan paths alone, and ports keep their hold checks.
+   * - shift
+     - ``set_max_delay 40.0 -ignore_clock_latency`` from ``rst_n``, ``hrst_n`` and ``trst_n``
+     - 5,263 reset pins
+     - The resets are asynchronous to the scan clock and held inactive while it runs. Each is bounded by one shift period.
+   * - shift
+     - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
+     - the same 5,263 pins
+     - Reset assertion has no hold relation to the scan clock.
+
+Sign-off counts 28 exceptions, case analysis included. It finds a reason
+for each, paths under each and no blanket exception. It counts an endpoint
+once for every exception that reaches it, so an endpoint under both a
+bound and a hold cut counts twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Endpoints under an exception
+     - Timed endpoints
+   * - func
+     - 1,874
+     - 51,551
+   * - shift
+     - 31,943
+     - 49,050
+   * - capture
+     - 11,957
+     - 51,550
+   * - mbist
+     - 1,874
+     - 51,551
+   * - all modes
+     - 47,648
+     - 203,702
+
+Sign-off cannot prove the shift hold cut to the D pins where it lies inside
+one clock, so that cut rests on the scan shift simulation of the routed
+netlist, which moves every chain cell through its scan input.
+
 Test access
 ===========
 
@@ -365,11 +483,105 @@ Scan
 ----
 
 Every flop is on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``,
-1,303 or 1,304 flops each, 20,854 in all, with 155 lockup latches where a
+1,350 to 1,352 flops each and 21,622 in all, with 174 lockup latches where a
 chain changes clock domain. The chain definitions come with the netlist.
-Chain 9 passes falling-edge TAP flops, which take their bit in the same
-cycle as the flop before them, so it shifts in 1,302 cycles. A full load or
-unload takes 1,304 shift cycles (52.2 us).
+The five falling-edge TAP flops sit on chains 9 and 10. On chain 9 two of
+them follow a rising-edge flop and take its bit in the same cycle, so chain
+9 shifts its 1,351 flops in 1,349 cycles. On chain 10 the falling-edge flop
+feeds a lockup latch, and the pair takes a whole cycle, so chain 10 shifts
+in one cycle per flop. A full load or unload takes 1,352 shift cycles
+(54.08 us).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Shift cycles
+     - Clocks
+   * - 0
+     - 1,350
+     - 0
+     - 1,350
+     - ``clk``
+   * - 1
+     - 1,352
+     - 20
+     - 1,352
+     - ``clk``, ``tck``, ``hclk``
+   * - 2
+     - 1,352
+     - 0
+     - 1,352
+     - ``clk``
+   * - 3
+     - 1,351
+     - 4
+     - 1,351
+     - ``clk``, ``hclk``
+   * - 4
+     - 1,351
+     - 8
+     - 1,351
+     - ``clk``, ``tck``
+   * - 5
+     - 1,352
+     - 14
+     - 1,352
+     - ``clk``, ``tck``, ``hclk``
+   * - 6
+     - 1,351
+     - 12
+     - 1,351
+     - ``clk``, ``tck``
+   * - 7
+     - 1,352
+     - 32
+     - 1,352
+     - ``clk``, ``hclk``, ``tck``
+   * - 8
+     - 1,351
+     - 30
+     - 1,351
+     - ``clk``, ``tck``, ``hclk``
+   * - 9
+     - 1,351
+     - 20
+     - 1,349
+     - ``clk``, ``tck``
+   * - 10
+     - 1,352
+     - 32
+     - 1,352
+     - ``clk``, ``tck``
+   * - 11
+     - 1,351
+     - 2
+     - 1,351
+     - ``clk``, ``tck``
+   * - 12
+     - 1,351
+     - 0
+     - 1,351
+     - ``clk``
+   * - 13
+     - 1,352
+     - 0
+     - 1,352
+     - ``clk``
+   * - 14
+     - 1,351
+     - 0
+     - 1,351
+     - ``clk``
+   * - 15
+     - 1,352
+     - 0
+     - 1,352
+     - ``clk``
+
+The test pins are set as below in each step.
 
 .. list-table::
    :header-rows: 1
@@ -429,13 +641,22 @@ bits n + 5).
      - IR scan of 0x8, DR scan with ``start`` clear
      - 31
 
-A run with one poll takes about 740 TCK cycles (30 us). The wait assumes that
-the block is idle, as on a tester. A fit sweep in progress finishes before
-the SRAMs are switched to BIST, which can add up to 8,200 ``clk`` cycles. A
-run passes when every fail flag is 0 and each signature equals its word in
-``mbist_signatures.hex``. March C- leaves every table cleared, so the host
-must reload the coefficients and blade angles and set ``TABLES_VALID``
-before fitting resumes.
+A run with one poll takes about 740 TCK cycles (30 us). The wait assumes
+that the block is idle, as on a tester. Otherwise the quiesce before BIST
+lets the fit sequencer finish the sweep in progress and start no other, and
+a sweep queued for the other stage is dropped after the run, so at most one
+sweep of one stage delays the run. A sweep of 128 blades takes
+128 x 256 / 4 = 8,192 cycles at the 4 lanes built, plus its fetch and
+pipeline. The full-load bench measures 16,450 cycles (``fit_cycles``, run
+22) for a pair of sweeps, one of each stage, of which the second alone
+takes at least 8,192. The wait can therefore grow by up to
+16,450 - 8,192 = 8,258 ``clk`` cycles (53.3 us, about 1,330 TCK). Polling
+for ``done`` covers it, but the fixed wait of the SVF does not.
+
+A run passes when every fail flag is 0 and each signature equals its word
+in ``mbist_signatures.hex``. March C- leaves every table cleared, so the
+host must reload the coefficients and blade angles and set
+``TABLES_VALID`` before fitting resumes.
 
 Estimates
 =========
@@ -535,9 +756,11 @@ Scan chains
 Each ScanChain in ``btt_top.stil`` gives its scan-in and scan-out port, its
 shift length in cycles, its clocks and every element in shift order,
 lockup latches included. Cell names are instance names of ``btt_top.v``,
-where a dot is part of the name. A lockup latch adds no cycle, and nor does
-a falling-edge flop that follows a rising-edge flop, so a chain can shift
-in one cycle fewer than it holds flops.
+where a dot is part of the name. A lockup latch after a rising-edge flop
+adds no cycle, and nor does a falling-edge flop that follows a rising-edge
+flop. A falling-edge flop and a lockup latch after it take one cycle
+together, as on chain 10. The resulting shift lengths are those of the
+chain table under Scan.
 
 The ``load_unload`` procedure holds ``scan_en``, ``test_mode``, ``rst_n``,
 ``hrst_n`` and ``trst_n`` at 1. It pulses ``clk``, ``hclk`` and ``tck``
@@ -569,4 +792,7 @@ TAPs chained around this one.
 Both test files are the ones simulated on the routed netlist.
 ``check-scan`` shifts every chain as the STIL file defines it and checks
 each cell in its place. ``check-bist`` replays the SVF, and the SVF fails
-when D0's read data is forced to a solid all-ones word.
+when D0's read data is forced to a solid all-ones word. On the layout of
+run 22 the scan check compared 42,380 shifted bits with no error. The SVF
+took 983 TCK cycles (39.3 us), all 327 of its tdo bits matched, and 10 of
+them differed with D0 forced.
