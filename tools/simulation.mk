@@ -1,5 +1,6 @@
 # SIMULATION
 SIM_THREADS ?= 4
+TB ?= tb
 
 # simulate SOURCES TOP PLUSARGS LOG: a four-state run that fails on $error or a crash, and prints its verdict
 define simulate
@@ -10,7 +11,7 @@ endef
 # simulate_unit BENCH LOG PLUSARGS: one unit bench on the RTL, which passes when it counts no failure
 define simulate_unit
 	$(SIM_TOOL) sim --top $(1)_tb -DFUNCTIONAL --threads 1 --cache $(UNIT)/cache/$(notdir $(basename $(2))) \
-	$(RTL) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tb/unit/$(1)_tb.sv $(3) > $(2).run 2>&1 \
+	$(RTL) $(TB)/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TB)/unit/$(1)_tb.sv $(3) > $(2).run 2>&1 \
 	|| { grep -v warning $(2).run | tail -20; exit 1; }
 	grep -q ' 0 failed' $(2).run || { grep -E '^FAIL' $(2).run | head -20; exit 1; }
 	mv $(2).run $(2)
@@ -29,14 +30,14 @@ endef
 
 # simulate_case TEST LOG: one bench case on the RTL
 define simulate_case
-	$(SIM_TOOL) sim --top btt_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 -Itb \
-	$(RTL) $(POWER_CELL_MODELS) $(SRAM_MODELS) tb/btt_tb.sv +test=$(1) > $(2) 2>&1
+	$(SIM_TOOL) sim --top btt_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 -I$(TB) \
+	$(RTL) $(POWER_CELL_MODELS) $(SRAM_MODELS) $(TB)/btt_tb.sv +test=$(1) > $(2) 2>&1
 endef
 
 # simulate_long TEST LOG: one long bench case on the RTL, in the wrapper that moves the sample count
 define simulate_long
-	$(SIM_TOOL) sim --top btt_long_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 -Itb \
-	$(RTL) $(POWER_CELL_MODELS) $(SRAM_MODELS) tb/btt_tb.sv tb/btt_long_tb.sv +test=$(1) > $(2) 2>&1 \
+	$(SIM_TOOL) sim --top btt_long_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 -I$(TB) \
+	$(RTL) $(POWER_CELL_MODELS) $(SRAM_MODELS) $(TB)/btt_tb.sv $(TB)/btt_long_tb.sv +test=$(1) > $(2) 2>&1 \
 	|| { grep -E 'MISMATCH|BENCH|rror' $(2) | head -20; exit 1; }
 	grep -q '^BENCH PASS' $(2) || { grep -E 'MISMATCH|BENCH' $(2) | head -20; exit 1; }
 endef
@@ -46,8 +47,8 @@ endef
 define simulate_activity
 	read start end < $(2) && \
 	$(SIM_TOOL) sim --top power_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 2 --x-initial 0 \
-	--cache $(POWER)/sim_cache -Itb \
-	rtl/btt_pkg.sv $(BUILD)/final.v $(POWER)/cells.v $(POWER_CELL_MODELS) $(SRAM_MODELS) tb/btt_tb.sv checks/power_tb.sv \
+	--cache $(POWER)/sim_cache -I$(TB) \
+	rtl/btt_pkg.sv $(BUILD)/final.v $(POWER)/cells.v $(POWER_CELL_MODELS) $(SRAM_MODELS) $(TB)/btt_tb.sv checks/power_tb.sv \
 	+test=$(1) +window_start_ns=$$start +window_end_ns=$$end \
 	--activity $(3) --activity-from $${start}000 --activity-scope power_tb.bench.dut > $(4) 2>&1
 endef
