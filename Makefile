@@ -189,13 +189,19 @@ vectors:
 
 # SIGN-OFF
 # Every partial run gets its own folder, because a run empties its folder first.
-SIGNOFF := signoff run signoff/btt_top.toml
+SIGNOFF_CONFIG ?= btt_top
+SIGNOFF := signoff run signoff/$(SIGNOFF_CONFIG).toml
 CHECKS := build/checks
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# The ECO copy's bench, on its patched RTL
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run signoff/btt_top_eco.toml --only lock,design,bench --out build/signoff/eco_bench
 
 # Slow-spool cases, on the RTL only. Their wrapper moves the core's sample count by its name, which
 # netlists do not keep, so they stay out of the sign-off bench.
@@ -285,7 +291,7 @@ check-bist: $(BIST_SVF) $(BUILD)/final.def checks/svf_vectors.py | $(CHECKS)
 # Both read the routed netlist and, for the delays, sign-off's extracted parasitics. LAYOUT_NETLIST and PARASITICS
 # may name another layout's files.
 LAYOUT_NETLIST ?= $(BUILD)/final.v
-PARASITICS ?= build/signoff/btt_top/parasitics
+PARASITICS ?= build/signoff/$(SIGNOFF_CONFIG)/parasitics
 STA := sta -threads 2 -no_splash -exit
 
 check-scan-inputs: | $(CHECKS)
@@ -336,7 +342,7 @@ $(POWER)/%.saif: $(POWER)/%.window $(BUILD)/final.def $(POWER)/cells.v checks/po
 	mv $(POWER)/$*.run.saif $@
 
 $(POWER)/power.rpt: $(POWER)/idle.saif $(POWER)/full_load.saif $(BUILD)/final.def checks/power.tcl
-	POWER_DEF=$(BUILD)/final.def POWER_SPEF=build/signoff/btt_top/parasitics/typ_1p20V_25C.spef \
+	POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(PARASITICS)/typ_1p20V_25C.spef \
 	POWER_IDLE=$(POWER)/idle.saif POWER_FULL=$(POWER)/full_load.saif POWER_REPORT=$@ \
 	openroad -exit -no_init checks/power.tcl > $(POWER)/power.log 2>&1 || { rm -f $@; grep -E '^(FAIL|PASS)' $(POWER)/power.log; exit 1; }
 	cat $@
@@ -350,12 +356,134 @@ check-power: $(POWER)/power.rpt
 
 include tools/equivalence.mk
 
+# RELEASE 1.1 ECO
+# The patches in eco/ change the RTL, model and testbench of 1.0. They are applied to a copy, whose model then
+# writes the copy's expected cases, so the committed 1.0 sources still build the 1.0 layout.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_BASE := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/unit/*.sv tb/models/*.v)) model/btt_model.py design.json
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO)/digests/src: FORCE
+	@mkdir -p $(ECO)/digests
+	$(call digest,$@,$(ECO_BASE) $(ECO_PATCHES))
+
+$(ECO_SRC)/design.json: $(ECO)/digests/src
+	set -e; copy=$$(mktemp -d $(ECO)/src.XXXXXX); \
+	cp -r rtl tb model tests design.json $$copy/; \
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $$copy < $$patch; done; \
+	python3 $$copy/model/btt_model.py all > $$copy/cases.log; \
+	mkdir -p $(ECO_SRC); \
+	flock $(ECO)/src.lock rsync -a --delete --checksum $$copy/ $(ECO_SRC)/; \
+	rm -rf $$copy
+	touch $@
+
+# ECO LAYOUT
+# The patched copy is synthesized and brought into the released routed database, which ECO_FROM names (the 1.0
+# layout that this Makefile builds, unless another build of it is given).
+include tools/eco.mk
+
+ECO_FROM ?= $(BUILD)
+ECO_BUILD := $(ECO)/flow
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DIGEST := $(ECO)/digests
+
+# eco_digest NAME PREVIOUS FILES
+define eco_digest
+$(ECO_DIGEST)/$(1): $(ECO_DIGEST)/$(2) FORCE
+	@mkdir -p $(ECO_DIGEST)
+	$$(call digest,$$@,$(ECO_DIGEST)/$(2) $(3))
+endef
+
+$(ECO_DIGEST)/synth: $(ECO_DIGEST)/src FORCE
+	@mkdir -p $(ECO_DIGEST)
+	$(call digest,$@,$(ECO_DIGEST)/src $(SDC_FILES) tools/synth.tcl tools/eco.mk)
+$(eval $(call eco_digest,scan,synth,eco/scan_netlist.tcl flow/setup.tcl tools/layout.tcl $(ECO_FROM)/scan_chains.txt))
+$(eval $(call eco_digest,20_eco_route,scan,eco/layout.tcl tools/eco.tcl $(ECO_FROM)/final.def))
+$(eval $(call eco_digest,21_eco_repair,20_eco_route,eco/repair.tcl))
+$(eval $(call eco_digest,finish,21_eco_repair,eco/finish.tcl))
+$(eval $(call eco_digest,gds,finish,flow/merge_gds.py))
+
+$(ECO_DIGEST)/scan: | $(ECO_FROM)/final.def
+
+include eco/bench.mk
+
+.PHONY: eco-synth eco-gds
+eco-synth: $(ECO_BUILD)/synth.v
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/synth.v: $(ECO_DIGEST)/synth | $(ECO_SRC)/design.json
+	$(call synthesize_eco,$@)
+
+# The scan netlist gives the patched netlist the released chains. It also writes the registers renamed by a new
+# reset value and the new registers, which the layout stage stitches in.
+$(ECO_BUILD)/scan.v: $(ECO_DIGEST)/scan | $(ECO_BUILD)/synth.v $(ECO_FROM)/final.def
+	ECO_RTL_NETLIST=$(ECO_BUILD)/synth.v ECO_CHAINS_IN=$(ECO_FROM)/scan_chains.txt \
+	ECO_CHAINS_OUT=$(ECO_BUILD)/scan_chains_rtl.txt ECO_RENAMED=$(ECO_BUILD)/renamed.txt \
+	ECO_NEW_FLOPS=$(ECO_BUILD)/new_flops.txt ECO_SCAN_NETLIST=$@ \
+	$(call run_eco_stage,eco/scan_netlist.tcl,$(ECO_BUILD)/logs/scan_netlist.log)
+
+$(ECO_BUILD)/20_eco_route.odb: $(ECO_DIGEST)/20_eco_route | $(ECO_BUILD)/scan.v
+	ECO_START=$(ECO_FROM)/final.odb ECO_SCAN_NETLIST=$(ECO_BUILD)/scan.v ECO_RENAMED=$(ECO_BUILD)/renamed.txt \
+	ECO_NEW_FLOPS=$(ECO_BUILD)/new_flops.txt ECO_CHAINS_IN=$(ECO_BUILD)/scan_chains_rtl.txt \
+	ECO_CHAINS_OUT=$(ECO_BUILD)/scan_chains.txt \
+	$(call run_eco_stage,eco/layout.tcl,$(ECO_BUILD)/logs/20_eco_route.log)
+
+$(ECO_BUILD)/21_eco_repair.odb: $(ECO_DIGEST)/21_eco_repair | $(ECO_BUILD)/20_eco_route.odb
+	$(call run_eco_stage,eco/repair.tcl,$(ECO_BUILD)/logs/21_eco_repair.log)
+
+$(ECO_BUILD)/final.def: $(ECO_DIGEST)/finish | $(ECO_BUILD)/21_eco_repair.odb
+	$(call run_eco_stage,eco/finish.tcl,$(ECO_BUILD)/logs/finish.log)
+
+$(ECO_BUILD)/final.gds: $(ECO_DIGEST)/gds | $(ECO_BUILD)/final.def
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1
+
+# ECO SIGN-OFF
+# The hand-off, the sign-off command and the own checks run on the ECO layout by this Makefile's own rules, with the
+# build, the copy's RTL and benches, and the ECO's configuration in place of the release's. The ECO layout is taken
+# as built, so that no release stage runs in the ECO's folder.
+ECO_MAKE := -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.v \
+	BUILD=$(ECO_BUILD) \
+	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco
+
+.PHONY: eco-handoff eco-checks eco-frozen eco-signoff
+eco-handoff: eco-gds
+	$(MAKE) $(ECO_MAKE) handoff
+
+eco-checks: eco-gds
+	$(MAKE) $(ECO_MAKE) checks
+
+# The frozen check's exceptions are committed. They must name exactly the cells that this ECO layout changed.
+eco-frozen: eco-gds
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports/20_eco_cells.txt $(ECO_BUILD)/renamed.txt \
+	$(ECO_BUILD)/new_flops.txt $(ECO)/frozen.toml
+	cmp $(ECO)/frozen.toml signoff/btt_top_eco.frozen.toml || \
+	{ echo "the ECO changed other cells than signoff/btt_top_eco.frozen.toml names; regenerate it"; exit 1; }
+
+eco-signoff: eco-frozen
+	$(MAKE) $(ECO_MAKE) handoff
+	$(MAKE) $(ECO_MAKE) -j4 signoff-run activity check-scan check-bist
+	$(MAKE) $(ECO_MAKE) checks
+	$(MAKE) $(ECO_MAKE) equivalence
+
 # CONTINUOUS INTEGRATION
+# The simulations and the layout run side by side: the layout at 8 threads, the mutants at 4, the benches at one
+# each, within the machine's 15 cores.
+.PHONY: ci-simulation ci-layout
 ci:
+	$(MAKE) -j2 ci-simulation ci-layout
+
+ci-simulation:
 	$(MAKE) bench
-	$(MAKE) bench-long
-	$(MAKE) unit
+	$(MAKE) eco-bench
+	$(MAKE) -j2 bench-long eco-bench-long
+	$(MAKE) -j2 unit eco-unit
 	$(MAKE) mutants
+
+ci-layout:
 	$(MAKE) layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -367,7 +495,7 @@ ci:
 # nominal reads up to 0.45 ns more slack than sign-off's slow corner on paths with long, weakly driven nets, so the
 # first round alone can leave a path short (19 ps on one path at commit bdc3e65). CI checks this same layout.
 layout: gds
-	$(SIGNOFF) -D build=$(BUILD) -j 8 --only parasitics --out build/signoff/btt_top
+	$(SIGNOFF) -D build=$(BUILD) -j 8 --only parasitics --out build/signoff/$(SIGNOFF_CONFIG)
 	rm -f $(BUILD)/13_eco.odb $(BUILD)/final.def $(BUILD)/final.gds
 	$(MAKE) gds
 
@@ -378,11 +506,12 @@ signoff: layout
 	$(MAKE) handoff
 	$(MAKE) -j4 signoff-run activity check-scan check-bist
 	$(MAKE) checks
+	$(MAKE) eco-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff-run:
-	$(SIGNOFF) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/btt_top
+	$(SIGNOFF) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 activity: $(POWER)/idle.saif $(POWER)/full_load.saif
 

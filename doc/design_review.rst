@@ -185,8 +185,8 @@ what it showed and what became of each.
    * - R6-6
      - LOCK_TOLERANCE is in samples, so a value that tracks a slow spool's acceleration also accepts OPR glitches at high speed.
      - minor
-     - Not changed. The specification says so, and the host sets the tolerance for the speed band in use.
-     - none
+     - Not changed in 1.0, where the host sets the tolerance for the speed band in use. Release 1.1 makes the window follow the period (see Review of the lock window).
+     - 1.1: indexer unit bench ``window_glitch_60k`` and ``window_ramp_581``
    * - R6-7
      - PERIOD_MAX accepts values above 8,388,607 samples, where Delta saturates and the end of the revolution is misnumbered.
      - minor
@@ -202,6 +202,76 @@ what it showed and what became of each.
      - minor
      - Floor stated as 32 units at k = 0 and 3 x 2^k above; limits restated from a model of steady acceleration; range corrected.
      - bench ``full_load``: eight quiet blades a stage at 60,000 rpm (k = 0) at or under 32 units; ``make bench-long`` ``dr_slow_ramp``: the deflection limit under a steady rpm/s
+
+Review of the lock window
+=========================
+
+Release 1.1 makes the lock window follow the period (R6-6). The changed
+sections (revolution tracking, the new lock window and the acceleration
+limits) were read against the requirements by a reader who had no part in
+them. The table keeps each case, what became of it and the test that covers
+it. The benches named here are the 1.1 benches, which the patches in
+``eco/`` make from the 1.0 ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RW-1
+     - A spool faster than PERIOD_MIN locks onto every second OPR. At 73,800 rpm (P = 63,008) each OPR is ignored as a glitch, the two-turn distance of 126,016 is accepted and every two-turn revolution is swept as valid. Release 1.0 did the same.
+     - serious
+     - A seeded spool that is not locked re-seeds on an OPR below PERIOD_MIN and counts it in OPR_REJECT. A locked spool still treats it as a glitch.
+     - indexer unit bench ``window_beyond``; bench ``dr_opr``
+   * - RW-2
+     - W = 3 floor(P / 256) is 906 at 60,000 rpm, below 3P / 256 = 908.2, so "three times the tracked acceleration at every speed" and 703,125 rpm/s were overstated (about 701,000 rpm/s).
+     - minor
+     - The text says "just under three times" and gives about 701,000 rpm/s. The reset value is kept.
+     - indexer unit bench ``window_ramp_60k`` and ``window_glitch_60k``
+   * - RW-3
+     - At RELATIVE 255 the window does not exceed P (W = 77,010 at P = 77,500).
+     - minor
+     - The sentence is corrected: as W nears P only PERIOD_MIN rejects a glitch.
+     - indexer unit bench ``window_fields``
+   * - RW-4
+     - Once W reaches P a missed OPR is accepted as one revolution of twice the period (ABSOLUTE 65,535 at P = 64,000).
+     - minor
+     - The host must keep W below P / 2, which the text now states with both consequences. No clamp is built.
+     - indexer unit bench ``window_fields`` (RELATIVE 255)
+   * - RW-5
+     - PERIOD_MAX = 16,777,215 equals a saturated P_c, so an OPR a second after the seed is accepted.
+     - minor
+     - Not changed. The limit of 8,388,607 samples is stated (R6-7).
+     - configuration register unit bench (reset value)
+   * - RW-6
+     - The lock timeout still runs from PERIOD_MAX, so at 60,000 rpm a stopped spool keeps its lock for about 106 turns.
+     - minor
+     - Not changed. The text states it.
+     - none
+   * - RW-7
+     - After ``rst_n`` tracking starts as before seeding, not as after it, and the register reads its reset value, not the value written.
+     - minor
+     - Both sentences are corrected.
+     - bench ``resets``; indexer unit bench ``window_core_reset``
+   * - RW-8
+     - Whether the seeding OPR counts as accepted was not stated, so the first sweep followed "the third accepted OPR" only if it did.
+     - minor
+     - The seeding OPR is not accepted and does not count in REVOLUTION_s. The first sweep follows the third OPR after seeding.
+     - bench ``dr_opr`` (REVOLUTION counters)
+   * - RW-9
+     - "A write applies from the next OPR" had no fixed starting point across the register port's clock crossing.
+     - minor
+     - The register is read in the cycle in which the indexer takes the OPR. An OPR taken after ``reg_ack`` uses the new value, one taken during the write the old or the new one, never a mix.
+     - indexer unit bench ``window_write_in_flight``
+   * - RW-10
+     - A 1.0 setting of 4,096 would have set a window of 16 samples in the first draft, which put RELATIVE in bits 7:0.
+     - minor
+     - ABSOLUTE is in bits 15:0 and RELATIVE in bits 23:16, so every 1.0 setting up to 65,535 keeps its meaning.
+     - configuration register unit bench; indexer unit bench ``window_fields``
 
 Found in verification and layout
 ================================

@@ -127,7 +127,7 @@ Addresses are word addresses on ``reg_addr``. Unnamed bits read 0.
    * - 0x007
      - LOCK_TOLERANCE
      - RW
-     - [23:0] samples (4,096)
+     - [15:0] ABSOLUTE, window in samples (0); [23:16] RELATIVE, window in units of floor(P / 256) (3). The lock window is RELATIVE * floor(P / 256) + ABSOLUTE samples, and a 1.0 setting of up to 65,535 samples keeps its meaning.
    * - 0x008
      - GUARD_SHIFT
      - RW

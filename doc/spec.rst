@@ -122,16 +122,19 @@ be the last two accepted OPR times. On an OPR at time O:
 
 1. d = (O - O_last) mod 2^48, saturated to 32 bits; P_c = d >> 8 (samples).
 2. With no O_last yet, O becomes O_last and the spool is *seeded*.
-3. If P_min <= P_c <= P_max and, when locked, |P_c - P| <= tolerance, the OPR
-   is accepted. The revolution [O_last, O) is complete. It is *valid* if the
+3. If P_min <= P_c <= P_max and, when locked, P - W <= P_c <= P + W, with
+   the lock window W below, the OPR is accepted. The revolution [O_last, O) is complete. It is *valid* if the
    spool was locked during all of it, and a valid revolution is queued for a
    sweep with its own period P256 = d. Then P = P_c, the phase rate
    R = floor(2^48 / d) is recomputed, O_prev = O_last, O_last = O, the
    revolution parity toggles and the spool is locked.
-4. If P_c < P_min, or locked and P_c < P - tolerance, the OPR is a glitch:
-   it is counted (``OPR_REJECT``) and ignored.
-5. Otherwise (too long) the OPR is counted (``OPR_REJECT``), the lock is
-   dropped and the spool is re-seeded at O.
+4. If the spool is locked and P_c < P_min or P_c < P - W, the OPR is a
+   glitch: it is counted (``OPR_REJECT``) and ignored.
+5. Otherwise (too long, or shorter than P_min on a spool that is not
+   locked) the OPR is counted (``OPR_REJECT``), the lock is dropped and the
+   spool is re-seeded at O. A spool that turns faster than P_min therefore
+   never locks, where ignoring its OPRs would lock it onto every second
+   one.
 
 A locked spool loses its lock (``LOCK_LOSS``) and becomes unseeded when
 the sample count exceeds floor(O_last / 256) + P_max. Because of the
@@ -148,8 +151,84 @@ snapshots and the queue absorb a burst from every probe, and at the
 shortest period (64,000 samples) with 128 blades a blade pitch lasts 1,000
 cycles, of which the 16 probe arrivals of the pitch take at most 288. When
 both stages are due for a sweep together stage 0 goes first. A revolution in progress when the
-lock is lost is discarded and never swept. The first sweep therefore follows
-the third accepted OPR.
+lock is lost is discarded and never swept. The seeding OPR is not an
+accepted one and does not count in ``REVOLUTION_s``, so the first sweep
+follows the third OPR after seeding, which is the second accepted.
+
+Lock window
+-----------
+
+The lock window follows the last accepted period P, so that one setting
+serves every speed:
+
+    W = RELATIVE * floor(P / 256) + ABSOLUTE   (samples)
+
+RELATIVE is ``LOCK_TOLERANCE[23:16]``, in units of floor(P / 256), and
+ABSOLUTE is ``LOCK_TOLERANCE[15:0]``, in samples. floor(P / 256) is bits
+23:8 of P, 16 bits. The product is at most 16,711,425 and W at most
+16,776,960, so W fits 24 bits and nothing saturates or wraps. P - W and
+P + W are formed to 26 bits, P - W signed, and compared with P_c as in
+revolution tracking.
+
+The indexer reads ``LOCK_TOLERANCE`` and the spool's P in the cycle in
+which it takes the OPR. It then sums the product one RELATIVE bit a cycle,
+starting from ABSOLUTE and up to RELATIVE's highest set bit, and forms both
+limits in one more cycle. An OPR therefore takes as long as in release 1.0
+at RELATIVE = 0, two cycles more at the reset value and up to eight more at
+RELATIVE 128 or above.
+
+The reset value is 0x030000 (RELATIVE = 3, ABSOLUTE = 0), so
+W = 3 * floor(P / 256), which is within 0.4% of 3P / 256 from
+``PERIOD_MIN`` up:
+
+- A period change of up to W, just under three times the largest tracked
+  acceleration (P / 256 a revolution, see Acceleration), is accepted at
+  every speed. A ramp at P / 256 a revolution stays locked, and so does
+  one at twice that, which lies beyond the tracked acceleration (its
+  deflection error is given there).
+- An OPR that comes more than W early is a glitch. At 60,000 rpm
+  (P = 77,500) W is 906 samples, 1.2% of a turn. At 581 rpm
+  (P = 8,000,000) it is 93,750 samples.
+- An OPR that comes more than W late drops the lock and re-seeds the spool,
+  as any too-long OPR does.
+- The window covers a speed change of 66 rpm/s at 581 rpm and about
+  701,000 rpm/s at 60,000 rpm.
+
+With RELATIVE = 0 the window is ABSOLUTE samples, as ``LOCK_TOLERANCE``
+was in release 1.0, so a 1.0 setting of up to 65,535 samples keeps its
+meaning. RELATIVE = 0 and ABSOLUTE = 0 accept only an OPR at exactly the
+last period. The host must keep W below P / 2. From P / 2 up an OPR half a
+turn early is accepted, from P a missed OPR is accepted as one revolution
+of twice the period, and as W nears P only ``PERIOD_MIN`` still rejects a
+glitch.
+
+The window applies only while the spool is locked:
+
+- After seeding, the next OPR is judged against ``PERIOD_MIN`` and
+  ``PERIOD_MAX`` alone. If accepted it sets P and the lock, and W applies
+  from the OPR after it.
+- A rejected glitch changes neither O_last nor P, so the next OPR is
+  measured from O_last against the same W. A true OPR after a glitch is
+  accepted if it lies within W of P.
+- A too-long OPR re-seeds the spool at its own time, and a lost lock
+  (timeout) leaves the spool unseeded. Either way the window applies again
+  only after the next accepted OPR.
+- ``rst_n`` returns ``LOCK_TOLERANCE`` to its reset value and leaves both
+  spools unseeded, so tracking starts again from the first OPR after the
+  release, whatever part of a revolution had passed. ``hrst_n`` resets only
+  the host half of the register port: the window, P and the lock are kept.
+
+The lock timeout still runs from ``PERIOD_MAX``, not from W, so a spool
+whose OPR stops keeps its lock for up to ``PERIOD_MAX`` samples (about 106
+turns at 60,000 rpm with the reset value).
+
+A write to ``LOCK_TOLERANCE`` applies to every OPR that the indexer takes
+after ``reg_ack`` rises for it. An OPR taken while the write is in flight
+is judged with the old or the new value, never a mix of the two. The host
+sees a rejected OPR in
+``OPR_REJECT``, a lost lock in ``LOCK_LOSS`` and the lock in ``STATUS``.
+``LOCK_TOLERANCE`` reads back bits 23:0 as last written (the reset value
+after ``rst_n``), and bits 31:24 as 0.
 
 Blade numbering by phase
 ------------------------
@@ -240,13 +319,10 @@ Beyond that limit:
   Past that, an arrival can be matched to a neighbouring blade. Its
   deflection is then a whole pitch, which saturates at every speed, so the
   record is flagged and never carries a wrong valid value.
-- A period change larger than ``LOCK_TOLERANCE`` rejects the OPR
-  (``OPR_REJECT``) as in revolution tracking. The host sets
-  ``LOCK_TOLERANCE`` to at least the largest period change it expects
-  (31,250 samples for P / 256 at the lowest speed; the reset value 4,096
-  tracks 2.9 rpm/s there). The tolerance is in samples, not relative, so a
-  value that suits a slow spool also accepts an OPR glitch within it at
-  high speed. The host sets it for the speed band in use.
+- A period change larger than the lock window W rejects the OPR
+  (``OPR_REJECT``) as in revolution tracking. At its reset value the
+  window is three times the largest tracked acceleration at every speed,
+  so the host need not set it for a speed band (see Lock window).
 
 Deflection store
 ================
