@@ -54,6 +54,7 @@ take_netlist $::env(ECO_SCAN_NETLIST)
 # such cell but a new register gets a name of its own, and the released cells are locked while the new ones are placed.
 set changes [open $reports/20_eco_cells.txt w]
 set added 0
+set removed 0
 set locked {}
 set after [dict create]
 foreach inst [$block getInsts] {
@@ -70,11 +71,14 @@ foreach inst [$block getInsts] {
     } else {
         set new_name "eco_cell_$added"
         $inst rename $new_name
+        if {[dict exists $before $name]} {
+            incr removed
+            puts $changes "removed $name [lindex [dict get $before $name] 0]"
+        }
     }
     incr added
     puts $changes "added $new_name $master"
 }
-set removed 0
 dict for {name cell} $before {
     if {![dict exists $after $name]} {
         incr removed

@@ -27,8 +27,9 @@ while {[gets $names name] >= 0} {
 close $names
 
 # REPAIR ON EXTRACTED WIRES
-# The same margins as the routing stage: sign-off extracts at its slow corner with more capacitance than the rules give.
-repair_extracted $rules 0.25 0.04 20 35
+# Sign-off extracts at its slow corner with 12% more capacitance than the rules give, and the new cells drive longer
+# wires than the released ones, so setup is repaired to 0.45 ns here, where the routing stage takes 0.25.
+repair_extracted $rules 0.45 0.04 20 35
 check_antennas -report_file $reports/21_eco_antenna.rpt
 
 foreach inst $kept {

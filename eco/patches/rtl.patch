@@ -1,7 +1,21 @@
 diff -ru a/rtl/blade_indexer.sv b/rtl/blade_indexer.sv
 --- a/rtl/blade_indexer.sv
 +++ b/rtl/blade_indexer.sv
-@@ -431,8 +431,11 @@
+@@ -214,8 +214,11 @@
+   assign event_spool = event_timeout ? timeout_spool : arrival_spool;
+   assign event_seed = (front_state == F_OPR_APPLY) && (decision == DECIDE_SEED);
+   assign event_accept = (front_state == F_OPR_APPLY) && (decision == DECIDE_ACCEPT);
+-  assign event_glitch = (front_state == F_OPR_APPLY) && (decision == DECIDE_GLITCH);
+-  assign event_long = (front_state == F_OPR_APPLY) && (decision == DECIDE_LONG);
++  // An OPR below PERIOD_MIN re-seeds a spool that is not locked, as a long one does, so that a spool turning
++  // faster than PERIOD_MIN never locks onto every second OPR.
++  assign event_glitch = (front_state == F_OPR_APPLY) && (decision == DECIDE_GLITCH) && locked[arrival_spool];
++  assign event_long = (front_state == F_OPR_APPLY)
++                      && ((decision == DECIDE_LONG) || ((decision == DECIDE_GLITCH) && !locked[arrival_spool]));
+   assign event_any = event_seed || event_accept || event_long || event_timeout;
+ 
+   // WRITE PATH HANDSHAKE
+@@ -431,8 +434,11 @@
    end
  
    // ARRIVAL DATAPATH
@@ -15,7 +29,7 @@ diff -ru a/rtl/blade_indexer.sv b/rtl/blade_indexer.sv
    logic [23:0]       opr_samples;
    logic              below_min;
    logic              above_max;
-@@ -478,6 +481,9 @@
+@@ -478,6 +484,9 @@
    assign opr_samples = opr_distance[31:8];
    assign below_min = opr_samples < period_min;
    assign above_max = opr_samples > period_max;
@@ -25,7 +39,7 @@ diff -ru a/rtl/blade_indexer.sv b/rtl/blade_indexer.sv
    assign below_tolerance = locked[arrival_spool] && ($signed({2'b00, opr_samples}) < $signed(limit_low));
    assign above_tolerance = locked[arrival_spool] && ({1'b0, opr_samples} > limit_high);
  
-@@ -613,7 +619,7 @@
+@@ -613,7 +622,7 @@
            front_next = F_SUB;
          end
        end
@@ -34,7 +48,7 @@ diff -ru a/rtl/blade_indexer.sv b/rtl/blade_indexer.sv
        F_OPR_CMP: front_next = F_OPR_APPLY;
        F_OPR_APPLY: front_next = (decision == DECIDE_ACCEPT) ? F_FLUSH : F_IDLE;
        F_FLUSH: begin
-@@ -707,19 +713,33 @@
+@@ -707,12 +716,26 @@
        arrival_spool <= head_spool;
        arrival_probe <= (head_channel > 5'd8) ? (head_channel[3:0] - 4'd1) : head_channel[3:0];
      end
@@ -63,14 +77,6 @@ diff -ru a/rtl/blade_indexer.sv b/rtl/blade_indexer.sv
        end
        F_OPR_CMP: begin
          if (!seeded[arrival_spool]) begin
-           decision <= DECIDE_SEED;
-         end else if (!below_min && !above_max && !below_tolerance && !above_tolerance) begin
-           decision <= DECIDE_ACCEPT;
--        end else if (below_min || below_tolerance) begin
-+        end else if ((below_min && locked[arrival_spool]) || below_tolerance) begin
-           decision <= DECIDE_GLITCH;
-         end else begin
-           decision <= DECIDE_LONG;
 diff -ru a/rtl/config_regs.sv b/rtl/config_regs.sv
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
