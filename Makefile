@@ -398,9 +398,10 @@ $(ECO_DIGEST)/$(1): $(ECO_DIGEST)/$(2) FORCE
 	$$(call digest,$$@,$(ECO_DIGEST)/$(2) $(3))
 endef
 
-$(ECO_DIGEST)/synth: $(ECO_DIGEST)/src FORCE
+# Synthesis follows the patched RTL's content, so a change of the copy's benches alone leaves the layout as it is.
+$(ECO_DIGEST)/synth: $(ECO_SRC)/design.json FORCE
 	@mkdir -p $(ECO_DIGEST)
-	$(call digest,$@,$(ECO_DIGEST)/src $(SDC_FILES) tools/synth.tcl tools/eco.mk)
+	$(call digest,$@,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/eco.mk)
 $(eval $(call eco_digest,scan,synth,eco/scan_netlist.tcl flow/setup.tcl tools/layout.tcl $(ECO_FROM)/scan_chains.txt))
 $(eval $(call eco_digest,20_eco_route,scan,eco/layout.tcl tools/eco.tcl $(ECO_FROM)/final.def))
 $(eval $(call eco_digest,21_eco_repair,20_eco_route,eco/repair.tcl))

@@ -195,52 +195,47 @@
    } sweep_t;
  
    sweep_t expected_sweeps [$];
-@@ -305,6 +392,25 @@
+@@ -305,9 +392,20 @@
      end
    endfunction
  
 +  // LOCK WINDOW
-+  // A spool's limits are formed from LOCK_TOLERANCE in the cycle of its accept, the cycle before revolution_done.
-+  // The model decides at the take, so it sets them from the value then, and again at revolution_done from the
-+  // value a cycle earlier.
-+  longint          ref_window_low [2];
-+  longint          ref_window_high [2];
-+  bit              ref_window_due [2] = '{0, 0};
-+  logic [23:0]     tolerance_before;                // LOCK_TOLERANCE at the previous falling edge
-+  logic [23:0]     tolerance_accepted [2];          // LOCK_TOLERANCE that formed each spool's limits
++  // The indexer reads LOCK_TOLERANCE and P as it takes an OPR, which is when the model decides.
++  logic [23:0]     tolerance_taken [2];             // LOCK_TOLERANCE at each spool's last OPR
 +
 +  // W = RELATIVE * floor(P / 256) + ABSOLUTE
-+  function automatic void ref_form_window(input int spool, input logic [23:0] register);
-+    longint window;
-+    window = longint'(register[23:16]) * longint'(ref_period[spool] >> 8) + longint'(register[15:0]);
-+    ref_window_low[spool] = longint'(ref_period[spool]) - window;
-+    ref_window_high[spool] = longint'(ref_period[spool]) + window;
-+    tolerance_accepted[spool] = register;
++  function automatic longint ref_window(input int spool);
++    tolerance_taken[spool] = lock_tolerance;
++    return longint'(lock_tolerance[23:16]) * longint'(ref_period[spool] >> 8) + longint'(lock_tolerance[15:0]);
 +  endfunction
 +
    function automatic void ref_opr(input int spool, input longint unsigned opr_time);
      longint unsigned distance;
      longint unsigned samples;
-@@ -318,13 +424,17 @@
++    longint          window;
+     bit              in_window;
+     distance = (opr_time - ref_last[spool]) & MASK48;
+     if (distance > 64'hFFFF_FFFF) begin
+@@ -318,13 +416,17 @@
        ref_last[spool] = opr_time;
        ref_seeded[spool] = 1;
        ref_error[spool] = 0;
 +      ref_decisions[spool] = {ref_decisions[spool], "S"};
        return;
      end
-+    ref_window_due[spool] = 0;
++    window = ref_window(spool);
      in_window = (samples >= period_min) && (samples <= period_max);
      if (ref_locked[spool]) begin
 -      in_window = in_window && (samples <= ref_period[spool] + lock_tolerance) && (samples + lock_tolerance >= ref_period[spool]);
-+      in_window = in_window && (longint'(samples) <= ref_window_high[spool])
-+                  && (longint'(samples) >= ref_window_low[spool]);
++      in_window = in_window && (longint'(samples) <= longint'(ref_period[spool]) + window)
++                  && (longint'(samples) >= longint'(ref_period[spool]) - window);
      end
      if (in_window) begin
 +      ref_decisions[spool] = {ref_decisions[spool], "A"};
        ref_revolutions[spool]++;
        if (ref_locked[spool]) begin
          longint change;
-@@ -334,10 +444,12 @@
+@@ -334,7 +436,7 @@
          end else if (change < -64'sh8000_0000) begin
            change = -64'sh8000_0000;
          end
@@ -249,17 +244,13 @@
        end
        ref_period[spool] = samples;
        ref_p256[spool] = distance;
-+      ref_form_window(spool, lock_tolerance);
-+      ref_window_due[spool] = 1;
-       ref_rate[spool] = (64'd1 << 48) / distance;
-       if (ref_rate[spool] > 64'h3FFF_FFFF) begin
-         ref_rate[spool] = 64'h3FFF_FFFF;
-@@ -358,9 +470,11 @@
+@@ -358,9 +460,12 @@
            end
          end
        end
 -    end else if ((samples < period_min) || (ref_locked[spool] && (samples + lock_tolerance < ref_period[spool]))) begin
-+    end else if (ref_locked[spool] && ((samples < period_min) || (longint'(samples) < ref_window_low[spool]))) begin
++    end else if (ref_locked[spool]
++                 && ((samples < period_min) || (longint'(samples) < longint'(ref_period[spool]) - window))) begin
 +      ref_decisions[spool] = {ref_decisions[spool], "G"};
        ref_rejects[spool]++;
      end else begin
@@ -267,7 +258,7 @@
        ref_rejects[spool]++;
        if (ref_locked[spool]) begin
          ref_discard(spool);
-@@ -509,6 +623,23 @@
+@@ -509,6 +614,23 @@
    longint unsigned base_period [2];
    longint unsigned speed_step;            // spool 1 period change a revolution, samples
  
@@ -291,7 +282,7 @@
    // ARRIVAL LIST
    typedef struct {
      longint unsigned key;
-@@ -637,6 +768,8 @@
+@@ -637,6 +759,8 @@
    int backlog_takes = 0;
    int backlog_cycles = 0;
    int slowest_take = 0;
@@ -300,7 +291,7 @@
  
    task automatic take_sweep();
      sweep_t          expected;
-@@ -647,7 +780,9 @@
+@@ -647,7 +771,9 @@
      logic [31:0]     word;
      longint unsigned nominal;
      longint signed   offset;
@@ -310,7 +301,7 @@
      found = -1;
      foreach (expected_sweeps[k]) begin
        if ((found < 0) && (expected_sweeps[k].stage == sweep_stage)) begin
-@@ -659,6 +794,7 @@
+@@ -659,6 +785,7 @@
      if (found >= 0) begin
        expected = expected_sweeps[found];
        gap = expected.gap;
@@ -318,7 +309,7 @@
        expected_sweeps.delete(found);
        check(expected.parity == sweep_parity, "sweep parity");
        check(expected.period == sweep_period, "sweep period");
-@@ -674,7 +810,10 @@
+@@ -674,7 +801,10 @@
          check(word == ref_mem[stage][sweep_parity][blade][probe],
                $sformatf("stage %0d parity %0d blade %0d probe %0d: %h, model %h", stage, sweep_parity,
                          blade, probe, word, ref_mem[stage][sweep_parity][blade][probe]));
@@ -330,7 +321,7 @@
            valid_words++;
            nominal = passage_time(sweep_period, stage, blade, probe);
            offset = longint'(ref_mem[stage][sweep_parity][blade][probe][30:0]) - longint'(nominal);
-@@ -701,6 +840,7 @@
+@@ -701,6 +831,7 @@
      $display("sweep %0d: stage %0d parity %0d period %0d, %0d valid half words", sweeps_taken, stage,
               sweep_parity, sweep_period, valid_words);
      sweeps_taken++;
@@ -338,18 +329,7 @@
    endtask
  
    always @(negedge clk) begin
-@@ -719,6 +859,10 @@
-         end
-         dut_rejects[spool] += opr_reject[spool];
-         dut_revolutions[spool] += revolution_done[spool];
-+        if (revolution_done[spool] && ref_window_due[spool]) begin
-+          ref_form_window(spool, tolerance_before);
-+          ref_window_due[spool] = 0;
-+        end
-       end
-       dut_duplicates += duplicate;
-       dut_unmatched += unmatched;
-@@ -742,6 +886,11 @@
+@@ -742,6 +873,11 @@
        // The model takes an arrival when the indexer takes it from its queue
        if (dut.arrival_take) begin
          if ((taken[0].channel == 5'd8) || (taken[0].channel == 5'd17)) begin
@@ -361,7 +341,7 @@
            ref_opr(taken[0].channel == 5'd17, taken[0].stamp);
            chained = 0;
          end else begin
-@@ -767,6 +916,69 @@
+@@ -767,6 +903,76 @@
          presented++;
          consumed = 1;
        end
@@ -391,7 +371,6 @@
 +        end
 +      end
 +    end
-+    tolerance_before = lock_tolerance;
 +  end
 +
 +  // DECISIONS
@@ -402,6 +381,7 @@
 +      "A": return "accept";
 +      "G": return "glitch";
 +      "L": return "too long";
++      "?": return "after the trial";
 +      default: return "none";
 +    endcase
 +  endfunction
@@ -412,17 +392,24 @@
 +    byte letter;
 +    if (rst_n && (dut.front_state == dut.F_OPR_APPLY)) begin
 +      spool = dut.arrival_spool;
-+      case (dut.decision)
-+        dut.DECIDE_SEED: letter = "S";
-+        dut.DECIDE_ACCEPT: letter = "A";
-+        dut.DECIDE_GLITCH: letter = "G";
-+        default: letter = "L";
-+      endcase
++      // The letter follows the event that the decision raises, so a glitch that re-seeds counts as too long
++      if (dut.event_seed) begin
++        letter = "S";
++      end else if (dut.event_accept) begin
++        letter = "A";
++      end else if (dut.event_glitch) begin
++        letter = "G";
++      end else if (dut.event_long) begin
++        letter = "L";
++      end else begin
++        letter = "-";
++      end
 +      index = dut_decisions[spool].len();
 +      dut_decisions[spool] = {dut_decisions[spool], string'(letter)};
 +      if (window) begin
 +        check((ref_decisions[spool].len() > index) && (ref_decisions[spool][index] == letter)
-+              && (specified[spool].len() > index) && (specified[spool][index] == letter),
++              && (specified[spool].len() > index)
++              && ((specified[spool][index] == letter) || (specified[spool][index] == "?")),
 +              $sformatf("spool %0d OPR at sample %0d: indexer decides %s, model %s, specified %s", spool,
 +                        dut.arrival_time >> 8, decision_name(letter),
 +                        decision_name((ref_decisions[spool].len() > index) ? ref_decisions[spool][index] : " "),
@@ -431,7 +418,7 @@
      end
    end
  
-@@ -825,7 +1037,7 @@
+@@ -825,7 +1031,7 @@
        angle_expect_data[2] = angle_expect_data[1];
        angle_expect_data[1] = angle_expect_data[0];
        angle_req = 1'b0;
@@ -440,7 +427,7 @@
          address = 8'($urandom);
          angle_req = 1'b1;
          angle_addr = address;
-@@ -850,19 +1062,555 @@
+@@ -850,19 +1056,554 @@
      tbl_req <= 1'b0;
    endtask
  
@@ -583,7 +570,6 @@
 +      ref_prev_valid[spool] = 0;
 +      ref_error[spool] = 0;
 +      ref_gap[spool] = 0;
-+      ref_window_due[spool] = 0;
 +      for (int probe = 0; probe < 8; probe++) begin
 +        ref_carry_valid[spool][probe] = 0;
 +      end
@@ -664,10 +650,9 @@
 +  endtask
 +
 +  // Plays the pulses with one LOCK_TOLERANCE write, the given number of cycles after the sample count reaches the
-+  // trigger. Once the write is done and the OPR after the trigger is accepted, the decisions that follow are
-+  // specified from the value that formed its window.
++  // trigger
 +  task automatic window_run_in_flight(input longint unsigned last_sample, input longint unsigned trigger,
-+                                      input int delay, input logic [31:0] value, output logic [23:0] formed);
++                                      input int delay, input logic [31:0] value);
 +    logic [31:0] data;
 +    int          waited;
 +    bit          written;
@@ -676,7 +661,6 @@
 +    window_active = 1;
 +    waited = 0;
 +    written = 0;
-+    formed = 'x;
 +    forever begin
 +      @(negedge clk);
 +      if (!written && (sample_count >= trigger)) begin
@@ -685,10 +669,6 @@
 +          written = 1;
 +        end
 +        waited++;
-+      end
-+      if (written && $isunknown(formed) && (sample_count >= trigger + 40)) begin
-+        formed = tolerance_accepted[0];
-+        specified[0] = {specified[0], in_flight_decisions(formed, value[23:0])};
 +      end
 +      if (written && (sample_count >= window_end) && (pulses.size() == 0) && !arr_valid && (taken.size() == 0)
 +          && (dut.front_state == dut.F_IDLE) && !sweep_valid) begin
@@ -738,68 +718,75 @@
 +  endtask
 +
 +  // WRITE IN FLIGHT
-+  // Spool 0 seeds and is accepted at P = 77,500 while LOCK_TOLERANCE changes between 0x020100 (W = 860) and
-+  // 0x050800 (W = 3,558). Four early OPRs then probe the window that the accept formed, 3,590, 3,558, 892 and 860
-+  // samples early. A mix of the two values' bits has RELATIVE 0 to 7 and ABSOLUTE 0, 256, 2,048 or 2,304, and
-+  // none but the two values puts W = 302 * RELATIVE + ABSOLUTE within 32 samples above 860 or 3,558, so the first
-+  // accepted probe tells them apart from every mix. That accept forms the next window from the written value,
-+  // which the last OPR shows.
-+  function automatic string in_flight_decisions(input logic [23:0] formed, input logic [23:0] written);
-+    string probes;
-+    byte   last;
-+    case (formed)
-+      24'h05_0800: probes = "GAGG";
-+      24'h02_0100: probes = "GGGA";
-+      default: probes = "????";
-+    endcase
-+    if (written == 24'h05_0800) begin
-+      last = "A";
-+    end else begin
-+      last = (formed == 24'h05_0800) ? "L" : "G";
-+    end
-+    return {probes, string'(last)};
-+  endfunction
++  // Spool 0 locks at P = 77,500 while LOCK_TOLERANCE holds 0x020100 (W = 860) or 0x050800 (W = 3,558), and the
++  // other value is written as the indexer takes the next OPR. That OPR comes 3,590, 3,558, 892 or 860 samples
++  // early, one trial each, so the four decisions show the window that it was judged with. A mix of the two
++  // values' bits has RELATIVE 0 to 7 and ABSOLUTE 0, 256, 2,048 or 2,304, and none but the two values puts
++  // W = 302 * RELATIVE + ABSOLUTE within 32 samples above 860 or 3,558, so the four trials tell them apart from
++  // every mix.
++  localparam int IN_FLIGHT_EARLY [4] = '{3590, 3558, 892, 860};
 +
-+  // The write starts 0 to 23 cycles after the sample count passes the accepted OPR, from before the indexer takes
-+  // it until after its window is formed, in both directions. The accept must take the value in the register in its
-+  // own cycle, so the written value up to some delay and the held one from the next delay on.
++  // The write starts 0 to 23 cycles after the sample count passes the OPR, from before the indexer takes it until
++  // after its window is formed, in both directions. The OPR must be judged with the value in the register as it
++  // is taken, so the written value up to some delay and the held one from the next delay on.
 +  task automatic window_write_in_flight();
 +    logic [31:0] data;
 +    logic [23:0] held;
 +    logic [23:0] wanted;
-+    logic [23:0] formed;
++    logic [23:0] judged;
++    logic [23:0] first_judged;
++    int          index;
++    int          sweeps;
++    byte         letter;
 +    int          taken_up_to [2];
 +    bit          ordered [2];
 +    window_begin("", "");
++    sweeps = 0;
 +    for (int direction = 0; direction < 2; direction++) begin
 +      held = direction ? 24'h05_0800 : 24'h02_0100;
 +      wanted = direction ? 24'h02_0100 : 24'h05_0800;
 +      taken_up_to[direction] = -1;
 +      ordered[direction] = 1;
 +      for (int delay = 0; delay < 24; delay++) begin
-+        if ((direction > 0) || (delay > 0)) begin
-+          restart_core();
-+          specified[0] = {specified[0], "|"};
-+          specified[1] = {specified[1], "|"};
++        for (int trial = 0; trial < 4; trial++) begin
++          if ((direction > 0) || (delay > 0) || (trial > 0)) begin
++            restart_core();
++            specified[0] = {specified[0], "|"};
++            specified[1] = {specified[1], "|"};
++          end
++          specified[0] = {specified[0], "SA?"};
++          index = specified[0].len() - 1;
++          register_access(1'b1, REG_LOCK_TOLERANCE, {8'd0, held}, data);
++          add_oprs(0, 2000, '{77_500, 77_500 - IN_FLIGHT_EARLY[trial]});
++          window_run_in_flight(after_pulses(1000), 2000 + 77_500 + 77_500 - IN_FLIGHT_EARLY[trial] + 4, delay,
++                               {8'd0, wanted});
++          judged = tolerance_taken[0];
++          case (judged)
++            24'h05_0800: letter = (IN_FLIGHT_EARLY[trial] <= 3558) ? "A" : "G";
++            24'h02_0100: letter = (IN_FLIGHT_EARLY[trial] <= 860) ? "A" : "G";
++            default: letter = "?";
++          endcase
++          specified[0][index] = letter;
++          sweeps += (letter == "A");
++          if (trial == 0) begin
++            first_judged = judged;
++          end
++          check(((judged == held) || (judged == wanted)) && (judged == first_judged),
++                $sformatf("window_write_in_flight: delay %0d, OPR %0d samples early judged with %h, the first with %h",
++                          delay, IN_FLIGHT_EARLY[trial], judged, first_judged));
 +        end
-+        specified[0] = {specified[0], "SA"};
-+        register_access(1'b1, REG_LOCK_TOLERANCE, {8'd0, held}, data);
-+        add_oprs(0, 2000, '{77_500, 73_910, 32, 2_666, 32, 74_540});
-+        window_run_in_flight(after_pulses(1000), 2000 + 77_500 + 4, delay, {8'd0, wanted}, formed);
-+        check((formed == held) || (formed == wanted),
-+              $sformatf("window_write_in_flight: delay %0d formed the window from %h", delay, formed));
-+        if (formed == wanted) begin
++        if (first_judged == wanted) begin
 +          ordered[direction] &= (taken_up_to[direction] == delay - 1);
 +          taken_up_to[direction] = delay;
 +        end
 +      end
 +      check(ordered[direction] && (taken_up_to[direction] >= 0) && (taken_up_to[direction] < 23),
-+            $sformatf("window_write_in_flight: %h to %h taken by the accept up to delay %0d, in order %0b", held,
++            $sformatf("window_write_in_flight: %h to %h taken by the OPR up to delay %0d, in order %0b", held,
 +                      wanted, taken_up_to[direction], ordered[direction]));
-+      $display("window_write_in_flight: %h to %h is taken by the accept up to delay %0d", held, wanted,
++      $display("window_write_in_flight: %h to %h is taken by the OPR up to delay %0d", held, wanted,
 +               taken_up_to[direction]);
 +    end
-+    window_finish("window_write_in_flight", 72, 0);
++    window_finish("window_write_in_flight", sweeps, 0);
 +  endtask
 +
 +  // +window=NAME runs one test
@@ -895,7 +882,7 @@
 +
 +  // The fields at their extremes, each from a core reset, OPRs alone
 +  task automatic window_fields();
-+    window_begin("SLAALAGA|SAALAAGA|SAAAGL|SAAAL|SAAAL", "|||SAAA|");
++    window_begin("SLAALAGA|SAALAAGA|SAAAGL|SAAAL|SAAL", "|||SAAA|");
 +
 +    // RELATIVE 0, ABSOLUTE 0: only the last period itself. Before the lock, an OPR short of PERIOD_MIN re-seeds.
 +    window_writes.push_back('{500, 32'h0000_0000});
@@ -925,13 +912,12 @@
 +    window_run(after_pulses(1000), 1);
 +    period_max = 24'd8_200_000;
 +
-+    // A write between two OPRs applies from the OPR after the next accept. The turn 1 sample longer is still
-+    // accepted with the reset window of 918, and the one after it is judged with W = 0.
++    // A write between two OPRs applies from the next one
 +    restart_core();
-+    add_oprs(0, 2000, '{77_500, 78_400, 78_401, 78_402});
++    add_oprs(0, 2000, '{77_500, 78_400, 78_401});
 +    window_writes.push_back('{2000 + 77_500 + 78_400 + 1000, 32'h0000_0000});
 +    window_run(after_pulses(1000), 1);
-+    window_finish("window_fields", 13, 0);
++    window_finish("window_fields", 12, 0);
 +  endtask
 +
 +  task automatic window_tests();
@@ -997,7 +983,7 @@
      blade_count[0] = fast ? 8'd15 : 8'd128;
      blade_count[1] = fast ? 8'd13 : 8'd100;
      half_pitch[0] = 16'(65536 / blade_count[0] / 2);
-@@ -887,6 +1635,9 @@
+@@ -887,6 +1628,9 @@
      repeat (5) @(negedge clk);
      rst_n = 1'b1;
  
@@ -1007,7 +993,7 @@
      // Table load: no OPR has been seen, so the unit clock stays off
      idle_cycles = 0;
      for (int stage = 0; stage < 2; stage++) begin
-@@ -1015,6 +1766,9 @@
+@@ -1015,6 +1759,9 @@
    // WATCHDOG
    initial begin
      #40ms;
