@@ -448,7 +448,8 @@ $(ECO_BUILD)/final.gds: $(ECO_DIGEST)/gds | $(ECO_BUILD)/final.def
 # as built, so that no release stage runs in the ECO's folder.
 ECO_MAKE := -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.v \
 	BUILD=$(ECO_BUILD) \
-	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco
+	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco \
+	SIGNOFF_VARS="-D release=$(ECO_FROM)"
 
 .PHONY: eco-handoff eco-checks eco-frozen eco-signoff
 eco-handoff: eco-gds
@@ -511,8 +512,9 @@ signoff: layout
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_VARS ?=
 signoff-run:
-	$(SIGNOFF) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
+	$(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_VARS) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 activity: $(POWER)/idle.saif $(POWER)/full_load.saif
 

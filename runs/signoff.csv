@@ -17,3 +17,21 @@ btt_top,setup_slack_ns,0.148949
 btt_top,synth_cells,135975
 btt_top,timed_endpoints,203702
 btt_top,wire_length_um,8.96583e+06
+btt_top_eco,bench_fit_cycles,16450
+btt_top_eco,bench_idle_end_ns,84934
+btt_top_eco,bench_idle_start_ns,7520
+btt_top_eco,bench_sweep_end_ns,2.34849e+06
+btt_top_eco,bench_sweep_start_ns,2.24236e+06
+btt_top_eco,cell_area_um2,2.67412e+06
+btt_top_eco,core_area_um2,6.14164e+06
+btt_top_eco,die_area_um2,6.58684e+06
+btt_top_eco,excepted_endpoints,47659
+btt_top_eco,exceptions,28
+btt_top_eco,hold_slack_ns,0.024344
+btt_top_eco,max_delays_ns,66.4516
+btt_top_eco,period_ns,6.4516
+btt_top_eco,power_mw,180.697
+btt_top_eco,setup_slack_ns,0.064738
+btt_top_eco,synth_cells,136580
+btt_top_eco,timed_endpoints,203790
+btt_top_eco,wire_length_um,9.05093e+06
