@@ -796,3 +796,25 @@ when D0's read data is forced to a solid all-ones word. On the layout of
 run 22 the scan check compared 42,380 shifted bits with no error. The SVF
 took 983 TCK cycles (39.3 us), all 327 of its tdo bits matched, and 10 of
 them differed with D0 forced.
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the routed layout of release 1.0. Pins, outline,
+supplies, the clock tree and the placement of every unchanged cell are the
+same, and ``make eco-handoff`` builds the 1.1 views in
+``build/eco/handoff``. For the chip the changes are these:
+
+- ``LOCK_TOLERANCE`` (0x007) holds ABSOLUTE in bits 15:0 and RELATIVE in
+  bits 23:16, with the reset value 0x030000 (see the interface note). A 1.0
+  setting of up to 65,535 samples keeps its meaning.
+- An OPR takes two ``clk`` cycles more in the indexer at the reset value,
+  and up to eight more at RELATIVE 128 or above.
+- Eleven new flops (``u_indexer.window_bits[7:0]`` and
+  ``u_indexer.window_index[2:0]``) are on chain 7, which now holds 1,363
+  flops. The other chains are as in 1.0. A full load or unload takes 1,363
+  shift cycles (54.52 us).
+- Three ``LOCK_TOLERANCE`` flops changed their reset value and with it
+  their names (bits 12, 16 and 17). The 1.1 STIL file and DEF give the new
+  names.
+

@@ -81,3 +81,34 @@ decision register and the repair reached through 120 to 160 fF buffers. Own
 extraction read +0.25 ns there, at the nominal capacitance that sign-off
 raises by 12% at its slow corner. The repair stage now aims at 0.45 ns on
 the new cells.
+
+The re-seed of an unlocked spool then moved from the decision register to
+the OPR events, so the decision's cone is the released one again. With
+that, a partial run passed setup in every mode and corner (run 25 is the
+whole run).
+
+Tests on the frozen RTL
+=======================
+
+The 1.1 test of the glitch at 60,000 rpm was run on the 1.0 RTL (``rtl/``)
+with the 1.1 benches and cases, and fails there as it must. In the indexer
+unit bench (``+window=window_glitch_60k``) the OPR 1,000 samples early lies
+inside 1.0's reset tolerance of 4,096 samples, so 1.0 accepts it and then
+rejects the true OPR::
+
+    FAIL at 692977000: spool 0 OPR at sample 233500: indexer decides accept, model accept, specified glitch
+    window_glitch_60k: decisions SAAAGA and SAAAA, 6 sweeps, 5120 passings numbered, 0 duplicate, 8 unmatched: 1028 checks failed
+    203669 passed, 1028 failed
+
+In the top bench, ``full_load`` carries the same glitch on spool 1 with
+``LOCK_TOLERANCE`` at 0x030000, which 1.0 reads as an absolute tolerance of
+196,608 samples::
+
+    [2241847000] MISMATCH record 0: flag 1 overrun 0 stage 1 blade 0 order 9 ..., expected flag 0 overrun 0 stage 0 blade 0 order 3 ...
+    [2395400000] MISMATCH counter 5 reads 6, expected 0
+    ERROR: build/eco/src/tb/btt_tb.sv:867: BENCH FAIL full_load: 273 checks failed
+
+On the patched RTL both pass. Five mutants of the window arithmetic (the
+high byte of ABSOLUTE lost, RELATIVE bit 7 lost, P - W and P + W off by
+one, P - W compared unsigned) are caught by the unit bench's window tests
+but by none of the 12 bench runs that sign-off's mutant check uses.
