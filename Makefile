@@ -4,7 +4,8 @@ include tools/simulation.mk
 BUILD := build/flow
 FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-RTL := rtl/btt_pkg.sv $(filter-out rtl/btt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL := rtl/btt_pkg.sv $(filter-out rtl/btt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(RELEASE_RTL)
 FLOW_COMMON := flow/setup.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 DIGEST := $(BUILD)/digests
 
@@ -349,8 +350,10 @@ $(POWER)/power.rpt: $(POWER)/idle.saif $(POWER)/full_load.saif $(BUILD)/final.de
 
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check-routed check-xprop check-scan check-bist check-tm2 check-power check-scan-inputs check-insertion
+# OLD_FILES carries a caller's -o options, which make does not pass to a sub-make itself.
+OLD_FILES ?=
 checks:
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k $(OLD_FILES) $(OWN_CHECKS)
 
 check-power: $(POWER)/power.rpt
 
@@ -377,7 +380,7 @@ $(ECO_SRC)/design.json: $(ECO)/digests/src
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $$copy < $$patch; done; \
 	python3 $$copy/model/btt_model.py all > $$copy/cases.log; \
 	mkdir -p $(ECO_SRC); \
-	flock $(ECO)/src.lock rsync -a --delete --checksum $$copy/ $(ECO_SRC)/; \
+	flock $(ECO)/src.lock rsync -rlp --delete --checksum $$copy/ $(ECO_SRC)/; \
 	rm -rf $$copy
 	touch $@
 
@@ -388,7 +391,8 @@ include tools/eco.mk
 
 ECO_FROM ?= $(BUILD)
 ECO_BUILD := $(ECO)/flow
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+# From the release's file list, since the ECO's own sub-makes set RTL to the copy's files
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
 ECO_DIGEST := $(ECO)/digests
 
 # eco_digest NAME PREVIOUS FILES
@@ -446,8 +450,8 @@ $(ECO_BUILD)/final.gds: $(ECO_DIGEST)/gds | $(ECO_BUILD)/final.def
 # The hand-off, the sign-off command and the own checks run on the ECO layout by this Makefile's own rules, with the
 # build, the copy's RTL and benches, and the ECO's configuration in place of the release's. The ECO layout is taken
 # as built, so that no release stage runs in the ECO's folder.
-ECO_MAKE := -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.v \
-	BUILD=$(ECO_BUILD) \
+ECO_OLD := -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.v
+ECO_MAKE := $(ECO_OLD) OLD_FILES="$(ECO_OLD)" BUILD=$(ECO_BUILD) \
 	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco \
 	SIGNOFF_VARS="-D release=$(ECO_FROM)"
 

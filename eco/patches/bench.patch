@@ -895,7 +895,7 @@
 +    add_oprs(0, 2000, '{77_501, 78_501, 79_502, 78_000, 77_000, 75_999, 1101});
 +    window_run(after_pulses(1000), 1);
 +
-+    // RELATIVE 255, ABSOLUTE 0, far past the host's limit of P / 2: the window exceeds P, so PERIOD_MIN alone
++    // RELATIVE 255, ABSOLUTE 0, far past the host's limit of P / 2: the window is 255/256 of P, so PERIOD_MIN alone
 +    // rejects a glitch
 +    restart_core();
 +    window_writes.push_back('{500, 32'h00FF_0000});
