@@ -226,7 +226,7 @@ it. The benches named here are the 1.1 benches, which the patches in
      - A spool faster than PERIOD_MIN locks onto every second OPR. At 73,800 rpm (P = 63,008) each OPR is ignored as a glitch, the two-turn distance of 126,016 is accepted and every two-turn revolution is swept as valid. Release 1.0 did the same.
      - serious
      - A seeded spool that is not locked re-seeds on an OPR below PERIOD_MIN and counts it in OPR_REJECT. A locked spool still treats it as a glitch.
-     - indexer unit bench ``window_beyond``; bench ``dr_opr``
+     - indexer unit bench ``window_fields`` (an OPR short of PERIOD_MIN before the lock); bench ``dr_opr`` (a glitch 0.45 turn after the first OPR after a core reset)
    * - RW-2
      - W = 3 floor(P / 256) is 906 at 60,000 rpm, below 3P / 256 = 908.2, so "three times the tracked acceleration at every speed" and 703,125 rpm/s were overstated (about 701,000 rpm/s).
      - minor

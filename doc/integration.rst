@@ -818,3 +818,13 @@ same, and ``make eco-handoff`` builds the 1.1 views in
   their names (bits 12, 16 and 17). The 1.1 STIL file and DEF give the new
   names.
 
+
+Measured on the ECO layout of run 26 with sign-off's extracted parasitics:
+
+- Setup +0.065 ns at slow, on the new window sum inside the indexer, and
+  +0.146 ns or more on every released path. Hold +0.024 ns at fast.
+- Full load 180.7 mW at typical, static IR drop 1.11%, port skew 0.28 ns.
+- Insertion delay of the ``clk`` registers 2.495 to 3.086 ns at slow
+  (mean 2.772) and 1.057 to 1.417 ns at fast (mean 1.206). The eleven new
+  flops hang on existing leaves of the indexer's branch, so the tree itself
+  is unchanged.

@@ -217,3 +217,19 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - 3.90 (2.66 cells, 1.24 SRAMs)
+   * - 24
+     - ECO forms of the lock window, on run 22's database
+     - ECO layouts and partial sign-off runs
+     - -6.53 to -0.033 (forms dropped); +0.25 own extraction (kept form)
+     - +0.04 (own extraction)
+     - n/a
+     - 0
+     - 3.91 (2.67 cells, 1.24 SRAMs)
+   * - 25
+     - 0b78d36 ECO, on run 22's database
+     - make eco-signoff SIGNOFF_FLAGS=--record, SIGNOFF FAIL on frozen alone (start database not found)
+     - +0.065 / 0
+     - +0.024
+     - n/a
+     - 0
+     - 3.91 (2.67 cells, 1.24 SRAMs)

@@ -18,6 +18,25 @@ gds = "$build/final.gds"
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# ECO TARGETS
+# No released cell moves or changes size, and the netlist change stays within a few hundred cells. The clock tree
+# is held by the frozen table: only the new and renamed registers change its sinks.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
 # MODES
 [[mode]]
 name = "func"
