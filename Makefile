@@ -455,6 +455,12 @@ ECO_MAKE := $(ECO_OLD) OLD_FILES="$(ECO_OLD)" BUILD=$(ECO_BUILD) \
 	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco \
 	SIGNOFF_VARS="-D release=$(ECO_FROM)"
 
+.PHONY: eco-picture
+eco-picture: runs/layout_eco.png
+
+runs/layout_eco.png: $(ECO_DIGEST)/gds flow/floorplan_picture.py | $(ECO_BUILD)/final.def
+	$(PYTHON_EXE) flow/floorplan_picture.py $(ECO_BUILD)/final.def $@ $(PICTURE_LEFS) > $(ECO_BUILD)/logs/picture.log 2>&1
+
 .PHONY: eco-handoff eco-checks eco-frozen eco-signoff
 eco-handoff: eco-gds
 	$(MAKE) $(ECO_MAKE) handoff

@@ -233,3 +233,19 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - 3.91 (2.67 cells, 1.24 SRAMs)
+   * - 26
+     - 54aa88c ECO, on run 22's database
+     - make eco-signoff, SIGNOFF PASS (31 checks); own checks by make eco-checks at 69e1b0e
+     - +0.065 / 0
+     - +0.024
+     - n/a
+     - 0
+     - 3.91 (2.67 cells, 1.24 SRAMs)
+   * - 27
+     - 5f63307 ECO targets, run 26's layout
+     - partial sign-off: frozen and goals pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
