@@ -249,3 +249,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - n/a
+   * - 28
+     - 69e1b0e, clean clone
+     - .ci/run (make ci), passed in 2,090 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
