@@ -27,7 +27,7 @@ would have run in the ECO's folder. Commit 69e1b0e fixed both (the file
 list comes from the release's, and ``OLD_FILES`` carries the ``-o``
 options), and ``make eco-checks`` ran the own checks on the same layout.
 Equivalence of the synthesized and routed ECO netlists with the patched RTL
-had passed in ``make`` runs on this layout before (``eqcheck``: equivalent).
+had been proved before on this layout by the equivalence job, for both netlists.
 
 The ECO's own targets (no released cell moved or resized, at most 200
 removed and 2,000 added) were added to the configuration after this run

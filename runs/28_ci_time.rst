@@ -6,10 +6,8 @@ Run 28: CI time
 (``ci-simulation`` and ``ci-layout``), the layout at 8 threads and the
 mutants at 4, and adds the ECO copy's bench, unit benches and long cases.
 ``.ci/run`` from a clean clone of commit 69e1b0e, with an empty HOME,
-passed::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ...
-    rc 0 seconds 2090
+passed, the last step being the equivalence proof of the routed netlist,
+in 2,090 s with exit status 0.
 
 .. list-table::
    :header-rows: 1
