@@ -33,3 +33,21 @@ The ECO's own targets (no released cell moved or resized, at most 200
 removed and 2,000 added) were added to the configuration after this run
 and judged with the frozen table by ``signoff run ... --only frozen,goals``
 (run 27).
+
+The own checks on the ECO layout (``make eco-checks`` at 69e1b0e) all
+passed::
+
+    PASS chains: 16 chains of 1350 to 1363 flops, spread 0.95%
+    PASS stitches: longest stitch 147.2 um, 0 over 200 um
+    PASS hold_buffers: 820 hold buffers, 7873 um2, 0.29% of the standard-cell area (limit 2%)
+    PASS utilization: 63.7% (cells 2674119 um2, macros 1239474 um2, core 6141635 um2)
+    SCAN PASS: 42369 bits shifted through 16 chains, every cell in its place
+    BIST PASS: 983 TCK cycles, 327 tdo bits as the SVF expects
+    BIST FAIL: 10 of 327 tdo bits differ from the SVF with SRAM 0 forced   (the fault run, as required)
+    XPROP PASS: res_valid, reg_ack, tdo and scan_out known for 20 us after reset
+    PASS ratio: idle 16.950 mW over full load 151.012 mW is 11.22% (limit below 15%)
+
+The scan check shifts a fixed 4,000 cycles, so chain 7's 11 new flops
+leave 11 fewer checked bits than in run 22 (42,380). TM2.bR, the scan
+inputs in func, capture and mbist, and the insertion delay passed as well.
+
