@@ -13,6 +13,67 @@
      write_count = int'(case_words[0]);
      action_count = int'(case_words[1]);
      pulse_count = int'(case_words[2]);
+@@ -773,9 +773,33 @@
+   function automatic bit is_case(input string name);
+     return name == "full_load" || name == "idle" || name == "dr_indexing" || name == "dr_speed"
+            || name == "dr_stream" || name == "dr_opr" || name == "dr_mbist" || name == "dr_limits"
+-           || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge";
++           || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge"
++           || name == "dr_window";
+   endfunction
+ 
++  // NEXT CASE
++  // A case that follows another in the same run starts after a core reset of the minimum length, with the
++  // stream and sample bookkeeping cleared. The SRAM tables keep their contents, as the core reset leaves them.
++  task automatic restart_case();
++    record_next = 0;
++    records_taken = 0;
++    sample_index = 0;
++    sample_limit = 0;
++    adc_phase = 1'b0;
++    skips = 0;
++    mbist_seen = 1'b0;
++    res_ready = 1'b1;
++    for (int index = 0; index < 256; index++) begin
++      table_known[index] = 1'b0;
++      angle_known[index] = 1'b0;
++    end
++    repeat (4) @(negedge clk);
++    rst_n = 1'b0;
++    #40ns;
++    rst_n = 1'b1;
++    repeat (8) @(negedge hclk);
++  endtask
++
+   // WATCHDOG
+   realtime      deadline;
+ 
+@@ -790,7 +814,8 @@
+ 
+   // MAIN
+   initial begin
+-    bit known;
++    bit    known;
++    string next_name;
+     failures = 0;
+     cycle = 0;
+     record_next = 0;
+@@ -862,6 +887,15 @@
+         fail($sformatf("unknown test %s", test_name));
+       end
+     end
++    if ($value$plusargs("then=%s", next_name)) begin
++      test_name = {test_name, " then ", next_name};
++      if (is_case(next_name)) begin
++        restart_case();
++        run_case(next_name);
++      end else begin
++        fail($sformatf("unknown case %s", next_name));
++      end
++    end
+ 
+     if (failures != 0 || access_failures != 0) begin
+       $error("BENCH FAIL %s: %0d checks failed", test_name, failures + access_failures);
 --- a/tb/btt_access.svh
 +++ b/tb/btt_access.svh
 @@ -404,7 +404,7 @@
