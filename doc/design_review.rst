@@ -211,7 +211,11 @@ sections (revolution tracking, the new lock window and the acceleration
 limits) were read against the requirements by a reader who had no part in
 them. The table keeps each case, what became of it and the test that covers
 it. The benches named here are the 1.1 benches, which the patches in
-``eco/`` make from the 1.0 ones.
+``eco/`` make from the 1.0 ones. The bench case ``dr_window`` runs after
+``dr_opr`` in the same run, because sign-off allows twelve runs. It sets
+ABSOLUTE 801 and RELATIVE 133 and places OPRs on both edges of the window
+(P - W - 1, P - W, P + W and P + W + 1 samples), each found by the model's
+own period measurement.
 
 .. list-table::
    :header-rows: 1
@@ -236,12 +240,12 @@ it. The benches named here are the 1.1 benches, which the patches in
      - At RELATIVE 255 the window does not exceed P (W = 77,010 at P = 77,500).
      - minor
      - The sentence is corrected: as W nears P only PERIOD_MIN rejects a glitch.
-     - indexer unit bench ``window_fields``
+     - indexer unit bench ``window_fields``; bench ``dr_window`` (spool 1 with W above P takes a shorter turn and ignores one below PERIOD_MIN)
    * - RW-4
      - Once W reaches P a missed OPR is accepted as one revolution of twice the period (ABSOLUTE 65,535 at P = 64,000).
      - minor
      - The host must keep W below P / 2, which the text now states with both consequences. No clamp is built.
-     - indexer unit bench ``window_fields`` (RELATIVE 255)
+     - indexer unit bench ``window_fields`` (RELATIVE 255); bench ``dr_window`` (a missed OPR on spool 1 taken as one turn of 2P)
    * - RW-5
      - PERIOD_MAX = 16,777,215 equals a saturated P_c, so an OPR a second after the seed is accepted.
      - minor
