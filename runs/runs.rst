@@ -257,3 +257,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - n/a
+   * - 29
+     - 162022b, clean clone: 1.0 and the ECO
+     - make signoff, SIGNOFF PASS for btt_top and btt_top_eco, every own check passes
+     - +0.149 / 0 (1.0); +0.065 / 0 (ECO)
+     - +0.029; +0.024
+     - n/a
+     - 0
+     - 3.90; 3.91
