@@ -265,3 +265,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - 3.90; 3.91
+   * - 30
+     - f33c4b4, ECO with dr_window, run 29's clone
+     - make eco-signoff, SIGNOFF PASS for btt_top_eco, every own check passes
+     - +0.065 / 0
+     - +0.024
+     - n/a
+     - 0
+     - 3.91 (2.67 cells, 1.24 SRAMs)
