@@ -27,3 +27,12 @@ The 30-minute aim is still missed by about 5 minutes. The layout half
 floorplan checks and two equivalence proofs) is the longer one. The machine
 also ran the ECO's own checks (two netlist activity simulations) during
 this run, so the time is not a clean measure of CI alone.
+
+Later measure
+=============
+
+``.ci/run`` from a clean clone of commit c23e922, with an empty HOME and
+nothing else running on this machine, passed in 1,785 s (run 31), just
+inside the 30-minute aim. It includes the ECO bench with ``dr_window``.
+The landing of 162022b had taken 1,888 s on the CI machine, so the margin
+depends on the machine.

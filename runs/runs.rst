@@ -273,3 +273,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - 3.91 (2.67 cells, 1.24 SRAMs)
+   * - 31
+     - c23e922, clean clone
+     - .ci/run (make ci), passed in 1,785 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
