@@ -281,3 +281,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - n/a
+   * - 32
+     - d2e5e6d ECO, run 29's clone
+     - release bars killed by memory beside a drc-only run; that drc with the extra rules passes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
