@@ -1,6 +1,6 @@
-====================================================================
-Run 32: release bars on the ECO, stopped by the machine's memory
-====================================================================
+======================================================================
+Run 32: release bars on the ECO, and its extra DRC rules
+======================================================================
 
 ``signoff run signoff/btt_top_eco.toml --release -j 6`` was started on the
 ECO build of run 29's clone at commit d2e5e6d, beside a drc-only run of
@@ -18,9 +18,20 @@ in.
    PASS  slack        78 of 78 items passed, 775 s
    (no verdict: killed, exit 137)
 
-Every check that reported had passed. The release bars were not judged on
-the ECO, and there was no time left in the session to repeat the run
-alone. Two sign-off runs of this die must not run side by side.
+Every check that reported had passed. Two sign-off runs of this die must
+not run side by side. Once the drc-only run below had ended, the release
+run was repeated alone at 8 jobs on the same build and passed after
+2,843 s:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1366 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  gatesim      24 of 24 items passed, 2564 s
+   PASS  mutants      2 of 2 items passed, 2843 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS btt_top_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Extra DRC rules
 ===============

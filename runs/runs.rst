@@ -283,9 +283,9 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
    * - 32
      - d2e5e6d ECO, run 29's clone
-     - release bars killed by memory beside a drc-only run; that drc with the extra rules passes
-     - n/a
-     - n/a
+     - signoff --release, SIGNOFF PASS (a first attempt was killed by memory); drc with the extra rules passes
+     - +0.065 / 0
+     - +0.024
      - n/a
      - 0
      - n/a
