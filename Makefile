@@ -125,8 +125,12 @@ HANDOFF_INPUTS := flow/handoff.tcl $(BUILD)/final.def
 handoff: $(HANDOFF)/MANIFEST
 
 # The manifest is rewritten on every call, because it names the commit.
-$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
-	python3 flow/handoff_manifest.py $(HANDOFF) $(BUILD) $@
+HANDOFF_EXTRA ?=
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(addprefix $(HANDOFF)/,$(HANDOFF_EXTRA)) flow/handoff_manifest.py FORCE
+	python3 flow/handoff_manifest.py $(HANDOFF) $(BUILD) $@ $(HANDOFF_EXTRA)
+
+$(HANDOFF)/btt_top_spare_cells.txt: $(BUILD)/final.def | $(HANDOFF)/logs
+	cp $(BUILD)/spare_cells.txt $@
 
 $(HANDOFF)/logs:
 	mkdir -p $@
@@ -481,6 +485,95 @@ eco-signoff: eco-frozen
 	$(MAKE) $(ECO_MAKE) checks
 	$(MAKE) $(ECO_MAKE) equivalence
 
+# RELEASE 1.2 SPARES
+# Spare cells and rebalanced scan chains, placed by ECO on the 1.1 routed database, which SPARE_FROM names. The RTL,
+# benches and synthesized netlist are those of 1.1. The cluster plan is committed and must equal a fresh one.
+SPARE := build/spare
+SPARE_BUILD := $(SPARE)/flow
+SPARE_FROM ?= $(ECO_BUILD)
+SPARE_DIGEST := $(SPARE)/digests
+SPARE_COUNT := $(shell awk '/^# clusters/ { print $$7 }' eco/spare_plan.txt)
+include tools/spare.mk
+
+# spare_digest NAME PREVIOUS FILES
+define spare_digest
+$(SPARE_DIGEST)/$(1): $(2) FORCE
+	@mkdir -p $(SPARE_DIGEST)
+	$$(call digest,$$@,$(2) $(3))
+endef
+
+$(eval $(call spare_digest,30_spare_route,,eco/spares.tcl eco/restitch.tcl eco/spare_plan.txt flow/setup.tcl tools/spare.mk \
+	$(SDC_FILES) $(SPARE_FROM)/final.def $(SPARE_FROM)/scan_chains.txt $(SPARE_FROM)/new_flops.txt))
+$(eval $(call spare_digest,finish,$(SPARE_DIGEST)/30_spare_route,eco/spare_finish.tcl))
+$(eval $(call spare_digest,gds,$(SPARE_DIGEST)/finish,flow/merge_gds.py))
+
+.PHONY: spare-plan spare-gds spare-frozen spare-handoff spare-checks spare-signoff spare-picture check-spares
+spare-gds: $(SPARE_BUILD)/final.gds
+
+$(SPARE_DIGEST)/30_spare_route: | $(SPARE_FROM)/final.def
+
+$(SPARE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
+	mkdir -p $(SPARE_BUILD)/logs
+	cp $< $@
+
+$(SPARE_BUILD)/30_spare_route.odb: $(SPARE_DIGEST)/30_spare_route | $(SPARE_BUILD)/synth.v
+	SPARE_START=$(SPARE_FROM)/final.odb SPARE_PLAN=eco/spare_plan.txt SPARE_CHAINS_IN=$(SPARE_FROM)/scan_chains.txt \
+	SPARE_NEAR_FLOPS=$(SPARE_FROM)/new_flops.txt SPARE_CHAINS_OUT=$(SPARE_BUILD)/scan_chains.txt \
+	SPARE_RESTITCHED=$(SPARE_BUILD)/restitched.txt \
+	$(call run_spare_stage,eco/spares.tcl,$(SPARE_BUILD)/logs/30_spare_route.log)
+
+$(SPARE_BUILD)/final.def: $(SPARE_DIGEST)/finish | $(SPARE_BUILD)/30_spare_route.odb
+	$(call run_spare_stage,eco/spare_finish.tcl,$(SPARE_BUILD)/logs/finish.log)
+
+$(SPARE_BUILD)/final.gds: $(SPARE_DIGEST)/gds | $(SPARE_BUILD)/final.def
+	$(PYTHON_EXE) flow/merge_gds.py $(SPARE_BUILD)/final.def $@ > $(SPARE_BUILD)/logs/gds.log 2>&1
+
+spare-plan: $(SPARE_FROM)/final.def
+	mkdir -p $(SPARE)
+	python3 eco/spare_plan.py $(SPARE_FROM)/final.def $(PICTURE_LEFS) --plan $(SPARE)/spare_plan.txt
+	cmp $(SPARE)/spare_plan.txt eco/spare_plan.txt || \
+	{ echo "the 1.1 layout gives another cluster plan than eco/spare_plan.txt; regenerate it"; exit 1; }
+
+# The frozen check's exceptions are committed. They must name exactly the spares and the re-stitched flops.
+spare-frozen: spare-gds
+	python3 eco/spare_frozen.py $(SPARE_BUILD)/spare_cells.txt $(SPARE_BUILD)/restitched.txt $(SPARE)/frozen.toml
+	cmp $(SPARE)/frozen.toml signoff/btt_top_spares.frozen.toml || \
+	{ echo "the spare ECO changed other cells than signoff/btt_top_spares.frozen.toml names; regenerate it"; exit 1; }
+
+# SPARE SIGN-OFF
+SPARE_OLD := -o $(SPARE_BUILD)/synth.v -o $(SPARE_BUILD)/final.def -o $(SPARE_BUILD)/final.gds -o $(SPARE_BUILD)/final.v
+SPARE_MAKE := $(SPARE_OLD) OLD_FILES="$(SPARE_OLD)" BUILD=$(SPARE_BUILD) \
+	HANDOFF=$(SPARE)/handoff CHECKS=$(SPARE)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_spares \
+	SIGNOFF_VARS="-D release=$(SPARE_FROM)" HANDOFF_EXTRA=btt_top_spare_cells.txt
+
+spare-picture: runs/layout_spares.png
+
+runs/layout_spares.png: $(SPARE_DIGEST)/gds flow/floorplan_picture.py | $(SPARE_BUILD)/final.def
+	$(PYTHON_EXE) flow/floorplan_picture.py $(SPARE_BUILD)/final.def $@ $(PICTURE_LEFS) > $(SPARE_BUILD)/logs/picture.log 2>&1
+
+spare-handoff: spare-gds
+	$(MAKE) $(SPARE_MAKE) handoff
+
+# The spare pool's own check, and its two bad copies, which must fail
+check-spares: $(BUILD)/final.def checks/spare_pool.py checks/spare_faults.py | $(CHECKS)
+	python3 checks/spare_pool.py $(BUILD)/final.def $(PICTURE_LEFS) --expect $(SPARE_COUNT) --report $(CHECKS)/spares.txt
+	python3 checks/spare_faults.py $(BUILD)/final.def $(CHECKS)/spare_faults
+	for pair in cluster_removed:spread input_open:inputs; do fault=$${pair%%:*}; \
+	if python3 checks/spare_pool.py $(CHECKS)/spare_faults/$$fault.def $(PICTURE_LEFS) --expect $(SPARE_COUNT) \
+	--report $(CHECKS)/spares_$$fault.txt > /dev/null; then echo "the spare check passed $$fault"; exit 1; fi; \
+	grep -q "^FAIL $${pair#*:}:" $(CHECKS)/spares_$$fault.txt || { echo "$$fault did not fail on $${pair#*:}"; exit 1; }; \
+	grep '^FAIL' $(CHECKS)/spares_$$fault.txt | cut -c 1-160 | sed "s/^/$$fault: /"; done
+
+spare-checks: spare-gds
+	$(MAKE) $(SPARE_MAKE) checks check-spares
+
+spare-signoff: spare-frozen
+	$(MAKE) spare-plan
+	$(MAKE) spare-handoff
+	$(MAKE) $(SPARE_MAKE) -j4 signoff-run activity check-scan check-bist
+	$(MAKE) $(SPARE_MAKE) checks check-spares
+	$(MAKE) $(SPARE_MAKE) equivalence
+
 # CONTINUOUS INTEGRATION
 # The simulations and the layout run side by side: the layout at 8 threads, the mutants at 4, the benches at one
 # each, within the machine's 15 cores.
@@ -519,6 +612,7 @@ signoff: layout
 	$(MAKE) -j4 signoff-run activity check-scan check-bist
 	$(MAKE) checks
 	$(MAKE) eco-signoff
+	$(MAKE) spare-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=

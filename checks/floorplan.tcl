@@ -268,6 +268,29 @@ set spread [expr {100.0 * ($longest_chain - $shortest) / $longest_chain}]
 result chains [expr {[llength $lengths] == 16 && $spread <= 1.0}] \
     [format "%d chains of %d to %d flops, spread %.2f%%" [llength $lengths] $shortest $longest_chain $spread]
 
+# FLOPS OFF THE CHAINS
+# Every scan flop is on a chain, except spare flops, which are listed by name.
+set chained [dict create]
+foreach chain [array names listed_order] {
+    foreach name $listed_order($chain) {
+        dict set chained $name 1
+    }
+}
+set spare_flops {}
+set unchained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } else {
+        lappend unchained [$inst getName]
+    }
+}
+result off_chain [expr {[llength $unchained] == 0}] \
+    "[llength $unchained] scan flops on no chain [lrange $unchained 0 3], [llength $spare_flops] spare flops off the chains: [lsort $spare_flops]"
+
 # CHAIN ORDER
 # Each chain is traced in the layout from its scan input to its scan output and must pass the listed elements in the
 # listed order. Repairs put buffers and delay cells into the scan paths, and may feed a scan input from the inverted

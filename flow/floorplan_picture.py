@@ -25,6 +25,7 @@ MACRO_EDGE = (170, 170, 185)
 BACKGROUND = (12, 12, 16)
 CORE = (28, 28, 34)
 PIN = (255, 240, 120)
+SPARE = (255, 40, 200)
 STRAPS = {"TopMetal1": ((255, 210, 120), 0.30), "Metal5": ((255, 110, 110), 0.25)}
 
 
@@ -146,6 +147,7 @@ def main(def_path, png_path, lef_paths, um_per_pixel=4.0):
         image[box(left, low, right, high)] = CORE
 
     macros = []
+    spares = []
     for name, (master, x, y, orientation) in cells.items():
         cell_width, cell_height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
@@ -156,6 +158,9 @@ def main(def_path, png_path, lef_paths, um_per_pixel=4.0):
             macros.append((x, y, x1, y1))
             continue
         if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        if name.startswith("spare_"):
+            spares.append((x, y, x1, y1))
             continue
         image[box(x, y, x1, y1)] = colour[name] or UNASSIGNED
 
@@ -169,6 +174,11 @@ def main(def_path, png_path, lef_paths, um_per_pixel=4.0):
         half = strap_width / 2
         region = box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
         image[region] = image[region] * (1 - alpha) + np.array(shade) * alpha
+
+    # Spare cells are drawn on top, a few pixels wide, so that each cluster shows
+    margin = 1.5 * um_per_pixel * dbu
+    for x0, y0, x1, y1 in spares:
+        image[box(x0 - margin, y0 - margin, x1 + margin, y1 + margin)] = SPARE
 
     reach = 3 * um_per_pixel * dbu
     for x, y in pins:

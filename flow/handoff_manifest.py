@@ -29,6 +29,11 @@ VIEWS = [
     ("mbist_signatures.hex", "expected BIST signatures", "mbist"),
 ]
 
+# Views that only some releases hand over, named on the command line
+EXTRA_VIEWS = {
+    "btt_top_spare_cells.txt": ("spare cells: instance, type and place", "all"),
+}
+
 
 def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
@@ -54,17 +59,21 @@ def layout_matches(build):
     return "yes"
 
 
-def main(handoff, build, output):
+def main(handoff, build, output, *extra):
+    unknown = [name for name in extra if name not in EXTRA_VIEWS]
+    if unknown:
+        sys.exit(f"handoff_manifest.py: unknown views: {', '.join(unknown)}")
+    views = VIEWS + [(name, *EXTRA_VIEWS[name]) for name in extra]
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain").splitlines() if line]
     state = "clean" if not changed else f"not clean, {len(changed)} files changed or untracked"
 
-    missing = [name for name, _, _ in VIEWS if not Path(handoff, name).is_file() or Path(handoff, name).stat().st_size == 0]
+    missing = [name for name, _, _ in views if not Path(handoff, name).is_file() or Path(handoff, name).stat().st_size == 0]
     if missing:
         sys.exit(f"handoff_manifest.py: missing or empty views: {', '.join(missing)}")
 
     rows = [(name, view, corner, str(Path(handoff, name).stat().st_size), checksum(Path(handoff, name)))
-            for name, view, corner in VIEWS]
+            for name, view, corner in views]
     widths = [max(len(row[column]) for row in rows + [("file", "view", "corner or mode", "bytes", "sha256")])
               for column in range(5)]
 
@@ -82,6 +91,6 @@ def main(handoff, build, output):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: handoff_manifest.py HANDOFF BUILD MANIFEST")
+    if len(sys.argv) < 4:
+        sys.exit("usage: handoff_manifest.py HANDOFF BUILD MANIFEST [EXTRA_VIEW...]")
     main(*sys.argv[1:])

@@ -1,0 +1,11 @@
+source flow/setup.tcl
+read_db $build/30_spare_route.odb
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

@@ -1,0 +1,165 @@
+source flow/setup.tcl
+
+# The 1.1 routed database, timed as the ECO stages timed it
+set ::clock_tree_built 1
+read_db $::env(SPARE_START)
+read_sdc -mode func $::env(FLOW_SDC)
+source $::platform/setRC.tcl
+set_propagated_clock [all_clocks]
+add_shift_scene
+add_slow_scene capture
+add_slow_scene mbist
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# TIMING BEFORE
+# Hold of the scan inputs and clock arrivals come from the released wires, to choose the re-stitches.
+extract_routed $rules
+report_worst_slack -max
+report_worst_slack -min
+
+# RELEASED CELLS
+remove_fillers
+set released [$block getInsts]
+set statuses {}
+foreach inst $released {
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+set released_count [llength $released]
+global_route -start_incremental
+
+# SPARE CLUSTERS
+# Members sit in rows of about 12 um around the planned place, and the legalizer moves them to free sites nearby.
+set gates {
+    inv1 sg13g2_inv_1 inv2 sg13g2_inv_2 buf1 sg13g2_buf_1 buf4 sg13g2_buf_4 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xnor2 sg13g2_xnor2_1
+}
+set spares {}
+set plan [open $::env(SPARE_PLAN)]
+while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line cluster x y has_flop ties
+    set members $gates
+    if {$has_flop} {
+        lappend members flop sg13g2_sdfrbpq_1
+    }
+    for {set tie 0} {$tie < $ties} {incr tie} {
+        lappend members tie$tie sg13g2_tielo
+    }
+    set cursor_x [expr {int(($x - 6.0) * $dbu)}]
+    set cursor_y [expr {int($y * $dbu)}]
+    set row_start $cursor_x
+    set inputs {}
+    set tie_insts {}
+    foreach {member master_name} $members {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "no master $master_name"
+        }
+        set inst [odb::dbInst_create $block $master ${cluster}_$member]
+        if {$inst eq "NULL"} {
+            error "cannot create ${cluster}_$member"
+        }
+        if {$cursor_x - $row_start > 12 * $dbu} {
+            set cursor_x $row_start
+            set cursor_y [expr {$cursor_y - int(3.78 * $dbu)}]
+        }
+        $inst setOrient R0
+        $inst setLocation $cursor_x $cursor_y
+        $inst setPlacementStatus PLACED
+        set cursor_x [expr {$cursor_x + [$master getWidth]}]
+        lappend spares $inst
+        if {$master_name eq "sg13g2_tielo"} {
+            lappend tie_insts $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+                lappend inputs $iterm
+            }
+        }
+    }
+    if {[llength $inputs] > 8 * [llength $tie_insts]} {
+        error "$cluster: [llength $inputs] inputs for [llength $tie_insts] tie cells"
+    }
+    dict set tie_plan $cluster [list $tie_insts $inputs]
+}
+close $plan
+puts "spare cells: [llength $spares]"
+
+detailed_placement
+check_placement -verbose
+
+# TIES
+# Each tie cell drives at most eight inputs of its own cluster, the kit's fanout limit.
+dict for {cluster entry} $tie_plan {
+    lassign $entry tie_insts inputs
+    set index 0
+    foreach tie $tie_insts {
+        set net [odb::dbNet_create $block [$tie getName]_net]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $inputs $index [expr {$index + 7}]] {
+            $iterm connect $net
+        }
+        incr index 8
+    }
+}
+foreach inst $spares {
+    $inst setDoNotTouch 1
+}
+global_connect
+
+# SCAN RE-STITCH
+source eco/restitch.tcl
+
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/30_spare_drc.rpt -droute_end_iter 64
+check_antennas -report_file $reports/30_spare_antenna.rpt
+
+foreach inst $released status $statuses {
+    $inst setPlacementStatus $status
+}
+
+# TIMING AFTER
+extract_routed $rules
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end > $reports/30_spare_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $reports/30_spare_hold.rpt
+restitch_report $reports/30_spare_restitch.txt
+
+# SPARE LIST
+set list [open $build/spare_cells.txt w]
+puts $list "# instance master x_um y_um"
+foreach inst $spares {
+    lassign [$inst getLocation] x y
+    puts $list [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $list
+
+write_db $build/30_spare_route.odb
