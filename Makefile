@@ -479,9 +479,15 @@ eco-frozen: eco-gds
 	cmp $(ECO)/frozen.toml signoff/btt_top_eco.frozen.toml || \
 	{ echo "the ECO changed other cells than signoff/btt_top_eco.frozen.toml names; regenerate it"; exit 1; }
 
-eco-signoff: eco-frozen
+.PHONY: eco-prepare eco-signoff-run
+eco-prepare: eco-frozen
 	$(MAKE) $(ECO_MAKE) handoff
+
+eco-signoff-run:
 	$(MAKE) $(ECO_MAKE) -j4 signoff-run activity check-scan check-bist
+
+eco-signoff: eco-prepare
+	$(MAKE) eco-signoff-run
 	$(MAKE) $(ECO_MAKE) checks
 	$(MAKE) $(ECO_MAKE) equivalence
 
@@ -567,10 +573,16 @@ check-spares: $(BUILD)/final.def checks/spare_pool.py checks/spare_faults.py | $
 spare-checks: spare-gds
 	$(MAKE) $(SPARE_MAKE) checks check-spares
 
-spare-signoff: spare-frozen
+.PHONY: spare-prepare spare-signoff-run
+spare-prepare: spare-frozen
 	$(MAKE) spare-plan
 	$(MAKE) spare-handoff
+
+spare-signoff-run:
 	$(MAKE) $(SPARE_MAKE) -j4 signoff-run activity check-scan check-bist
+
+spare-signoff: spare-prepare
+	$(MAKE) spare-signoff-run
 	$(MAKE) $(SPARE_MAKE) checks check-spares
 	$(MAKE) $(SPARE_MAKE) equivalence
 
@@ -606,13 +618,28 @@ layout: gds
 
 # FULL SIGN-OFF
 # The netlist activity for the power check takes longer than the sign-off itself, so the two run side by side,
-# with the chain shift and BIST simulations. The power check then needs the sign-off's typical parasitics.
+# with the chain shift and BIST simulations. The power check then needs the sign-off's typical parasitics. Each
+# release's sign-off runs alone, since two of them need more memory than the machine has, but the next ECO's
+# layout and hand-off views are built beside it, and the earlier release's own checks beside the last sign-off.
+.PHONY: signoff-release-run signoff-release-checks signoff-eco-checks
+signoff-release-run:
+	$(MAKE) -j4 signoff-run activity check-scan check-bist
+
+signoff-release-checks:
+	$(MAKE) checks
+
+signoff-eco-checks:
+	$(MAKE) $(ECO_MAKE) checks
+	$(MAKE) $(ECO_MAKE) equivalence
+
 signoff: layout
 	$(MAKE) handoff
-	$(MAKE) -j4 signoff-run activity check-scan check-bist
-	$(MAKE) checks
-	$(MAKE) eco-signoff
-	$(MAKE) spare-signoff
+	$(MAKE) -j2 signoff-release-run eco-prepare
+	$(MAKE) -j2 signoff-release-checks spare-prepare
+	$(MAKE) eco-signoff-run
+	$(MAKE) -j2 signoff-eco-checks spare-signoff-run
+	$(MAKE) $(SPARE_MAKE) checks check-spares
+	$(MAKE) $(SPARE_MAKE) equivalence
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=

@@ -87,7 +87,7 @@ if {$::env(CHECK_STAGE) eq "routed"} {
     set ok [expr {$utilization <= 62.0}]
     set target "at most 62% before the tree and repairs"
 }
-result utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s" \
+result utilization $ok [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s" \
     $utilization $cell_area $macro_area $core_area $target]
 
 # MACROS

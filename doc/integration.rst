@@ -828,3 +828,78 @@ Measured on the ECO layout of run 26 with sign-off's extracted parasitics:
   (mean 2.772) and 1.057 to 1.417 ns at fast (mean 1.206). The eleven new
   flops hang on existing leaves of the indexer's branch, so the tree itself
   is unchanged.
+
+Release 1.2
+===========
+
+Release 1.2 adds 1,383 spare cells to the routed layout of release 1.1 and
+rebalances the scan chains. Pins, outline, supplies, the clock tree, the
+logic and the placement of every released cell are those of 1.1, and ``make
+spare-handoff`` builds the 1.2 views in ``build/spare/handoff``. For the chip
+the changes are these:
+
+- The spare cells are listed with their type and place in
+  ``btt_top_spare_cells.txt``, which the manifest names. They sit in 117
+  clusters of nine gates (``inv_1``, ``inv_2``, ``buf_1``, ``buf_4``,
+  ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``), 48 of them
+  with a spare ``sdfrbpq_1`` flop, and every input is tied low by a
+  ``tielo`` cell of its cluster. The plan and its derivation are in the
+  spare cells note.
+- A spare flop's ``CLK`` and ``RESET_B`` are tied low, so it is off the
+  clock tree and held in reset. A fix that uses one must join ``CLK`` to a
+  leaf net of the right clock gate with room for one more pin.
+- Ten flops of chain 7 moved to chains 1, 4, 5, 6, 9 and 11, so every chain
+  holds 1,350 to 1,353 flops. A full load or unload takes 1,353 shift cycles
+  (54.12 us). The 1.2 STIL file and DEF give the new order. The spare flops
+  are on no chain.
+
+Spare cells
+-----------
+
+Each cluster's members are named ``spare_cNNN_`` and their function
+(``inv1``, ``inv2``, ``buf1``, ``buf4``, ``nand2``, ``nor2``, ``a21oi``,
+``o21ai``, ``xnor2``, ``flop``), and its tie cells ``spare_cNNN_tie0`` to
+``tie2`` drive nets of the same name with ``_net`` added. A metal-only fix
+cuts a spare's inputs from its tie net, wires them and its output to the
+logic it mends, and reroutes those nets. The pool reaches every logic cell
+as follows, measured Manhattan from cell centre to cluster centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters of nine gates, of them with a spare flop
+     - 117, 48
+   * - Cells and area of the pool, tie cells included
+     - 1,383, 14,648 um2
+   * - Largest distance from a logic cell to a full cluster
+     - 195.9 um (limit 200 um)
+   * - Largest distance from a logic cell to a spare flop
+     - 382.8 um (limit 400 um)
+   * - Full clusters within 200 um of a register, fewest and median
+     - 1 and 1 to 2, by unit
+
+The chains of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Change from 1.1
+   * - 0, 3, 8, 12, 14
+     - 1,350 (chain 0), 1,351
+     - none
+   * - 2, 10, 13, 15
+     - 1,352
+     - none
+   * - 1, 5
+     - 1,353
+     - one flop from chain 7
+   * - 4, 6, 9, 11
+     - 1,353
+     - two flops from chain 7
+   * - 7
+     - 1,353
+     - ten flops to other chains

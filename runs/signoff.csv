@@ -35,3 +35,21 @@ btt_top_eco,setup_slack_ns,0.064738
 btt_top_eco,synth_cells,136580
 btt_top_eco,timed_endpoints,203790
 btt_top_eco,wire_length_um,9.05093e+06
+btt_top_spares,bench_fit_cycles,16450
+btt_top_spares,bench_idle_end_ns,84934
+btt_top_spares,bench_idle_start_ns,7520
+btt_top_spares,bench_sweep_end_ns,2.34849e+06
+btt_top_spares,bench_sweep_start_ns,2.24236e+06
+btt_top_spares,cell_area_um2,2.68877e+06
+btt_top_spares,core_area_um2,6.14164e+06
+btt_top_spares,die_area_um2,6.58684e+06
+btt_top_spares,excepted_endpoints,47659
+btt_top_spares,exceptions,28
+btt_top_spares,hold_slack_ns,0.024547
+btt_top_spares,max_delays_ns,66.4516
+btt_top_spares,period_ns,6.4516
+btt_top_spares,power_mw,180.709
+btt_top_spares,setup_slack_ns,0.064646
+btt_top_spares,synth_cells,136580
+btt_top_spares,timed_endpoints,203790
+btt_top_spares,wire_length_um,9.05904e+06
