@@ -289,3 +289,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - n/a
+   * - 33
+     - b75379b 1.2 spare ECO on run 26's 1.1 database
+     - make spare-signoff, SIGNOFF PASS btt_top_spares, own checks and equivalence pass
+     - +0.065 / 0
+     - +0.025
+     - n/a
+     - 0
+     - n/a
