@@ -600,12 +600,12 @@ ci-simulation:
 	$(MAKE) -j2 unit eco-unit
 	$(MAKE) mutants
 
+# The early and floorplan checks need only the placed layout, so they run beside the rest of the flow, and the
+# equivalence proofs beside the layout checks.
 ci-layout:
-	$(MAKE) layout
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) layout-checks
-	$(MAKE) equivalence
+	$(MAKE) place
+	$(MAKE) -j3 layout early check-floorplan
+	$(MAKE) -j2 layout-checks equivalence
 
 # LAYOUT FOR SIGN-OFF
 # The ECO round is run again on sign-off's own extraction of the first routed layout. The flow's extraction at
