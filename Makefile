@@ -534,7 +534,9 @@ $(SPARE_BUILD)/final.def: $(SPARE_DIGEST)/finish | $(SPARE_BUILD)/30_spare_route
 $(SPARE_BUILD)/final.gds: $(SPARE_DIGEST)/gds | $(SPARE_BUILD)/final.def
 	$(PYTHON_EXE) flow/merge_gds.py $(SPARE_BUILD)/final.def $@ > $(SPARE_BUILD)/logs/gds.log 2>&1
 
-spare-plan: $(SPARE_FROM)/final.def
+# The 1.1 DEF is read as it stands, so that this make leaves the 1.1 and 1.0 stages alone.
+spare-plan:
+	test -s $(SPARE_FROM)/final.def
 	mkdir -p $(SPARE)
 	python3 eco/spare_plan.py $(SPARE_FROM)/final.def $(PICTURE_LEFS) --plan $(SPARE)/spare_plan.txt
 	cmp $(SPARE)/spare_plan.txt eco/spare_plan.txt || \
@@ -619,14 +621,21 @@ layout: gds
 # FULL SIGN-OFF
 # The netlist activity for the power check takes longer than the sign-off itself, so the two run side by side,
 # with the chain shift and BIST simulations. The power check then needs the sign-off's typical parasitics. Each
-# release's sign-off runs alone, since two of them need more memory than the machine has, but the next ECO's
-# layout and hand-off views are built beside it, and the earlier release's own checks beside the last sign-off.
-.PHONY: signoff-release-run signoff-release-checks signoff-eco-checks
+# release's sign-off runs alone, since two of them need more memory than the machine has. The ECO layouts are built
+# first and one at a time, because their rules pass through the release's stage digests, which two makes must never
+# rewrite at once. The ECOs' hand-off views are then built beside the 1.0 sign-off, and each release's own checks
+# beside the next release's sign-off, all in makes that take the finished layouts as they are.
+.PHONY: signoff-release-run signoff-release-checks signoff-eco-checks signoff-views
 signoff-release-run:
 	$(MAKE) -j4 signoff-run activity check-scan check-bist
 
 signoff-release-checks:
 	$(MAKE) checks
+
+signoff-views:
+	$(MAKE) $(ECO_MAKE) handoff
+	$(MAKE) spare-plan
+	$(MAKE) $(SPARE_MAKE) handoff
 
 signoff-eco-checks:
 	$(MAKE) $(ECO_MAKE) checks
@@ -634,9 +643,10 @@ signoff-eco-checks:
 
 signoff: layout
 	$(MAKE) handoff
-	$(MAKE) -j2 signoff-release-run eco-prepare
-	$(MAKE) -j2 signoff-release-checks spare-prepare
-	$(MAKE) eco-signoff-run
+	$(MAKE) eco-frozen
+	$(MAKE) spare-frozen
+	$(MAKE) -j2 signoff-release-run signoff-views
+	$(MAKE) -j2 signoff-release-checks eco-signoff-run
 	$(MAKE) -j2 signoff-eco-checks spare-signoff-run
 	$(MAKE) $(SPARE_MAKE) checks check-spares
 	$(MAKE) $(SPARE_MAKE) equivalence
