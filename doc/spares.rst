@@ -124,10 +124,10 @@ Release 1.1 stands at 63.72% routed utilization (2,674,119 um2 of cells and
      - Area (um2)
    * - Clusters of nine gates and two tie cells, at 96.2 um2
      - 117
-     - 11,253.0
+     - 11,251.1
    * - Spare flops with their third tie cell, at 70.8 um2
      - 48
-     - 3,394.7
+     - 3,396.6
    * - Pool
      - 1,383 cells
      - 14,647.7
