@@ -297,3 +297,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - n/a
+   * - 34
+     - f656743, clean clone (finished by hand in 4f46593's order)
+     - 1.0, 1.1 and 1.2 from a clean checkout, SIGNOFF PASS for all three, own checks and equivalence pass
+     - +0.065 / 0
+     - +0.025
+     - n/a
+     - 0
+     - n/a
