@@ -305,3 +305,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - n/a
+   * - 35
+     - c7f7733, clean clone
+     - .ci/run, stopped at 32 min in the layout checks (every earlier step passed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
