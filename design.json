@@ -46,7 +46,7 @@
       "+test=dr_indexing",
       "+test=dr_speed",
       "+test=dr_stream",
-      "+test=dr_opr",
+      "+test=dr_opr +then=dr_window",
       "+test=dr_mbist",
       "+test=dr_limits",
       "+test=dr_scale",

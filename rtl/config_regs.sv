@@ -234,7 +234,7 @@ module config_regs
       holdoff <= 8'd32;
       period_min <= 24'd64_000;
       period_max <= 24'd8_200_000;
-      lock_tolerance <= 24'd4_096;
+      lock_tolerance <= 24'h03_0000;
       guard_shift <= 4'd8;
       blade_count <= {8'd128, 8'd128};
       half_pitch <= {16'd256, 16'd256};

@@ -404,7 +404,7 @@ function automatic access_register_t access_rw_register(input int index);
       2: register = '{12'h004, 32'h0000_2042, 32'h0000_FF77};
       3: register = '{12'h005, 32'd64_000, 32'h00FF_FFFF};
       4: register = '{12'h006, 32'd8_200_000, 32'h00FF_FFFF};
-      5: register = '{12'h007, 32'd4_096, 32'h00FF_FFFF};
+      5: register = '{12'h007, 32'h0003_0000, 32'h00FF_FFFF};
       6: register = '{12'h008, 32'd8, 32'h0000_000F};
       7: register = '{12'h009, 32'h0000_8080, 32'h0000_FFFF};
       8: register = '{12'h00A, 32'd256, 32'h0000_FFFF};
@@ -742,8 +742,10 @@ task automatic access_test_resets();
       access_pulse_core_reset(40ns);
       host_check(12'h001, 32'h0);
       host_check(12'h00A, 32'd256);
+      host_check(12'h007, 32'h0003_0000);
 
-      // host reset alone in mid-traffic
+      // host reset alone in mid-traffic, which keeps the core's registers
+      host_write(12'h007, 32'h0001_0203);
       fork
         access_traffic(12, 12'h00A, stop);
         begin
@@ -754,6 +756,7 @@ task automatic access_test_resets();
       join
       access_pulse_host_reset(40ns);
       host_check(12'h000, 32'h4254_5401);
+      host_check(12'h007, 32'h0001_0203);
 
       // TAP reset alone during a shift, with host traffic running; the TAP must move on the first tck edge
       host_write(12'h001, 32'h3);

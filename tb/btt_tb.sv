@@ -529,9 +529,9 @@ module btt_tb;
     for (int index = 0; index < CASE_WORDS; index++) begin
       case_words[index] = '0;
     end
-    $readmemh($sformatf("tests/cases/%s.hex", name), case_words);
-    $readmemh("tests/cases/coefficients.hex", coefficient_words);
-    $readmemh("tests/cases/mbist_signatures.hex", signature_words);
+    $readmemh($sformatf("build/eco/src/tests/cases/%s.hex", name), case_words);
+    $readmemh("build/eco/src/tests/cases/coefficients.hex", coefficient_words);
+    $readmemh("build/eco/src/tests/cases/mbist_signatures.hex", signature_words);
     write_count = int'(case_words[0]);
     action_count = int'(case_words[1]);
     pulse_count = int'(case_words[2]);
@@ -773,8 +773,32 @@ module btt_tb;
   function automatic bit is_case(input string name);
     return name == "full_load" || name == "idle" || name == "dr_indexing" || name == "dr_speed"
            || name == "dr_stream" || name == "dr_opr" || name == "dr_mbist" || name == "dr_limits"
-           || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge";
+           || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge"
+           || name == "dr_window";
   endfunction
+
+  // NEXT CASE
+  // A case that follows another in the same run starts after a core reset of the minimum length, with the
+  // stream and sample bookkeeping cleared. The SRAM tables keep their contents, as the core reset leaves them.
+  task automatic restart_case();
+    record_next = 0;
+    records_taken = 0;
+    sample_index = 0;
+    sample_limit = 0;
+    adc_phase = 1'b0;
+    skips = 0;
+    mbist_seen = 1'b0;
+    res_ready = 1'b1;
+    for (int index = 0; index < 256; index++) begin
+      table_known[index] = 1'b0;
+      angle_known[index] = 1'b0;
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    #40ns;
+    rst_n = 1'b1;
+    repeat (8) @(negedge hclk);
+  endtask
 
   // WATCHDOG
   realtime      deadline;
@@ -790,7 +814,8 @@ module btt_tb;
 
   // MAIN
   initial begin
-    bit known;
+    bit    known;
+    string next_name;
     failures = 0;
     cycle = 0;
     record_next = 0;
@@ -860,6 +885,15 @@ module btt_tb;
       run_access_test(test_name, known);
       if (!known) begin
         fail($sformatf("unknown test %s", test_name));
+      end
+    end
+    if ($value$plusargs("then=%s", next_name)) begin
+      test_name = {test_name, " then ", next_name};
+      if (is_case(next_name)) begin
+        restart_case();
+        run_case(next_name);
+      end else begin
+        fail($sformatf("unknown case %s", next_name));
       end
     end
 

@@ -130,13 +130,13 @@ module config_regs_tb;
     repeat (3) @(negedge clk);
     check("PERIOD_MIN output after reset", period_min == 24'd64_000);
     check("PERIOD_MAX output after reset", period_max == 24'd8_200_000);
-    check("LOCK_TOLERANCE output after reset", lock_tolerance == 24'd4_096);
+    check("LOCK_TOLERANCE output after reset", lock_tolerance == 24'h03_0000);
     access(1'b0, REG_PERIOD_MIN, '0, data);
     check($sformatf("PERIOD_MIN reads %0d after reset", data), data == 32'd64_000);
     access(1'b0, REG_PERIOD_MAX, '0, data);
     check($sformatf("PERIOD_MAX reads %0d after reset", data), data == 32'd8_200_000);
     access(1'b0, REG_LOCK_TOLERANCE, '0, data);
-    check($sformatf("LOCK_TOLERANCE reads %0d after reset", data), data == 32'd4_096);
+    check($sformatf("LOCK_TOLERANCE reads %h after reset", data), data == 32'h0003_0000);
 
     // WRITE AND RESET AGAIN
     access(1'b1, REG_PERIOD_MAX, 32'hFF7F_FFFF, data);
@@ -149,6 +149,24 @@ module config_regs_tb;
     repeat (3) @(negedge clk);
     access(1'b0, REG_PERIOD_MAX, '0, data);
     check($sformatf("PERIOD_MAX reads %0d after a second reset", data), data == 32'd8_200_000);
+
+    // LOCK WINDOW FIELDS
+    access(1'b1, REG_LOCK_TOLERANCE, 32'hFFFF_FFFF, data);
+    access(1'b0, REG_LOCK_TOLERANCE, '0, data);
+    check($sformatf("LOCK_TOLERANCE keeps 24 bits (%h)", data),
+          data == 32'h00FF_FFFF && lock_tolerance == 24'hFF_FFFF);
+    access(1'b1, REG_LOCK_TOLERANCE, 32'h5AA5_C35A, data);
+    access(1'b0, REG_LOCK_TOLERANCE, '0, data);
+    check($sformatf("LOCK_TOLERANCE reads %h, RELATIVE A5 and ABSOLUTE C35A written", data),
+          data == 32'h00A5_C35A && lock_tolerance[23:16] == 8'hA5 && lock_tolerance[15:0] == 16'hC35A);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    access(1'b0, REG_LOCK_TOLERANCE, '0, data);
+    check($sformatf("LOCK_TOLERANCE reads %h after a third reset", data),
+          data == 32'h0003_0000 && lock_tolerance == 24'h03_0000);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
