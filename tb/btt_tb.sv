@@ -529,9 +529,9 @@ module btt_tb;
     for (int index = 0; index < CASE_WORDS; index++) begin
       case_words[index] = '0;
     end
-    $readmemh($sformatf("build/eco/src/tests/cases/%s.hex", name), case_words);
-    $readmemh("build/eco/src/tests/cases/coefficients.hex", coefficient_words);
-    $readmemh("build/eco/src/tests/cases/mbist_signatures.hex", signature_words);
+    $readmemh($sformatf("tests/cases/%s.hex", name), case_words);
+    $readmemh("tests/cases/coefficients.hex", coefficient_words);
+    $readmemh("tests/cases/mbist_signatures.hex", signature_words);
     write_count = int'(case_words[0]);
     action_count = int'(case_words[1]);
     pulse_count = int'(case_words[2]);
