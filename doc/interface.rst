@@ -83,11 +83,15 @@ is acknowledged and has no effect. A read of an unmapped address returns 0.
 - After either reset ends, a request is taken only once the core's
   synchronized acknowledge reads 0, so no stale acknowledge can complete it.
 - A request that is high when ``hrst_n`` ends is taken as a new request.
+- After ``hrst_n`` the first transfer can wait until an access that the reset
+  abandoned has finished, which after a coefficient access is up to one
+  sweep.
 
 Register map
 ============
 
-Addresses are word addresses on ``reg_addr``. Unnamed bits read 0.
+Addresses are word addresses on ``reg_addr``. Unnamed bits read 0. An RW
+register reads back as last written (its reset value after ``rst_n``).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +170,8 @@ Addresses are word addresses on ``reg_addr``. Unnamed bits read 0.
      - half h of the result record
 
 64-bit tables are written low half first. A write of half 0 is held in a
-staging register and a write of half 1 writes {wdata, staged} to the table.
+staging register, which ``rst_n`` clears and ``hrst_n`` keeps, and a write of
+half 1 writes {wdata, staged} to the table.
 A read of either half reads the word from the table and returns that half.
 The two halves of a result word are read by two transfers, so they can
 belong to different records if the result unit writes the word in between.
@@ -190,6 +195,6 @@ Collisions
    * - Host result read, stream read and result write
      - Result write first, then the stream, then the host.
    * - BIST start and live traffic
-     - Traffic in flight completes, new accesses wait; the run starts once all memory enables have been low for a cycle. Arrivals during the run are dropped, and fitting stays stopped until ``TABLES_VALID`` is set again.
+     - Traffic in flight completes and new accesses wait. The run starts once all memory enables have been low for a cycle. A host table access that reaches its table before the hold completes before the run, and a later one after it. Probe arrivals during the run are dropped while OPRs are still tracked, and fitting stays stopped until ``TABLES_VALID`` is set again.
    * - Host write of a configuration register and its use
      - The new value takes effect in the cycle after the write; an arrival or sweep in progress may see either value.

@@ -117,8 +117,9 @@ Blade indexer
 Revolution tracking
 -------------------
 
-Each spool is tracked separately from its OPR channel. Let O_last and O_prev
-be the last two accepted OPR times. On an OPR at time O:
+Each spool is tracked separately from its OPR channel, whatever ``CONTROL``
+and ``TABLES_VALID`` hold. Let O_last and O_prev be the last two accepted OPR
+times. On an OPR at time O:
 
 1. d = (O - O_last) mod 2^48, saturated to 32 bits; P_c = d >> 8 (samples).
 2. With no O_last yet, O becomes O_last and the spool is *seeded*.
@@ -149,9 +150,8 @@ probe arrival in 16 cycles, or up to 18 when its blade-angle reads wait
 behind the sequencer's, and holds two more in a queue. The merge's two
 snapshots and the queue absorb a burst from every probe, and at the
 shortest period (64,000 samples) with 128 blades a blade pitch lasts 1,000
-cycles, of which the 16 probe arrivals of the pitch take at most 288. When
-both stages are due for a sweep together stage 0 goes first. A revolution in progress when the
-lock is lost is discarded and never swept. The seeding OPR is not an
+cycles, of which the 16 probe arrivals of the pitch take at most 288. A
+revolution in progress when the lock is lost is discarded and never swept. The seeding OPR is not an
 accepted one and does not count in ``REVOLUTION_s``, so the first sweep
 follows the third OPR after seeding, which is the second accepted.
 
@@ -227,8 +227,6 @@ after ``reg_ack`` rises for it. An OPR taken while the write is in flight
 is judged with the old or the new value, never a mix of the two. The host
 sees a rejected OPR in
 ``OPR_REJECT``, a lost lock in ``LOCK_LOSS`` and the lock in ``STATUS``.
-``LOCK_TOLERANCE`` reads back bits 23:0 as last written (the reset value
-after ``rst_n``), and bits 31:24 as 0.
 
 Blade numbering by phase
 ------------------------
@@ -342,12 +340,14 @@ value[30:0]}. SRAMs 0 to 3 belong to stage 0 and 4 to 7 to stage 1.
 Fit sequencer
 =============
 
-A valid revolution of stage s is queued when its closing OPR is accepted.
-Its sweep starts ``P >> GUARD_SHIFT`` samples after that OPR, so that late
-arrivals of the revolution are written first. The guard must exceed the
+A valid revolution of stage s is queued when its closing OPR is accepted,
+and is due for its sweep once its guard of ``P >> GUARD_SHIFT`` samples after
+that OPR has passed, so that late arrivals of the revolution are written
+first. The guard must exceed the
 largest deflection plus about 20 samples of detector, merge and indexer
 latency; the default of 8 gives 302 samples at 60,000 rpm. One sweep of each stage can
-wait. Sweeps run one at a time, in queue order. A queued sweep that starts
+wait. Sweeps run one at a time, in the order in which their guards end, stage
+0 first when both end in the same sample. A queued sweep that starts
 while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
 of 0, only clears its stage's words of that parity. It forms no deflection
 and sends nothing to the lanes. A sweep that has started always finishes.
@@ -428,9 +428,12 @@ rpm. Blade angles stay 16 bits (the blade-angle SRAM is 16 bits wide). A
 blade angle's rounding moves all eight expected times of that blade by the
 same amount, which the fit's offset term C takes up, so A and B do not
 see it. A blade that does not vibrate, on probes at any 24-bit angles,
-gives an amplitude of at most 32 units (1/8 sample) at k = 0 from the
-detectors' interpolation and the rounding above. Above k = 0 the floor is
-3 x 2^k units (192 units, 0.75 sample, at the lowest speed), from the
+still reports an amplitude, its floor. At k = 0 the floor is the
+interpolation error of the probe channels, and of the OPR channel through
+P256, times the reported order's gain sqrt((sum |Ws_j|)^2 + (sum |Wc_j|)^2),
+plus the rounding above, so it depends on the pulse shape and on the probe
+layout, and no bound holds for every layout. Above k = 0 the floor is at
+least 3 x 2^k units (192 units, 0.75 sample, at the lowest speed), from the
 amplitude's own tolerance of 2 units before the shift.
 
 Fit lanes
@@ -519,7 +522,8 @@ same stage has produced its last record, and the overrun test is made then.
 - The frequency of order m saturates for P256 <= m x 605,468.75 (orders 28
   to 32 at P = 64,000), and the record carries the saturated frequency.
 - With ``res_ready`` high a record goes out as it is written. After a stall
-  the stream catches up from the SRAM at one record per 5 cycles.
+  the stream catches up from the SRAM at one record per 5 cycles, or 6 where
+  a result write takes the SRAM in between.
 - Records completed during a BIST hold are neither written nor sent, and
   never count as written. The stream issues no read in the cycle in which
   the hold falls.
@@ -641,14 +645,16 @@ levels that reset to 0:
    ``TABLES_VALID`` is cleared and ``done`` rises.
 4. The host clears ``start``, and the core then lowers ``done``.
 
-A host table access that was requested before or during the hold is still
-answered by its table's owner, because it counts as traffic in flight. Under
-the hold the fit sequencer finishes a sweep in progress and starts no
-new one, the indexer drops arrivals, and the stream keeps a record already
+A host table access that reaches its table before the hold rises completes
+before the run. A later one waits for the end of the run, so a write then
+survives the run in a cleared table, with ``TABLES_VALID`` clear. Under the
+hold the fit sequencer finishes a sweep in progress and starts no new one,
+the indexer drops probe arrivals, and the stream keeps a record already
 offered but reads no more. When the hold is released the result unit
 discards every unsent record and its queue of sweeps, and the sequencer drops
 queued sweeps because ``TABLES_VALID`` is clear, so no record is ever built
-or sent from BIST data.
+or sent from BIST data. Revolution tracking goes on under the hold, so only
+probe arrivals are lost.
 
 March C- leaves every table cleared, so fitting stays stopped until the host
 reloads the coefficients and blade angles and sets ``TABLES_VALID``.
