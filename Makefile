@@ -54,7 +54,7 @@ $(eval $(call stage_digest,07_detail_place,06_global_place,flow/detail_place.tcl
 $(eval $(call stage_digest,08_scan_stitch,07_detail_place,flow/scan_stitch.tcl))
 $(eval $(call stage_digest,09_cts,08_scan_stitch,flow/cts.tcl))
 $(eval $(call stage_digest,10_route,09_cts,flow/route.tcl))
-$(eval $(call stage_digest,11_finish,13_eco,flow/finish.tcl))
+$(eval $(call stage_digest,11_finish,14_spares,flow/finish.tcl))
 $(eval $(call stage_digest,12_gds,11_finish,flow/merge_gds.py))
 
 # SYNTHESIS
@@ -95,7 +95,7 @@ $(BUILD)/09_cts.odb: $(DIGEST)/09_cts | $(BUILD)/08_scan_stitch.odb
 $(BUILD)/10_route.odb: $(DIGEST)/10_route | $(BUILD)/09_cts.odb
 	$(call run_stage,flow/route.tcl,$(BUILD)/logs/10_route.log)
 
-$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/13_eco.odb
+$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/14_spares.odb
 	$(call run_stage,flow/finish.tcl,$(BUILD)/logs/11_finish.log)
 
 $(BUILD)/final.gds: $(DIGEST)/12_gds | $(BUILD)/final.def
@@ -125,7 +125,7 @@ HANDOFF_INPUTS := flow/handoff.tcl $(BUILD)/final.def
 handoff: $(HANDOFF)/MANIFEST
 
 # The manifest is rewritten on every call, because it names the commit.
-HANDOFF_EXTRA ?=
+HANDOFF_EXTRA ?= btt_top_spare_cells.txt
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(addprefix $(HANDOFF)/,$(HANDOFF_EXTRA)) flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py $(HANDOFF) $(BUILD) $@ $(HANDOFF_EXTRA)
 
@@ -188,6 +188,14 @@ eco: $(BUILD)/13_eco.odb
 $(BUILD)/13_eco.odb: $(DIGEST)/13_eco | $(BUILD)/10_route.odb
 	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/13_eco.log)
 
+# SPARE CELLS
+# Clusters of spare gates for metal-only fixes, planned over the repaired layout and placed in its free sites.
+$(eval $(call stage_digest,14_spares,13_eco,flow/spares.tcl flow/spare_plan.py))
+$(BUILD)/14_spares.odb: $(DIGEST)/14_spares | $(BUILD)/13_eco.odb
+	python3 flow/spare_plan.py $(BUILD)/13_eco.def $(PICTURE_LEFS) --plan $(BUILD)/spare_plan.txt \
+	> $(BUILD)/logs/14_spare_plan.log 2>&1 || { tail -5 $(BUILD)/logs/14_spare_plan.log; exit 1; }
+	SPARE_PLAN=$(BUILD)/spare_plan.txt $(call run_stage,flow/spares.tcl,$(BUILD)/logs/14_spares.log)
+
 # MODEL CASES
 vectors:
 	python3 model/btt_model.py all
@@ -202,11 +210,6 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
-
-# The ECO copy's bench, on its patched RTL
-.PHONY: eco-bench
-eco-bench: eco-src
-	signoff run signoff/btt_top_eco.toml --only lock,design,bench --out build/signoff/eco_bench
 
 # Slow-spool cases, on the RTL only. Their wrapper moves the core's sample count by its name, which
 # netlists do not keep, so they stay out of the sign-off bench.
@@ -353,7 +356,8 @@ $(POWER)/power.rpt: $(POWER)/idle.saif $(POWER)/full_load.saif $(BUILD)/final.de
 	cat $@
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := check-routed check-xprop check-scan check-bist check-tm2 check-power check-scan-inputs check-insertion
+OWN_CHECKS := check-routed check-xprop check-scan check-bist check-tm2 check-power check-scan-inputs check-insertion \
+	check-spares
 # OLD_FILES carries a caller's -o options, which make does not pass to a sub-make itself.
 OLD_FILES ?=
 checks:
@@ -363,230 +367,21 @@ check-power: $(POWER)/power.rpt
 
 include tools/equivalence.mk
 
-# RELEASE 1.1 ECO
-# The patches in eco/ change the RTL, model and testbench of 1.0. They are applied to a copy, whose model then
-# writes the copy's expected cases, so the committed 1.0 sources still build the 1.0 layout.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_BASE := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/unit/*.sv tb/models/*.v)) model/btt_model.py design.json
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO)/digests/src: FORCE
-	@mkdir -p $(ECO)/digests
-	$(call digest,$@,$(ECO_BASE) $(ECO_PATCHES))
-
-$(ECO_SRC)/design.json: $(ECO)/digests/src
-	set -e; copy=$$(mktemp -d $(ECO)/src.XXXXXX); \
-	cp -r rtl tb model tests design.json $$copy/; \
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $$copy < $$patch; done; \
-	python3 $$copy/model/btt_model.py all > $$copy/cases.log; \
-	mkdir -p $(ECO_SRC); \
-	flock $(ECO)/src.lock rsync -rlp --delete --checksum $$copy/ $(ECO_SRC)/; \
-	rm -rf $$copy
-	touch $@
-
-# ECO LAYOUT
-# The patched copy is synthesized and brought into the released routed database, which ECO_FROM names (the 1.0
-# layout that this Makefile builds, unless another build of it is given).
-include tools/eco.mk
-
-ECO_FROM ?= $(BUILD)
-ECO_BUILD := $(ECO)/flow
-# From the release's file list, since the ECO's own sub-makes set RTL to the copy's files
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
-ECO_DIGEST := $(ECO)/digests
-
-# eco_digest NAME PREVIOUS FILES
-define eco_digest
-$(ECO_DIGEST)/$(1): $(ECO_DIGEST)/$(2) FORCE
-	@mkdir -p $(ECO_DIGEST)
-	$$(call digest,$$@,$(ECO_DIGEST)/$(2) $(3))
-endef
-
-# Synthesis follows the patched RTL's content, so a change of the copy's benches alone leaves the layout as it is.
-$(ECO_DIGEST)/synth: $(ECO_SRC)/design.json FORCE
-	@mkdir -p $(ECO_DIGEST)
-	$(call digest,$@,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/eco.mk)
-$(eval $(call eco_digest,scan,synth,eco/scan_netlist.tcl flow/setup.tcl tools/layout.tcl $(ECO_FROM)/scan_chains.txt))
-$(eval $(call eco_digest,20_eco_route,scan,eco/layout.tcl tools/eco.tcl $(ECO_FROM)/final.def))
-$(eval $(call eco_digest,21_eco_repair,20_eco_route,eco/repair.tcl))
-$(eval $(call eco_digest,finish,21_eco_repair,eco/finish.tcl))
-$(eval $(call eco_digest,gds,finish,flow/merge_gds.py))
-
-$(ECO_DIGEST)/scan: | $(ECO_FROM)/final.def
-
-include eco/bench.mk
-
-.PHONY: eco-synth eco-gds
-eco-synth: $(ECO_BUILD)/synth.v
-eco-gds: $(ECO_BUILD)/final.gds
-
-$(ECO_BUILD)/synth.v: $(ECO_DIGEST)/synth | $(ECO_SRC)/design.json
-	$(call synthesize_eco,$@)
-
-# The scan netlist gives the patched netlist the released chains. It also writes the registers renamed by a new
-# reset value and the new registers, which the layout stage stitches in.
-$(ECO_BUILD)/scan.v: $(ECO_DIGEST)/scan | $(ECO_BUILD)/synth.v $(ECO_FROM)/final.def
-	ECO_RTL_NETLIST=$(ECO_BUILD)/synth.v ECO_CHAINS_IN=$(ECO_FROM)/scan_chains.txt \
-	ECO_CHAINS_OUT=$(ECO_BUILD)/scan_chains_rtl.txt ECO_RENAMED=$(ECO_BUILD)/renamed.txt \
-	ECO_NEW_FLOPS=$(ECO_BUILD)/new_flops.txt ECO_SCAN_NETLIST=$@ \
-	$(call run_eco_stage,eco/scan_netlist.tcl,$(ECO_BUILD)/logs/scan_netlist.log)
-
-$(ECO_BUILD)/20_eco_route.odb: $(ECO_DIGEST)/20_eco_route | $(ECO_BUILD)/scan.v
-	ECO_START=$(ECO_FROM)/final.odb ECO_SCAN_NETLIST=$(ECO_BUILD)/scan.v ECO_RENAMED=$(ECO_BUILD)/renamed.txt \
-	ECO_NEW_FLOPS=$(ECO_BUILD)/new_flops.txt ECO_CHAINS_IN=$(ECO_BUILD)/scan_chains_rtl.txt \
-	ECO_CHAINS_OUT=$(ECO_BUILD)/scan_chains.txt \
-	$(call run_eco_stage,eco/layout.tcl,$(ECO_BUILD)/logs/20_eco_route.log)
-
-$(ECO_BUILD)/21_eco_repair.odb: $(ECO_DIGEST)/21_eco_repair | $(ECO_BUILD)/20_eco_route.odb
-	$(call run_eco_stage,eco/repair.tcl,$(ECO_BUILD)/logs/21_eco_repair.log)
-
-$(ECO_BUILD)/final.def: $(ECO_DIGEST)/finish | $(ECO_BUILD)/21_eco_repair.odb
-	$(call run_eco_stage,eco/finish.tcl,$(ECO_BUILD)/logs/finish.log)
-
-$(ECO_BUILD)/final.gds: $(ECO_DIGEST)/gds | $(ECO_BUILD)/final.def
-	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1
-
-# ECO SIGN-OFF
-# The hand-off, the sign-off command and the own checks run on the ECO layout by this Makefile's own rules, with the
-# build, the copy's RTL and benches, and the ECO's configuration in place of the release's. The ECO layout is taken
-# as built, so that no release stage runs in the ECO's folder.
-ECO_OLD := -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.v
-ECO_MAKE := $(ECO_OLD) OLD_FILES="$(ECO_OLD)" BUILD=$(ECO_BUILD) \
-	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_eco \
-	SIGNOFF_VARS="-D release=$(ECO_FROM)"
-
-.PHONY: eco-picture
-eco-picture: runs/layout_eco.png
-
-runs/layout_eco.png: $(ECO_DIGEST)/gds flow/floorplan_picture.py | $(ECO_BUILD)/final.def
-	$(PYTHON_EXE) flow/floorplan_picture.py $(ECO_BUILD)/final.def $@ $(PICTURE_LEFS) > $(ECO_BUILD)/logs/picture.log 2>&1
-
-.PHONY: eco-handoff eco-checks eco-frozen eco-signoff
-eco-handoff: eco-gds
-	$(MAKE) $(ECO_MAKE) handoff
-
-eco-checks: eco-gds
-	$(MAKE) $(ECO_MAKE) checks
-
-# The frozen check's exceptions are committed. They must name exactly the cells that this ECO layout changed.
-eco-frozen: eco-gds
-	python3 eco/frozen_except.py $(ECO_BUILD)/reports/20_eco_cells.txt $(ECO_BUILD)/renamed.txt \
-	$(ECO_BUILD)/new_flops.txt $(ECO)/frozen.toml
-	cmp $(ECO)/frozen.toml signoff/btt_top_eco.frozen.toml || \
-	{ echo "the ECO changed other cells than signoff/btt_top_eco.frozen.toml names; regenerate it"; exit 1; }
-
-.PHONY: eco-prepare eco-signoff-run
-eco-prepare: eco-frozen
-	$(MAKE) $(ECO_MAKE) handoff
-
-eco-signoff-run:
-	$(MAKE) $(ECO_MAKE) -j4 signoff-run activity check-scan check-bist
-
-eco-signoff: eco-prepare
-	$(MAKE) eco-signoff-run
-	$(MAKE) $(ECO_MAKE) checks
-	$(MAKE) $(ECO_MAKE) equivalence
-
-# RELEASE 1.2 SPARES
-# Spare cells and rebalanced scan chains, placed by ECO on the 1.1 routed database, which SPARE_FROM names. The RTL,
-# benches and synthesized netlist are those of 1.1. The cluster plan is committed and must equal a fresh one.
-SPARE := build/spare
-SPARE_BUILD := $(SPARE)/flow
-SPARE_FROM ?= $(ECO_BUILD)
-SPARE_DIGEST := $(SPARE)/digests
-SPARE_COUNT := $(shell awk '/^# clusters/ { print $$7 }' eco/spare_plan.txt)
-include tools/spare.mk
-
-# spare_digest NAME PREVIOUS FILES
-define spare_digest
-$(SPARE_DIGEST)/$(1): $(2) FORCE
-	@mkdir -p $(SPARE_DIGEST)
-	$$(call digest,$$@,$(2) $(3))
-endef
-
-$(eval $(call spare_digest,30_spare_route,,eco/spares.tcl eco/restitch.tcl eco/spare_plan.txt flow/setup.tcl tools/spare.mk \
-	$(SDC_FILES) $(SPARE_FROM)/final.def $(SPARE_FROM)/scan_chains.txt $(SPARE_FROM)/new_flops.txt))
-$(eval $(call spare_digest,finish,$(SPARE_DIGEST)/30_spare_route,eco/spare_finish.tcl))
-$(eval $(call spare_digest,gds,$(SPARE_DIGEST)/finish,flow/merge_gds.py))
-
-.PHONY: spare-plan spare-gds spare-frozen spare-handoff spare-checks spare-signoff spare-picture check-spares
-spare-gds: $(SPARE_BUILD)/final.gds
-
-$(SPARE_DIGEST)/30_spare_route: | $(SPARE_FROM)/final.def
-
-$(SPARE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
-	mkdir -p $(SPARE_BUILD)/logs
-	cp $< $@
-
-$(SPARE_BUILD)/30_spare_route.odb: $(SPARE_DIGEST)/30_spare_route | $(SPARE_BUILD)/synth.v
-	SPARE_START=$(SPARE_FROM)/final.odb SPARE_PLAN=eco/spare_plan.txt SPARE_CHAINS_IN=$(SPARE_FROM)/scan_chains.txt \
-	SPARE_NEAR_FLOPS=$(SPARE_FROM)/new_flops.txt SPARE_CHAINS_OUT=$(SPARE_BUILD)/scan_chains.txt \
-	SPARE_RESTITCHED=$(SPARE_BUILD)/restitched.txt \
-	$(call run_spare_stage,eco/spares.tcl,$(SPARE_BUILD)/logs/30_spare_route.log)
-
-$(SPARE_BUILD)/final.def: $(SPARE_DIGEST)/finish | $(SPARE_BUILD)/30_spare_route.odb
-	$(call run_spare_stage,eco/spare_finish.tcl,$(SPARE_BUILD)/logs/finish.log)
-
-$(SPARE_BUILD)/final.gds: $(SPARE_DIGEST)/gds | $(SPARE_BUILD)/final.def
-	$(PYTHON_EXE) flow/merge_gds.py $(SPARE_BUILD)/final.def $@ > $(SPARE_BUILD)/logs/gds.log 2>&1
-
-# The 1.1 DEF is read as it stands, so that this make leaves the 1.1 and 1.0 stages alone.
-spare-plan:
-	test -s $(SPARE_FROM)/final.def
-	mkdir -p $(SPARE)
-	python3 eco/spare_plan.py $(SPARE_FROM)/final.def $(PICTURE_LEFS) --plan $(SPARE)/spare_plan.txt
-	cmp $(SPARE)/spare_plan.txt eco/spare_plan.txt || \
-	{ echo "the 1.1 layout gives another cluster plan than eco/spare_plan.txt; regenerate it"; exit 1; }
-
-# The frozen check's exceptions are committed. They must name exactly the spares and the re-stitched flops.
-spare-frozen: spare-gds
-	python3 eco/spare_frozen.py $(SPARE_BUILD)/spare_cells.txt $(SPARE_BUILD)/restitched.txt $(SPARE)/frozen.toml
-	cmp $(SPARE)/frozen.toml signoff/btt_top_spares.frozen.toml || \
-	{ echo "the spare ECO changed other cells than signoff/btt_top_spares.frozen.toml names; regenerate it"; exit 1; }
-
-# SPARE SIGN-OFF
-SPARE_OLD := -o $(SPARE_BUILD)/synth.v -o $(SPARE_BUILD)/final.def -o $(SPARE_BUILD)/final.gds -o $(SPARE_BUILD)/final.v
-SPARE_MAKE := $(SPARE_OLD) OLD_FILES="$(SPARE_OLD)" BUILD=$(SPARE_BUILD) \
-	HANDOFF=$(SPARE)/handoff CHECKS=$(SPARE)/checks RTL="$(ECO_RTL)" TB=$(ECO_TB) SIGNOFF_CONFIG=btt_top_spares \
-	SIGNOFF_VARS="-D release=$(SPARE_FROM)" HANDOFF_EXTRA=btt_top_spare_cells.txt
-
-spare-picture: runs/layout_spares.png
-
-runs/layout_spares.png: $(SPARE_DIGEST)/gds flow/floorplan_picture.py | $(SPARE_BUILD)/final.def
-	$(PYTHON_EXE) flow/floorplan_picture.py $(SPARE_BUILD)/final.def $@ $(PICTURE_LEFS) > $(SPARE_BUILD)/logs/picture.log 2>&1
-
-spare-handoff: spare-gds
-	$(MAKE) $(SPARE_MAKE) handoff
-
+# SPARE POOL
 # The spare pool's own check, and its two bad copies, which must fail
 check-spares: $(BUILD)/final.def checks/spare_pool.py checks/spare_faults.py | $(CHECKS)
-	python3 checks/spare_pool.py $(BUILD)/final.def $(PICTURE_LEFS) --expect $(SPARE_COUNT) --report $(CHECKS)/spares.txt
+	count=$$(awk '/^# clusters/ { print $$7 }' $(BUILD)/spare_plan.txt); test -n "$$count" || \
+	{ echo "no cell count in $(BUILD)/spare_plan.txt"; exit 1; }; \
+	python3 checks/spare_pool.py $(BUILD)/final.def $(PICTURE_LEFS) --expect $$count --report $(CHECKS)/spares.txt
 	python3 checks/spare_faults.py $(BUILD)/final.def $(CHECKS)/spare_faults
+	count=$$(awk '/^# clusters/ { print $$7 }' $(BUILD)/spare_plan.txt); \
 	for pair in cluster_removed:spread input_open:inputs; do fault=$${pair%%:*}; \
-	if python3 checks/spare_pool.py $(CHECKS)/spare_faults/$$fault.def $(PICTURE_LEFS) --expect $(SPARE_COUNT) \
+	if python3 checks/spare_pool.py $(CHECKS)/spare_faults/$$fault.def $(PICTURE_LEFS) --expect $$count \
 	--report $(CHECKS)/spares_$$fault.txt > /dev/null; then echo "the spare check passed $$fault"; exit 1; fi; \
 	grep -q "^FAIL $${pair#*:}:" $(CHECKS)/spares_$$fault.txt || { echo "$$fault did not fail on $${pair#*:}"; exit 1; }; \
 	grep '^FAIL' $(CHECKS)/spares_$$fault.txt | cut -c 1-160 | sed "s/^/$$fault: /"; done
 
-spare-checks: spare-gds
-	$(MAKE) $(SPARE_MAKE) checks check-spares
-
-.PHONY: spare-prepare spare-signoff-run
-spare-prepare: spare-frozen
-	$(MAKE) spare-plan
-	$(MAKE) spare-handoff
-
-spare-signoff-run:
-	$(MAKE) $(SPARE_MAKE) -j4 signoff-run activity check-scan check-bist
-
-spare-signoff: spare-prepare
-	$(MAKE) spare-signoff-run
-	$(MAKE) $(SPARE_MAKE) checks check-spares
-	$(MAKE) $(SPARE_MAKE) equivalence
+.PHONY: check-spares
 
 # CONTINUOUS INTEGRATION
 # The simulations and the layout run side by side: the layout at 8 threads, the mutants at 4, the benches at one
@@ -597,9 +392,7 @@ ci:
 
 ci-simulation:
 	$(MAKE) bench
-	$(MAKE) eco-bench
-	$(MAKE) -j2 bench-long eco-bench-long
-	$(MAKE) -j2 unit eco-unit
+	$(MAKE) -j2 bench-long unit
 	$(MAKE) mutants
 
 # The early and floorplan checks need only the placed layout, so they run beside the rest of the flow, and the
@@ -615,41 +408,21 @@ ci-layout:
 # first round alone can leave a path short (19 ps on one path at commit bdc3e65). CI checks this same layout.
 layout: gds
 	$(SIGNOFF) -D build=$(BUILD) -j 8 --only parasitics --out build/signoff/$(SIGNOFF_CONFIG)
-	rm -f $(BUILD)/13_eco.odb $(BUILD)/final.def $(BUILD)/final.gds
+	rm -f $(BUILD)/13_eco.odb $(BUILD)/14_spares.odb $(BUILD)/final.def $(BUILD)/final.gds
 	$(MAKE) gds
 
 # FULL SIGN-OFF
 # The netlist activity for the power check takes longer than the sign-off itself, so the two run side by side,
-# with the chain shift and BIST simulations. The power check then needs the sign-off's typical parasitics. Each
-# release's sign-off runs alone, since two of them need more memory than the machine has. The ECO layouts are built
-# first and one at a time, because their rules pass through the release's stage digests, which two makes must never
-# rewrite at once. The ECOs' hand-off views are then built beside the 1.0 sign-off, and each release's own checks
-# beside the next release's sign-off, all in makes that take the finished layouts as they are.
-.PHONY: signoff-release-run signoff-release-checks signoff-eco-checks signoff-views
+# with the chain shift and BIST simulations. The power check then needs the sign-off's typical parasitics.
+.PHONY: signoff-release-run
 signoff-release-run:
 	$(MAKE) -j4 signoff-run activity check-scan check-bist
 
-signoff-release-checks:
-	$(MAKE) checks
-
-signoff-views:
-	$(MAKE) $(ECO_MAKE) handoff
-	$(MAKE) spare-plan
-	$(MAKE) $(SPARE_MAKE) handoff
-
-signoff-eco-checks:
-	$(MAKE) $(ECO_MAKE) checks
-	$(MAKE) $(ECO_MAKE) equivalence
-
 signoff: layout
 	$(MAKE) handoff
-	$(MAKE) eco-frozen
-	$(MAKE) spare-frozen
-	$(MAKE) -j2 signoff-release-run signoff-views
-	$(MAKE) -j2 signoff-release-checks eco-signoff-run
-	$(MAKE) -j2 signoff-eco-checks spare-signoff-run
-	$(MAKE) $(SPARE_MAKE) checks check-spares
-	$(MAKE) $(SPARE_MAKE) equivalence
+	$(MAKE) signoff-release-run
+	$(MAKE) checks
+	$(MAKE) equivalence
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=

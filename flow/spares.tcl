@@ -1,10 +1,7 @@
 source flow/setup.tcl
 
-# The 1.1 routed database, timed as the ECO stages timed it
 set ::clock_tree_built 1
-read_db $::env(SPARE_START)
-read_sdc -mode func $::env(FLOW_SDC)
-source $::platform/setRC.tcl
+load_stage 13_eco
 set_propagated_clock [all_clocks]
 add_shift_scene
 add_slow_scene capture
@@ -21,30 +18,15 @@ set reports $build/reports
 file mkdir $reports
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# TIMING BEFORE
-# Hold of the scan inputs and clock arrivals come from the released wires, to choose the re-stitches.
-extract_routed $rules
-report_worst_slack -max
-report_worst_slack -min
-
-# RELEASED CELLS
+# PLACED CELLS
+# Every cell of the repaired layout is locked, so only the spares move in legalization.
 remove_fillers
-set released [$block getInsts]
+set placed [$block getInsts]
 set statuses {}
-foreach inst $released {
+foreach inst $placed {
     lappend statuses [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
-set released_count [llength $released]
 global_route -start_incremental
 
 # SPARE CLUSTERS
@@ -131,26 +113,20 @@ foreach inst $spares {
 }
 global_connect
 
-# SCAN RE-STITCH
-source eco/restitch.tcl
-
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/30_spare_drc.rpt -droute_end_iter 64
-check_antennas -report_file $reports/30_spare_antenna.rpt
+detailed_route -output_drc $reports/14_spares_drc.rpt -droute_end_iter 64
+check_antennas -report_file $reports/14_spares_antenna.rpt
 
-foreach inst $released status $statuses {
+foreach inst $placed status $statuses {
     $inst setPlacementStatus $status
 }
 
-# TIMING AFTER
+# TIMING
 extract_routed $rules
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format end > $reports/30_spare_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $reports/30_spare_hold.rpt
-restitch_report $reports/30_spare_restitch.txt
 
 # SPARE LIST
 set list [open $build/spare_cells.txt w]
@@ -162,4 +138,4 @@ foreach inst $spares {
 }
 close $list
 
-write_db $build/30_spare_route.odb
+save_stage 14_spares
