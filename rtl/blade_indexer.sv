@@ -348,6 +348,9 @@ module blade_indexer (
   // ELAPSED TIME
   // One subtractor serves both spools on alternate cycles, in two steps. A
   // spool event discards the figure in flight, which was taken from the old OPR.
+  // Spool 1 judges its guard one sample back when the count has just moved, so
+  // it sees the sample that spool 0 saw a cycle earlier and, when both guards
+  // end in one sample, spool 0 closes first.
   logic              elapsed_spool;
   logic              elapsed_owner;
   logic              elapsed_live;
@@ -355,9 +358,13 @@ module blade_indexer (
   logic [24:0]       elapsed;
   logic [23:0]       guard_limit;
   logic              elapsed_stale;
+  logic              sample_bit;          // sample_count[0] a cycle earlier
+  logic              elapsed_back;        // guard judged one sample back
+  logic              guard_reached;
 
   assign since_opr = sample_count - opr_last[elapsed_spool][47:8];
   assign elapsed_stale = event_any && (event_spool == elapsed_owner);
+  assign guard_reached = {elapsed, !elapsed_back} >= {1'b0, guard_limit, 1'b1};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,7 +379,7 @@ module blade_indexer (
       elapsed_live <= !(event_any && (event_spool == elapsed_spool));
       if (elapsed_live && !elapsed_stale) begin
         timed_out[elapsed_owner] <= elapsed > {1'b0, period_max};
-        guard_done[elapsed_owner] <= elapsed >= {1'b0, guard_limit};
+        guard_done[elapsed_owner] <= guard_reached;
       end
       if (event_any) begin
         timed_out[event_spool] <= 1'b0;
@@ -383,6 +390,8 @@ module blade_indexer (
 
   always_ff @(posedge gclk) begin
     elapsed <= (|since_opr[39:24]) ? '1 : {1'b0, since_opr[23:0]};
+    elapsed_back <= elapsed_spool && (sample_count[0] != sample_bit);
+    sample_bit <= sample_count[0];
     guard_limit <= period256[elapsed_spool][31:8] >> guard_shift;
   end
 
