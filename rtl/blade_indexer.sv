@@ -473,7 +473,8 @@ module blade_indexer (
   logic [23:0]       guess_scaled;
   logic [7:0]        guess_raw;
   logic [7:0]        guess;
-  logic [7:0]        count;
+  logic [7:0]        count_field;
+  logic [7:0]        count;               // N_s, with 0 and above 128 taken as 128
   logic [2:0][7:0]   candidate;
   logic [1:0]        issued;
   logic [2:0]        received;
@@ -489,7 +490,7 @@ module blade_indexer (
   logic [15:0]       chosen_error;
   logic [2:0]        flush_index;
 
-  assign count = blade_count[arrival_spool];
+  assign count_field = blade_count[arrival_spool];
   assign opr_samples = opr_distance[31:8];
   assign below_min = opr_samples < period_min;
   assign above_max = opr_samples > period_max;
@@ -759,6 +760,7 @@ module blade_indexer (
       end
       F_SUB: begin
         diff <= arrival_time - opr_last[arrival_spool];
+        count <= ((count_field == 8'd0) || (count_field > 8'd128)) ? 8'd128 : count_field;
       end
       F_SUB_PREV: begin
         from_prev <= diff[47];
