@@ -998,7 +998,9 @@ module blade_indexer (
   logic              host_busy;
   logic              host_go;
 
-  assign host_go = tbl_req && !host_busy && !bist_hold && !angle_req && !lookup_req;
+  // A host request raised before the hold is still served under it, because
+  // the run waits for its acknowledge.
+  assign host_go = tbl_req && !host_busy && !angle_req && !lookup_req;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1077,7 +1079,7 @@ module blade_indexer (
 
   assign front_access = (front_state != F_IDLE) && (front_state != F_SUB) && (front_state != F_OPR_SUB)
                         && (front_state != F_OPR_CMP) && (front_state != F_OPR_APPLY) && (front_state != F_FLUSH);
-  assign mem_idle = bist_hold && !front_access && write_idle && !defl_req && !sram_men;
+  assign mem_idle = bist_hold && !front_access && write_idle && !defl_req && !sram_men && !tbl_req && !host_busy;
 
   // The enable is registered, and the gated registers see their first edge
   // two cycles after a request. Every input that starts work is held until
