@@ -66,7 +66,7 @@ module config_regs
   // CLOCK GATE
   // Requests, counter events and the invalidate pulse come from units that never wait for this one. The
   // request and the events pass one register on the free clock, which opens the gate before they are
-  // used. The invalidate pulse always follows a cycle of bist_hold, which keeps the gate open.
+  // used. The invalidate pulse comes while bist_hold is up, which keeps the gate open.
   logic                config_clk;
   logic                clock_enable;
   logic                activity;

@@ -143,11 +143,14 @@ module mbist_ctrl #(
         START: begin
           state <= RUN;
         end
+        // The invalidate pulse leads the release by a cycle, so TABLES_VALID
+        // is already clear when the first unit sees the hold low.
         RUN: begin
           if (all_done) begin
             state <= SETTLE;
             bist_en <= 1'b0;
             clock_enable <= 1'b0;
+            tables_invalidate <= 1'b1;
           end
         end
         SETTLE: begin
@@ -155,7 +158,6 @@ module mbist_ctrl #(
           bist_hold <= 1'b0;
           running <= 1'b0;
           done <= 1'b1;
-          tables_invalidate <= 1'b1;
         end
         FINISHED: begin
           if (!start_level) begin
