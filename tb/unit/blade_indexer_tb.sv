@@ -529,7 +529,7 @@ module blade_indexer_tb;
     probe_offset = int'(probe_angle[8 * stage + probe] >> 8);
     offset = corrected - probe_offset;
     wrapped = offset & 16'hFFFF;
-    count = blade_count[stage];
+    count = ((blade_count[stage] == 0) || (blade_count[stage] > 128)) ? 128 : blade_count[stage];
     guess = ((wrapped * count + 32768) >> 16) % count;
     plain_guess = ((((int'(phase) - probe_offset) & 16'hFFFF) * count + 32768) >> 16) % count;
     if (plain_guess != guess) begin
@@ -630,6 +630,8 @@ module blade_indexer_tb;
   longint unsigned truth_stamp [int];           // blade passings by stage, turn, blade and probe
   int              window_sweeps;
   int              truth_words;
+  string           sweep_order = "";            // stage of each sweep taken
+  int              skip_first = -1;             // spool served first in each sample after a skip, -1 for either
 
   // ARRIVAL LIST
   typedef struct {
@@ -832,6 +834,7 @@ module blade_indexer_tb;
              sweep_parity, sweep_period, valid_words);
     sweeps_taken++;
     window_sweeps++;
+    sweep_order = $sformatf("%s%0d", sweep_order, stage);
   endtask
 
   always @(negedge clk) begin
@@ -907,7 +910,8 @@ module blade_indexer_tb;
       // Skip to the next pulse or write once everything before it is placed
       skip_load = 1'b0;
       if (window_active && !arr_valid && (taken.size() == 0) && !dut.arrival_take && (dut.front_state == dut.F_IDLE)
-          && (dut.write_state == dut.W_IDLE) && !dut.div_busy && !sweep_valid) begin
+          && (dut.write_state == dut.W_IDLE) && !dut.div_busy && !sweep_valid
+          && ((skip_first < 0) || (dut.elapsed_spool != 1'(skip_first)))) begin
         skip_to = window_end;
         if ((pulses.size() > 0) && ((pulses[0].stamp >> 8) + 8 < skip_to)) begin
           skip_to = (pulses[0].stamp >> 8) + 8;
@@ -1054,6 +1058,44 @@ module blade_indexer_tb;
     end while (!tbl_ack);
     read_back = tbl_rdata;
     tbl_req <= 1'b0;
+  endtask
+
+  // HOST ACCESS AT A BIST START
+  // The register block raises a table request as the hold rises, or a cycle ahead of it. The indexer must answer
+  // it under the hold, and report idle only once the answer is in.
+  task automatic host_at_hold(input bit write, input int stage, input int blade, input logic [15:0] data,
+                              input int lead, output logic [15:0] read_back);
+    int waited;
+    int early_idle;
+    @(negedge clk);
+    tbl_req <= 1'b1;
+    tbl_write <= write;
+    tbl_addr <= {stage[0], blade[6:0]};
+    tbl_wdata <= data;
+    if (lead > 0) begin
+      @(negedge clk);
+    end
+    bist_hold = 1'b1;
+    waited = 0;
+    early_idle = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      early_idle += mem_idle;
+    end while (!tbl_ack && (waited < 100));
+    read_back = tbl_rdata;
+    check(tbl_ack, $sformatf("host %s of stage %0d blade %0d raised %0d cycles before the hold: no acknowledge",
+                             write ? "write" : "read", stage, blade, lead));
+    check(early_idle == 0, $sformatf("mem_idle in %0d cycles with a host request pending", early_idle));
+    tbl_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!mem_idle && (waited < 10));
+    check(mem_idle, "mem_idle after the host access under the hold");
+    bist_hold = 1'b0;
+    repeat (4) @(negedge clk);
   endtask
 
   // WINDOW TESTS
@@ -1545,6 +1587,66 @@ module blade_indexer_tb;
     window_finish("window_fields", 12, 0);
   endtask
 
+  // GUARD PHASE
+  // The elapsed-time subtractor serves the spools on alternate cycles. As a guard closes, this notes the spool
+  // that it served in the first cycle of the sample.
+  int         first_served = 0;
+  logic [1:0] closed_before = '0;
+  bit [1:0]   guard_phases = '0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (!adc_phase) begin
+        first_served = dut.elapsed_spool;
+      end
+      if (|(dut.closed & ~closed_before)) begin
+        guard_phases[first_served] = 1'b1;
+      end
+      closed_before = dut.closed;
+    end
+  end
+
+  // Both spools turn alike, so both guards end in the same sample. The skips place the subtractor's turn so that
+  // it serves spool 0 first in each sample in one trial and spool 1 first in the other. Stage 0 is swept first
+  // in both.
+  task automatic window_stage_order();
+    window_begin("SAAA|SAAA", "SAAA|SAAA");
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial > 0) begin
+        restart_core();
+      end
+      skip_first = trial;
+      sweep_order = "";
+      add_turns(0, 2000.0, '{77_500.0, 77_500.0, 77_500.0}, 1);
+      add_turns(1, 2000.0, '{77_500.0, 77_500.0, 77_500.0}, 1);
+      guard_phases = '0;
+      window_run(after_pulses(2000), 1);
+      check(guard_phases == 2'(1 << trial), $sformatf("window_stage_order: guards closed with spool phases %b, %b wanted",
+                                                      guard_phases, 2'(1 << trial)));
+      check(sweep_order == "0101", $sformatf("window_stage_order: spool %0d served first, stages swept in order %s",
+                                             trial, sweep_order));
+    end
+    skip_first = -1;
+    window_finish("window_stage_order", 8, 8 * 1024);
+  endtask
+
+  // Stage fields of 0 and of 129 to 255 number 128 blades
+  task automatic window_blade_count();
+    logic [1:0][7:0] fields [2] = '{{8'h81, 8'h00}, {8'hFF, 8'hD7}};
+    window_begin("SAAA|SAAA", "SAAA|SAAA");
+    foreach (fields[trial]) begin
+      if (trial > 0) begin
+        restart_core();
+      end
+      blade_count = fields[trial];
+      add_turns(0, 2000.0, '{77_500.0, 77_500.0, 77_500.0}, 1);
+      add_turns(1, 30_000.0, '{77_500.0, 77_500.0, 77_500.0}, 1);
+      window_run(after_pulses(2000), 1);
+    end
+    blade_count = {8'd128, 8'd128};
+    window_finish("window_blade_count", 8, 8 * 1024);
+  endtask
+
   task automatic window_tests();
     period_min = 24'd64_000;
     period_max = 24'd8_200_000;
@@ -1576,6 +1678,12 @@ module blade_indexer_tb;
     end
     if (window_selected("window_write_in_flight")) begin
       window_write_in_flight();
+    end
+    if (window_selected("window_stage_order")) begin
+      window_stage_order();
+    end
+    if (window_selected("window_blade_count")) begin
+      window_blade_count();
     end
   endtask
 
@@ -1694,6 +1802,16 @@ module blade_indexer_tb;
     bist_hold = 1'b0;
     repeat (4) @(negedge clk);
 
+    // Host accesses raised with the hold and a cycle before it
+    for (int lead = 0; lead < 2; lead++) begin
+      host_at_hold(1'b0, lead, 40 + lead, 16'd0, lead, read_back);
+      check(read_back == blade_angle[lead][40 + lead], $sformatf("table read under the hold, %0d cycles ahead", lead));
+      host_at_hold(1'b1, lead, 60 + lead, 16'hA5C3 ^ 16'(lead), lead, read_back);
+      host_access(1'b0, lead, 60 + lead, 16'd0, read_back);
+      check(read_back == (16'hA5C3 ^ 16'(lead)), $sformatf("table write under the hold, %0d cycles ahead", lead));
+      host_access(1'b1, lead, 60 + lead, blade_angle[lead][60 + lead], read_back);
+    end
+
     // Totals against the model
     check(unknown_cycles == 0, $sformatf("control outputs unknown in %0d cycles", unknown_cycles));
     check(expected_sweeps.size() == 0, $sformatf("%0d sweeps never requested", expected_sweeps.size()));
@@ -1752,6 +1870,17 @@ module blade_indexer_tb;
     $display("%0d values a pitch off after a gap in the arrivals", far_after_gap);
     check(ref_carried > 0, "carry entries used");
     check(ref_previous > 0, "previous revolution written");
+
+    // Stage order and the BLADE_COUNT field, in the window tests' setting
+    if (!fast) begin
+      window = 1;
+      period_min = 24'd64_000;
+      period_max = 24'd8_200_000;
+      guard_shift = 4'd8;
+      window_tables();
+      window_stage_order();
+      window_blade_count();
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
