@@ -46,21 +46,29 @@ module fit_lane #(
   // blade_pending runs on the free clock and marks the cycle after
   // blade_start. The word is copied then, on the first edge that the
   // registered gate enable lets through.
-  logic lane_clk;
-  logic clock_enable;
-  logic blade_pending;
-  logic bist_en_delayed;
-  logic activity;
+  //
+  // The gates are open in reset and for two cycles after it, with the memory
+  // enables low. A reset clears A_BIST_EN, so the macro must see the new
+  // level on an idle edge of its own clock and one more idle edge before the
+  // first access, however long the gate then stays closed.
+  logic       lane_clk;
+  logic       clock_enable;
+  logic       blade_pending;
+  logic       bist_en_delayed;
+  logic [1:0] awake;                   // ones shift in after reset
+  logic       activity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_enable <= 1'b0;
+      clock_enable <= 1'b1;
       blade_pending <= 1'b0;
       bist_en_delayed <= 1'b0;
+      awake <= '0;
     end else begin
       clock_enable <= activity;
       blade_pending <= blade_start;
       bist_en_delayed <= bist_en;
+      awake <= {awake[0], 1'b1};
     end
   end
 
@@ -116,8 +124,8 @@ module fit_lane #(
   logic       table_start;
   logic [2:0] table_step;
 
-  assign table_start = tbl_req && !(|table_step) && !tbl_ack && !bist_en && !bist_en_delayed && !blade_start
-                       && !blade_pending && !issue_active;
+  assign table_start = tbl_req && awake[1] && !(|table_step) && !tbl_ack && !bist_en && !bist_en_delayed
+                       && !blade_start && !blade_pending && !issue_active;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -696,6 +704,6 @@ module fit_lane #(
                  || (|gram_delay_valid) || sum_done || round_valid || bracket_busy || gram_step_valid
                  || gram_product_valid || sum_start || sum_busy || part_valid || part_product_valid
                  || energy_done || total_valid || best_valid
-                 || tbl_req || (|table_step) || tbl_ack || bist_hold || bist_en;
+                 || tbl_req || (|table_step) || tbl_ack || bist_hold || bist_en || !awake[1];
 
 endmodule

@@ -50,15 +50,23 @@ module result_unit #(
   // CLOCK GATE
   // The gate opens one cycle after a sweep start or a host request. The host
   // request is held, and the sweep start is caught on the free clock below.
-  logic unit_clk;
-  logic gate_enable;
-  logic unit_busy;
+  //
+  // The gates are open in reset and for two cycles after it, with the memory
+  // enables low. A reset clears A_BIST_EN, so the macro must see the new
+  // level on an idle edge of its own clock and one more idle edge before the
+  // first access, however long the gate then stays closed.
+  logic       unit_clk;
+  logic       gate_enable;
+  logic       unit_busy;
+  logic [1:0] awake;                                            // ones shift in after reset
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
+      awake <= '0;
     end else begin
-      gate_enable <= sweep_begin | tbl_req | bist_hold | unit_busy;
+      gate_enable <= sweep_begin | tbl_req | bist_hold | unit_busy | ~awake[1];
+      awake <= {awake[0], 1'b1};
     end
   end
 
@@ -541,7 +549,7 @@ module result_unit #(
                 & record_stage == head_stage & {1'b0, record_blade} == head_next;
   assign stream_go = ~write_go & ~stream_hold & head_live & ~res_valid & ~|stream_inflight
                    & head_next < done_count[head_stage];
-  assign host_go = ~write_go & ~stream_go & tbl_req & ~host_busy & ~mem_idle;
+  assign host_go = ~write_go & ~stream_go & tbl_req & ~host_busy & ~mem_idle & awake[1];
   assign commit = bypass | stream_go;
 
   // hold edge and overrun count

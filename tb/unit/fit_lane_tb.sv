@@ -10,7 +10,7 @@ module fit_lane_tb;
   localparam int WORDS = 2 * ORDERS_PER_LANE * 8;
 
   logic             clk = 1'b0;
-  logic             rst_n = 1'b0;
+  logic             rst_n = 1'b1;
   logic             blade_start = 1'b0;
   logic             blade_stage = 1'b0;
   logic [6:0]       blade_index = '0;
@@ -30,8 +30,8 @@ module fit_lane_tb;
   logic [63:0]      tbl_wdata = '0;
   logic             tbl_ack;
   logic [63:0]      tbl_rdata;
-  logic             bist_hold = 1'b0;
-  logic             bist_en = 1'b0;
+  logic             bist_hold = 1'b1;
+  logic             bist_en = 1'b1;
   logic             mem_idle;
   logic             bist_done;
   logic             bist_fail;
@@ -223,6 +223,19 @@ module fit_lane_tb;
     blade_start = 1'b0;
   endtask
 
+  // The BIST controller clears its enable and hold with the core reset, which
+  // is asserted between edges and released after one, as the synchronizer does.
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    bist_en = 1'b0;
+    bist_hold = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #0.5;
+    rst_n = 1'b1;
+  endtask
+
   function automatic logic [7:0][15:0] random_values();
     logic [7:0][15:0] values;
     for (int probe = 0; probe < 8; probe++) begin
@@ -249,9 +262,9 @@ module fit_lane_tb;
       coef[{1'b1, ORDER_W'(3), 3'(probe)}] = {16'd0, 48'd0};
     end
 
-    repeat (5) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
+    // Power-up with the BIST enable high and the macro clock running before the first reset
+    repeat (4) @(posedge clk);
+    core_reset(5);
     repeat (3) @(posedge clk);
     check("idle after reset", mem_idle && !best_valid && !tbl_ack);
 
@@ -282,6 +295,18 @@ module fit_lane_tb;
     check("host read answered after the BIST run", data == coef[10]);
     @(negedge clk);
     bist_hold = 1'b0;
+
+    // Core reset in a BIST run, then a table write a few hundred cycles later
+    table_access(1'b0, 8'd11, 64'd0, data);
+    bist_hold = 1'b1;
+    repeat (3) @(posedge clk);
+    bist_en = 1'b1;
+    repeat (150) @(posedge clk);
+    core_reset(8);
+    repeat (300) @(posedge clk);
+    table_access(1'b1, 8'd11, coef[11], data);
+    table_access(1'b0, 8'd11, 64'd0, data);
+    check("table word after a reset in a BIST run", data == coef[11]);
 
     // Random blades back to back, with a host read waiting for the run to end
     back_to_back = 1;

@@ -35,6 +35,7 @@ module result_unit_tb #(
   logic [63:0]            tbl_rdata;
   logic                   overrun;
   logic                   bist_hold = 1'b0;
+  logic                   bist_en = 1'b0;
   logic                   mem_idle;
   logic                   bist_done;
   logic                   bist_fail;
@@ -72,7 +73,7 @@ module result_unit_tb #(
     .overrun(overrun),
     .bist_hold(bist_hold),
     .mem_idle(mem_idle),
-    .bist_en(1'b0),
+    .bist_en(bist_en),
     .bist_start(1'b0),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -626,6 +627,22 @@ module result_unit_tb #(
     repeat (200) @(posedge clk);
     check(sent_count[sweep_count - 1] == 4, "sweep after the second hold incomplete");
     check(!dut.gate_enable, "unit clock on in the idle state");
+
+    // Core reset in a BIST run, which clears the enable and the hold, then a
+    // host read a few hundred cycles later
+    bist_hold <= 1'b1;
+    repeat (4) @(posedge clk);
+    bist_en <= 1'b1;
+    repeat (150) @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    bist_en = 1'b0;
+    bist_hold = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (300) @(posedge clk);
+    host_read(8'h05, hold_data, hold_wait);
+    check(hold_wait < 8, $sformatf("host read after a reset in a BIST run took %0d cycles", hold_wait));
 
     // TOTALS
     begin
