@@ -285,27 +285,33 @@ module fit_lane #(
   end
 
   // GRAM TERMS
-  // The Gram field is written two cycles after the coefficient register.
+  // The Gram field is written three cycles after the coefficient register.
   // Term k then holds from four cycles before to three cycles after the
   // order's rounding register is loaded, which covers its bracket step.
-  logic [1:0]       gram_delay_valid;
-  logic [1:0][2:0]  gram_delay_probe;
-  logic [1:0][15:0] gram_delay_value;
+  // Word 6 carries the order's weight shift in place of a Gram term, and it
+  // holds until the next order's word 6, past the order's shift stage.
+  logic [2:0]       gram_delay_valid;
+  logic [2:0][2:0]  gram_delay_probe;
+  logic [2:0][15:0] gram_delay_value;
   logic [5:0][15:0] gram;
+  logic [1:0]       weight_shift;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       gram_delay_valid <= '0;
     end else begin
-      gram_delay_valid <= {gram_delay_valid[0], item_valid[3]};
+      gram_delay_valid <= {gram_delay_valid[1:0], item_valid[3]};
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    gram_delay_probe <= {gram_delay_probe[0], coef_probe};
-    gram_delay_value <= {gram_delay_value[0], coef_word[63:48]};
-    if (gram_delay_valid[1] && gram_delay_probe[1] < 3'd6) begin
-      gram[gram_delay_probe[1]] <= gram_delay_value[1];
+    gram_delay_probe <= {gram_delay_probe[1:0], coef_probe};
+    gram_delay_value <= {gram_delay_value[1:0], coef_word[63:48]};
+    if (gram_delay_valid[2] && gram_delay_probe[2] < 3'd6) begin
+      gram[gram_delay_probe[2]] <= gram_delay_value[2];
+    end
+    if (item_valid[3] && coef_probe == 3'd6) begin
+      weight_shift <= coef_word[49:48];
     end
   end
 
@@ -333,6 +339,48 @@ module fit_lane #(
     end
     sum_first_order <= product_first_order;
     sum_last_order <= product_last_order;
+  end
+
+  // WEIGHT SHIFT
+  // Rounding S << s at bit 14 gives exactly (S + 2^(13-s)) >> (14-s). The
+  // shift has a stage of its own to keep it off the rounding, which is the
+  // lane's longest path. A shifted sum beyond 35 bits saturates in the
+  // rounding anyway, so it is clamped here and the rounding keeps its width.
+  function automatic logic signed [34:0] shift_sum(input logic signed [34:0] sum, input logic [1:0] shift);
+    logic signed [37:0] shifted;
+    shifted = 38'(sum) <<< shift;
+    if (shifted > 38'sd17179869183) begin
+      return 35'sd17179869183;
+    end
+    if (shifted < -38'sd17179869184) begin
+      return -35'sd17179869184;
+    end
+    return shifted[34:0];
+  endfunction
+
+  logic               shift_valid;
+  logic               shift_first_order;
+  logic               shift_last_order;
+  logic signed [34:0] shift_sine;
+  logic signed [34:0] shift_cosine;
+  logic signed [34:0] shift_offset;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= sum_done;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (sum_done) begin
+      shift_sine <= shift_sum(sum_sine, weight_shift);
+      shift_cosine <= shift_sum(sum_cosine, weight_shift);
+      shift_offset <= shift_sum(sum_offset, weight_shift);
+      shift_first_order <= sum_first_order;
+      shift_last_order <= sum_last_order;
+    end
   end
 
   // ROUND
@@ -364,17 +412,17 @@ module fit_lane #(
     if (!rst_n) begin
       round_valid <= 1'b0;
     end else begin
-      round_valid <= sum_done;
+      round_valid <= shift_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (sum_done) begin
-      fit_a <= round_sum(sum_sine);
-      fit_b <= round_sum(sum_cosine);
-      fit_c <= round_sum(sum_offset);
-      round_first_order <= sum_first_order;
-      round_last_order <= sum_last_order;
+    if (shift_valid) begin
+      fit_a <= round_sum(shift_sine);
+      fit_b <= round_sum(shift_cosine);
+      fit_c <= round_sum(shift_offset);
+      round_first_order <= shift_first_order;
+      round_last_order <= shift_last_order;
     end
     // The copy may already hold the next blade when this order is compared.
     if (sum_done && sum_first_order) begin
@@ -701,7 +749,7 @@ module fit_lane #(
 
   // GATE ENABLE
   assign activity = blade_start || blade_pending || issue_active || (|item_valid) || product_valid
-                 || (|gram_delay_valid) || sum_done || round_valid || bracket_busy || gram_step_valid
+                 || (|gram_delay_valid) || sum_done || shift_valid || round_valid || bracket_busy || gram_step_valid
                  || gram_product_valid || sum_start || sum_busy || part_valid || part_product_valid
                  || energy_done || total_valid || best_valid
                  || tbl_req || (|table_step) || tbl_ack || bist_hold || bist_en || !awake[1];

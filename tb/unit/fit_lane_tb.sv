@@ -97,9 +97,10 @@ module fit_lane_tb;
     cycle <= cycle + 1;
   end
 
-  function automatic longint round_sum(longint sum);
+  // X = (S + 2^(13-s)) >> (14-s), saturated to 20 bits
+  function automatic longint round_sum(longint sum, int shift);
     longint rounded;
-    rounded = (sum + 64'sd8192) >>> 14;
+    rounded = (sum + (longint'(1) <<< (13 - shift))) >>> (14 - shift);
     if (rounded > 524287) begin
       rounded = 524287;
     end
@@ -125,7 +126,9 @@ module fit_lane_tb;
       longint fit [3];
       longint gram [6];
       longint energy;
+      int      shift;
       sum = '{0, 0, 0};
+      shift = int'(coef[{stage, ORDER_W'(order), 3'd6}][49:48]);
       for (int probe = 0; probe < 8; probe++) begin
         logic [63:0] word;
         longint      value;
@@ -139,7 +142,7 @@ module fit_lane_tb;
         end
       end
       for (int field = 0; field < 3; field++) begin
-        fit[field] = round_sum(sum[field]);
+        fit[field] = round_sum(sum[field], shift);
       end
       energy = gram[0] * fit[0] * fit[0] + gram[1] * fit[1] * fit[1] + gram[2] * fit[2] * fit[2]
              + 2 * gram[3] * fit[0] * fit[1] + 2 * gram[4] * fit[0] * fit[2] + 2 * gram[5] * fit[1] * fit[2];
@@ -350,6 +353,62 @@ module fit_lane_tb;
       send_blade(1'(blade % 2), 7'(120 + blade), values, 8'hFF);
       repeat (BLADE_CYCLES + 30 + 7 * blade) @(posedge clk);
       check("lane idle between blades", mem_idle);
+    end
+
+    // Weight shift: rounding ties and saturation at s = 0 to 3. Only local
+    // order 0 of stage 0 has weights, so it is the best order and its A and
+    // B are the lane's, and C enters E through Goo.
+    check("bench rounding at s = 0", round_sum(8191, 0) == 0 && round_sum(8192, 0) == 1
+                                     && round_sum(-8192, 0) == 0 && round_sum(-8193, 0) == -1);
+    check("bench rounding at s = 3", round_sum(1023, 3) == 0 && round_sum(1024, 3) == 1
+                                     && round_sum(-1024, 3) == 0 && round_sum(-1025, 3) == -1);
+    check("bench saturation", round_sum(64'sd1 <<< 33, 0) == 524287 && round_sum(-(64'sd1 <<< 33), 1) == -524288);
+    for (int order = 1; order < ORDERS_PER_LANE; order++) begin
+      for (int probe = 0; probe < 8; probe++) begin
+        coef[{1'b0, ORDER_W'(order), 3'(probe)}] = '0;
+        table_access(1'b1, 8'({1'b0, ORDER_W'(order), 3'(probe)}), '0, data);
+      end
+    end
+    for (int shift = 0; shift < 4; shift++) begin
+      int half;
+      int ties [10];
+      half = 1 << (13 - shift);
+      ties = '{half - 1, half, -half, -half - 1, 3 * half - 1, 3 * half, -3 * half, -3 * half - 1,
+               32767, -32768};
+
+      // Unit weights on probe 0: A = round(d0), B = round(-d0), C = round(d0)
+      for (int probe = 0; probe < 8; probe++) begin
+        coef[{1'b0, ORDER_W'(0), 3'(probe)}] = '0;
+      end
+      coef[{1'b0, ORDER_W'(0), 3'd0}] = {16'd2048, 16'd1, 16'hFFFF, 16'd1};
+      coef[{1'b0, ORDER_W'(0), 3'd1}] = {16'd2048, 48'd0};
+      coef[{1'b0, ORDER_W'(0), 3'd2}] = {16'd2048, 48'd0};
+      coef[{1'b0, ORDER_W'(0), 3'd6}] = {14'd0, 2'(shift), 48'd0};
+      for (int probe = 0; probe < 8; probe++) begin
+        table_access(1'b1, 8'({1'b0, ORDER_W'(0), 3'(probe)}), coef[{1'b0, ORDER_W'(0), 3'(probe)}], data);
+      end
+      foreach (ties[index]) begin
+        values = random_values();
+        values[0] = 16'(ties[index]);
+        send_blade(1'b0, 7'(index), values, 8'hFF);
+        repeat (BLADE_CYCLES + 30) @(posedge clk);
+      end
+
+      // Full-scale weights on every probe, which saturate above s = 0
+      for (int probe = 0; probe < 8; probe++) begin
+        coef[{1'b0, ORDER_W'(0), 3'(probe)}][47:0] = {16'h8000, 16'h7FFF, 16'h8000};
+        table_access(1'b1, 8'({1'b0, ORDER_W'(0), 3'(probe)}), coef[{1'b0, ORDER_W'(0), 3'(probe)}], data);
+      end
+      for (int probe = 0; probe < 8; probe++) begin
+        values[probe] = 16'h8000;
+      end
+      send_blade(1'b0, 7'd20, values, 8'hFF);
+      repeat (BLADE_CYCLES + 30) @(posedge clk);
+      for (int probe = 0; probe < 8; probe++) begin
+        values[probe] = 16'h7FFF;
+      end
+      send_blade(1'b0, 7'd21, values, 8'hFF);
+      repeat (BLADE_CYCLES + 30) @(posedge clk);
     end
 
     repeat (20) @(posedge clk);
