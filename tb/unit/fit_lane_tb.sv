@@ -253,7 +253,9 @@ module fit_lane_tb;
     longint request_cycle;
 
     // Coefficients: random on stage 0, so some energies clamp at 0, and with
-    // positive diagonal Gram terms on stage 1, where orders 0 and 1 tie
+    // positive diagonal Gram terms on stage 1, where orders 0 and 1 tie. Word 6
+    // of each order gives a random weight shift, and the unused bits of words
+    // 6 and 7 are random too.
     for (int word = 0; word < WORDS; word++) begin
       coef[word] = {$urandom, $urandom};
       if (word >= WORDS / 2) begin
