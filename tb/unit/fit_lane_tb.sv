@@ -313,6 +313,23 @@ module fit_lane_tb;
     table_access(1'b0, 8'd11, 64'd0, data);
     check("table word after a reset in a BIST run", data == coef[11]);
 
+    // A reset pulse between two edges in a BIST run, with a table read waiting
+    bist_hold = 1'b1;
+    repeat (3) @(posedge clk);
+    bist_en = 1'b1;
+    fork
+      table_access(1'b0, 8'd12, 64'd0, data);
+    join_none
+    repeat (50) @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    bist_en = 1'b0;
+    bist_hold = 1'b0;
+    #2;
+    rst_n = 1'b1;
+    wait (!tbl_req);
+    check("table read after a short reset", data == coef[12]);
+
     // Random blades back to back, with a host read waiting for the run to end
     back_to_back = 1;
     for (int blade = 0; blade < 12; blade++) begin

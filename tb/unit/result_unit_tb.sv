@@ -644,6 +644,23 @@ module result_unit_tb #(
     host_read(8'h05, hold_data, hold_wait);
     check(hold_wait < 8, $sformatf("host read after a reset in a BIST run took %0d cycles", hold_wait));
 
+    // A reset pulse between two edges in a BIST run, with a host read waiting
+    bist_hold <= 1'b1;
+    repeat (4) @(posedge clk);
+    bist_en <= 1'b1;
+    fork
+      host_read(8'h06, hold_data, hold_wait);
+    join_none
+    repeat (50) @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    bist_en = 1'b0;
+    bist_hold = 1'b0;
+    #2;
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    check(!tbl_req, "host read not answered after a short reset");
+
     // TOTALS
     begin
       int expected_overruns;
