@@ -47,10 +47,10 @@ module fit_lane #(
   // blade_start. The word is copied then, on the first edge that the
   // registered gate enable lets through.
   //
-  // The gates are open in reset and for two cycles after it, with the memory
-  // enables low. A reset clears A_BIST_EN, so the macro must see the new
-  // level on an idle edge of its own clock and one more idle edge before the
-  // first access, however long the gate then stays closed.
+  // A reset clears A_BIST_EN, and the macro must see the new level on an idle
+  // edge of its own clock, then one more idle edge, before its first access.
+  // The gates are therefore open in reset and for two cycles after it, in
+  // which no access starts.
   logic       lane_clk;
   logic       clock_enable;
   logic       blade_pending;

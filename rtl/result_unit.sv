@@ -51,10 +51,10 @@ module result_unit #(
   // The gate opens one cycle after a sweep start or a host request. The host
   // request is held, and the sweep start is caught on the free clock below.
   //
-  // The gates are open in reset and for two cycles after it, with the memory
-  // enables low. A reset clears A_BIST_EN, so the macro must see the new
-  // level on an idle edge of its own clock and one more idle edge before the
-  // first access, however long the gate then stays closed.
+  // A reset clears A_BIST_EN, and the macro must see the new level on an idle
+  // edge of its own clock, then one more idle edge, before its first access.
+  // The gates are therefore open in reset and for two cycles after it, in
+  // which no access starts.
   logic       unit_clk;
   logic       gate_enable;
   logic       unit_busy;
