@@ -129,6 +129,7 @@ module fit_sequencer #(
   // leaves time for TABLES_VALID to drop after a BIST run.
   logic       run_active;
   logic       run_fit;
+  logic       queue_fit;
   logic       run_parity;
   logic       hold_delay;
   logic [31:0] run_change;              // dP256 of the running sweep
@@ -139,6 +140,7 @@ module fit_sequencer #(
   assign head_count = blade_count[queue_stage[0]];
   assign queue_blades = (head_count == 8'd0 || head_count > 8'd128) ? 8'd128 : head_count;
   assign queue_pop = queue_valid[0] && !run_active && !bist_hold && !hold_delay;
+  assign queue_fit = fit_enable && tables_valid && (queue_period[0] != '0);
 
   // k = max(0, n - 16) for the top set bit n of P, which is bit n + 8 of P256
   always_comb begin
@@ -162,7 +164,7 @@ module fit_sequencer #(
     if (!rst_n) begin
       run_fit <= 1'b0;
     end else if (queue_pop) begin
-      run_fit <= fit_enable && tables_valid && (queue_period[0] != '0);
+      run_fit <= queue_fit;
     end
   end
 
@@ -196,6 +198,11 @@ module fit_sequencer #(
   logic         fire;
   logic         last_fire;
   logic         compute_start;
+  logic         fetch_port;             // the fetch has the store port
+  logic         rest_pending;           // words past the blade count still to clear
+  logic [6:0]   rest_blade;
+  logic         rest_issue;
+  logic         rest_done;
 
   assign fetch_last = ({1'b0, fetch_blade} == sweep_begin_blades - 8'd1);
   assign compute_probe = compute_step[3:1];
@@ -227,7 +234,7 @@ module fit_sequencer #(
               fetch_state <= FETCH_COMPUTE;
             end else if (run_fit) begin
               fetch_state <= FETCH_WAIT;
-            end else if (fetch_last) begin
+            end else if (fetch_blade == 7'd127) begin
               fetch_state <= FETCH_IDLE;
               run_active <= 1'b0;
             end
@@ -251,13 +258,13 @@ module fit_sequencer #(
         default: begin                 // FETCH_IDLE
           if (queue_pop) begin
             run_active <= 1'b1;
-            if (fit_enable && tables_valid && (queue_period[0] != '0)) begin
+            if (queue_fit) begin
               fetch_state <= FETCH_READ;
               angle_req <= 1'b1;
             end else begin
               fetch_state <= FETCH_CLEAR;
             end
-          end else if (last_fire) begin
+          end else if ((last_fire || !next_claimed) && (!rest_pending || rest_done)) begin
             run_active <= 1'b0;
           end
         end
@@ -287,10 +294,38 @@ module fit_sequencer #(
     end
   end
 
-  assign defl_req = (fetch_state == FETCH_READ) || (fetch_state == FETCH_CLEAR);
-  assign defl_clear = (fetch_state == FETCH_CLEAR);
+  // REMAINING WORDS
+  // A fit sweep also clears the words of blades N_s to 127 of its parity,
+  // in the cycles that the blade reads leave the store port free. Words
+  // written under a larger BLADE_COUNT would otherwise outlive the sweeps.
+  // This makes a sweep last at least 129 cycles, longer than before only
+  // for a few blades.
+  assign fetch_port = (fetch_state == FETCH_READ) || (fetch_state == FETCH_CLEAR);
+  assign rest_issue = rest_pending && !fetch_port;
+  assign rest_done = rest_issue && defl_grant && (rest_blade == 7'd127);
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rest_pending <= 1'b0;
+    end else if (queue_pop) begin
+      rest_pending <= queue_fit && !queue_blades[7];
+    end else if (rest_done) begin
+      rest_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (queue_pop) begin
+      rest_blade <= queue_blades[6:0];
+    end else if (rest_issue && defl_grant) begin
+      rest_blade <= rest_blade + 7'd1;
+    end
+  end
+
+  assign defl_req = fetch_port || rest_pending;
+  assign defl_clear = (fetch_state == FETCH_CLEAR) || rest_issue;
   assign defl_stage = sweep_begin_stage;
-  assign defl_addr = {run_parity, fetch_blade};
+  assign defl_addr = {run_parity, fetch_port ? fetch_blade : rest_blade};
   assign angle_addr = {sweep_begin_stage, fetch_blade};
 
   // READ CAPTURE

@@ -352,6 +352,16 @@ module fit_sequencer_tb;
     end
   end
 
+  // Blades past a lowered count, broadcast with a valid deflection
+  logic stale_watch = 1'b0;
+  int   stale_blades = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && stale_watch && blade_start && blade_index >= 7'd4 && deflection_valid != '0) begin
+      stale_blades++;
+    end
+  end
+
   // STIMULUS
   logic        traffic = 1'b0;
   logic [1:0]  busy_parity;            // parity being swept, per stage
@@ -490,8 +500,9 @@ module fit_sequencer_tb;
     end
   end
 
+  // Every word of the parity, whatever the blade count
   function automatic logic swept_words_clear(logic stage, logic parity);
-    for (int blade = 0; blade < blade_count[stage]; blade++) begin
+    for (int blade = 0; blade < 128; blade++) begin
       for (int i = 0; i < 4; i++) begin
         if (shadow[4*stage + i][{parity, 7'(blade)}] != '0) begin
           return 1'b0;
@@ -570,7 +581,7 @@ module fit_sequencer_tb;
     check("every blade broadcast", blades_seen == 33);
     check($sformatf("two sweeps back to back (%0d cycles)", last_start - first_start), last_start - first_start == 32 * BLADE_CYCLES);
     check("swept words cleared", swept_words_clear(1'b0, 1'b1) && swept_words_clear(1'b1, 1'b0));
-    check("clears issued", clears == 33);
+    check($sformatf("clears issued (%0d)", clears), clears == 2 * 128);
     check("some saturated and some invalid deflections", saturated > 0 && invalid > 0);
     check("indexer collisions seen", collisions > 0);
     for (int blade = 0; blade < 13; blade += 4) begin
@@ -615,7 +626,7 @@ module fit_sequencer_tb;
     while (busy) begin
       @(posedge clk);
     end
-    check("clear pass with fitting off", swept_words_clear(1'b0, 1'b0) && clears == 53 + SCALE_BLADES);
+    check($sformatf("clear pass with fitting off (%0d clears)", clears), swept_words_clear(1'b0, 1'b0) && clears == 12 * 128);
     fit_enable = 1'b1;
 
     // Period 0 asks for a clear pass as well
@@ -687,6 +698,24 @@ module fit_sequencer_tb;
     single_sweep(1'b0, 1'b1, 32'd8_000_000 * 256, 32'h7FFF_FFFF);
     single_sweep(1'b0, 1'b0, 32'd8_000_000 * 256, 32'h8000_0000);
     check("curvature sweeps broadcast", blades_seen == 66 + SCALE_BLADES + 6 * 20);
+
+    // BLADE_COUNT lowered during a revolution and raised again later. The
+    // raised sweep finds no arrival for blades 4 to 19, which must read as
+    // invalid rather than as the words written before the lowering.
+    fill_revolution(1'b0, 1'b1, period_0);
+    blade_count[0] = 8'd4;
+    single_sweep(1'b0, 1'b1, period_0);
+    fill_revolution(1'b0, 1'b1, period_0);
+    blade_count[0] = 8'd20;
+    stale_watch = 1'b1;
+    expect_sweep(1'b0, 1'b1, period_0);
+    queue_sweep(1'b0, 1'b1, period_0);
+    while (expected_blades.size() != 0 || busy) begin
+      @(posedge clk);
+    end
+    stale_watch = 1'b0;
+    check($sformatf("no valid deflection past a lowered blade count (%0d blades)", stale_blades), stale_blades == 0);
+    check("raised sweep broadcast", blades_seen == 66 + SCALE_BLADES + 6 * 20 + 4 + 20);
 
     repeat (20) @(posedge clk);
     $display("%0d passed, %0d failed", passed, failed);
