@@ -15,13 +15,6 @@ module arrival_merge (
   output logic             overflow
 );
 
-  // Service order, OPR channels first
-  localparam logic [17:0][4:0] SERVICE_ORDER = {
-    5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9,
-    5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0,
-    5'd17, 5'd8
-  };
-
   // SAMPLE COUNT
   logic        sample_valid;
   logic [39:0] count;
@@ -79,66 +72,85 @@ module arrival_merge (
     .gated_clk(merge_clk)
   );
 
-  // SNAPSHOT BANKS
-  logic                   serve_bank;
-  logic [1:0][17:0]       pending;
-  logic [1:0][39:0]       bank_index;
-  logic [1:0][17:0][7:0]  bank_frac;
+  // ARRIVAL BUFFERS
+  // Each channel holds one arrival until the indexer takes it. A bit for
+  // every pair of channels records which of their arrivals goes first, and
+  // the head is the held arrival that goes before all others. Arrivals of
+  // one cycle go OPR channels first, then the probes in channel order.
+  logic [17:0]       held;
+  logic [17:0][39:0] held_index;
+  logic [17:0][7:0]  held_frac;
+  logic [17:0][17:0] ahead;                 // ahead[i][j]: the arrival in i goes before the one in j
+  logic [17:0]       head;
+  logic              take;
+  logic [17:0]       take_mask;
+  logic [17:0]       store;
 
-  logic [17:0] serve_pending;
-  logic [4:0]  next_channel;
-  logic        take;
-  logic [17:0] take_mask;
-  logic        serve_done;
-  logic        wait_empty;
-  logic        target_bank;
-  logic        accept;
-  logic        store;
+  for (genvar first = 0; first < 18; first++) begin : g_first
+    assign ahead[first][first] = 1'b1;
 
-  assign serve_pending = pending[serve_bank];
+    for (genvar second = first + 1; second < 18; second++) begin : g_second
+      localparam logic FIRST_SERVED = (first == 8) || ((second != 8) && (second != 17));
 
-  always_comb begin
-    next_channel = SERVICE_ORDER[0];
-    for (int rank = 17; rank >= 0; rank--) begin
-      if (serve_pending[SERVICE_ORDER[rank]]) begin
-        next_channel = SERVICE_ORDER[rank];
+      logic first_ahead;
+
+      always_ff @(posedge merge_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first_ahead <= 1'b0;
+        end else if (store[first]) begin
+          first_ahead <= store[second] && FIRST_SERVED;
+        end else if (store[second]) begin
+          first_ahead <= 1'b1;
+        end
       end
+
+      assign ahead[first][second] = first_ahead;
+      assign ahead[second][first] = !first_ahead;
     end
   end
 
-  assign take = (serve_pending != 18'd0) & (~out_valid | out_ready);
-  assign take_mask = take ? (18'd1 << next_channel) : 18'd0;
-  assign serve_done = (serve_pending & ~take_mask) == 18'd0;
-  assign wait_empty = pending[~serve_bank] == 18'd0;
+  always_comb begin
+    for (int channel = 0; channel < 18; channel++) begin
+      head[channel] = held[channel] && ((~held | ahead[channel]) == '1);
+    end
+  end
 
-  // Bank for new arrivals
-  assign target_bank = serve_done ? serve_bank : ~serve_bank;
-  assign accept = serve_done | wait_empty;
-  assign store = (arrival_valid != 18'd0) & accept;
+  assign take = (held != 18'd0) & (~out_valid | out_ready);
+  assign take_mask = take ? head : 18'd0;
+  assign store = arrival_valid & (~held | take_mask);
 
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
-      serve_bank <= 1'b0;
-      pending <= '0;
+      held <= '0;
     end else begin
-      if (serve_done & ~wait_empty) begin
-        serve_bank <= ~serve_bank;
-      end
-      pending[serve_bank] <= serve_pending & ~take_mask;
-      if (store) begin
-        pending[target_bank] <= arrival_valid;
-      end
+      held <= (held & ~take_mask) | store;
     end
   end
 
   always_ff @(posedge merge_clk) begin
-    if (store) begin
-      bank_index[target_bank] <= arrival_index;
-      bank_frac[target_bank] <= arrival_frac;
+    for (int channel = 0; channel < 18; channel++) begin
+      if (store[channel]) begin
+        held_index[channel] <= arrival_index;
+        held_frac[channel] <= arrival_frac[channel];
+      end
     end
   end
 
   // OUTPUT REGISTER
+  logic [4:0]  head_channel;
+  logic [47:0] head_time;
+
+  always_comb begin
+    head_channel = '0;
+    head_time = '0;
+    for (int channel = 0; channel < 18; channel++) begin
+      if (head[channel]) begin
+        head_channel = head_channel | 5'(channel);
+        head_time = head_time | {held_index[channel], held_frac[channel]};
+      end
+    end
+  end
+
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -149,14 +161,15 @@ module arrival_merge (
 
   always_ff @(posedge merge_clk) begin
     if (take) begin
-      out_channel <= next_channel;
-      out_time <= {bank_index[serve_bank], bank_frac[serve_bank][next_channel]};
+      out_channel <= head_channel;
+      out_time <= head_time;
     end
   end
 
   // OVERFLOW
-  // Dropped arrivals are counted here and leave one pulse per cycle. The hold-off allows each
-  // channel one arrival in 34 cycles, so the backlog stays below 19.
+  // An arrival whose channel still holds one is dropped. Drops are counted here and leave one
+  // pulse per cycle. The hold-off allows each channel one arrival in 34 cycles, so the backlog
+  // stays below 19.
   logic [4:0] dropped;
   logic [4:0] drop_backlog;
   logic [5:0] drop_total;
@@ -164,11 +177,11 @@ module arrival_merge (
   always_comb begin
     dropped = 5'd0;
     for (int channel = 0; channel < 18; channel++) begin
-      dropped = dropped + 5'(arrival_valid[channel]);
+      dropped = dropped + 5'(arrival_valid[channel] && !store[channel]);
     end
   end
 
-  assign drop_total = 6'(drop_backlog) + (accept ? 6'd0 : 6'(dropped));
+  assign drop_total = 6'(drop_backlog) + 6'(dropped);
 
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,7 +194,7 @@ module arrival_merge (
   end
 
   // GATE ENABLE
-  assign activity = (arrival_next != 18'd0) || (arrival_valid != 18'd0) || (pending != '0) || out_valid
+  assign activity = (arrival_next != 18'd0) || (arrival_valid != 18'd0) || (held != 18'd0) || out_valid
                     || (drop_backlog != 5'd0);
 
 endmodule
