@@ -277,6 +277,20 @@ module arrival_merge_tb;
     end
     finish_scenario("60,000 rpm, probes 16 pitches apart", drops_before, overflow_before);
 
+    // Every channel in one sample with the indexer free. The two OPRs go
+    // first and divide, and the last probe leaves the merge after about 370
+    // cycles, far ahead of the channel's next blade.
+    drops_before = expected_drops;
+    overflow_before = overflow_pulses;
+    most_held = 0;
+    longest_wait = 0;
+    base = sample_now() + 10;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      schedule(base, channel, 11 * channel);
+    end
+    finish_scenario("burst of every channel, indexer free", drops_before, overflow_before);
+    check($sformatf("burst drained within 450 cycles (%0d)", longest_wait), longest_wait < 450);
+
     // Every channel in one sample while the indexer is held off. The first
     // arrival moves to the output register, the other 17 wait in their
     // channels. Each channel then fires again: channel 8 has room again and
