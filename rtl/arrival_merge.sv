@@ -117,7 +117,7 @@ module arrival_merge (
 
   assign take = (held != 18'd0) & (~out_valid | out_ready);
   assign take_mask = take ? head : 18'd0;
-  assign store = arrival_valid & (~held | take_mask);
+  assign store = arrival_valid & ~held;
 
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +177,7 @@ module arrival_merge (
   always_comb begin
     dropped = 5'd0;
     for (int channel = 0; channel < 18; channel++) begin
-      dropped = dropped + 5'(arrival_valid[channel] && !store[channel]);
+      dropped = dropped + 5'(arrival_valid[channel] && held[channel]);
     end
   end
 
