@@ -141,7 +141,9 @@ module arrival_merge_tb;
   int   front_busy = 0;
   int   division [2] = '{0, 0};
 
-  assign out_ready = !model_full && !ready_hold;
+  logic random_hold = 1'b0;
+
+  assign out_ready = !model_full && !ready_hold && !random_hold;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -179,6 +181,12 @@ module arrival_merge_tb;
       end
     end
     model_full <= model_queue.size() >= 2;
+  end
+
+  logic random_ready = 1'b0;
+
+  always @(negedge clk) begin
+    random_hold <= random_ready && ($urandom_range(1, 0) == 1);
   end
 
   // MONITOR
@@ -336,6 +344,25 @@ module arrival_merge_tb;
     ready_hold = 1'b0;
     finish_scenario("time order", drops_before, overflow_before);
 
+
+    // Random arrivals on every channel, 500 to 900 samples apart, with the
+    // indexer's ready low half the time as well
+    drops_before = expected_drops;
+    overflow_before = overflow_pulses;
+    most_held = 0;
+    longest_wait = 0;
+    base = sample_now() + 20;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      longint sample;
+      sample = base + longint'($urandom_range(40, 0));
+      for (int arrival = 0; arrival < 20; arrival++) begin
+        schedule(sample, channel, $urandom_range(255, 0));
+        sample += longint'($urandom_range(900, 500));
+      end
+    end
+    random_ready = 1'b1;
+    finish_scenario("random arrivals and ready", drops_before, overflow_before);
+    random_ready = 1'b0;
 
     repeat (20) @(posedge clk);
     $display("%0d passed, %0d failed", passed, failed);
