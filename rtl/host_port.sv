@@ -62,13 +62,11 @@ module host_port (
     end
   end
 
-  // request fields
-  always_ff @(posedge hclk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
-    end else if (!request && !reg_ack && reg_req && !acknowledge_level) begin
+  // REQUEST FIELDS
+  // No reset here. The core may still be taking these on the synchronized request when a host reset comes, so
+  // they hold until the next request is taken, which needs the preset acknowledge level to have read low first.
+  always_ff @(posedge hclk) begin
+    if (!request && !reg_ack && reg_req && !acknowledge_level) begin
       request_write <= reg_write;
       request_addr <= reg_addr;
       request_wdata <= reg_wdata;
