@@ -181,13 +181,17 @@ module jtag_tap #(
   end
 
   // TEST DATA OUT
-  // No flop follows the select, so every register keeps its standard length.
-  always_comb begin
-    case (state)
-      SHIFT_IR: tdo = ir_shift[0];
-      SHIFT_DR: tdo = dr_shift[0];
-      default:  tdo = 1'b0;
-    endcase
+  // The falling edge loads the bit that the next rising edge shifts out, so tdo adds no bit to any register.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      case (state)
+        SHIFT_IR: tdo <= ir_shift[0];
+        SHIFT_DR: tdo <= dr_shift[0];
+        default:  tdo <= 1'b0;
+      endcase
+    end
   end
 
 endmodule
