@@ -33,8 +33,8 @@ module bist_netlist_tb;
   always #20 tck = ~tck;
 
   // TAP VECTORS
-  // Each line is one TCK cycle. tdo is compared at the falling edge before the line's tms and tdi are applied, so it is
-  // the bit that the next rising edge shifts out.
+  // Each line is one TCK cycle. Its tms and tdi are applied at the falling edge, and tdo is compared at the rising edge
+  // that follows, where it holds the bit set at that falling edge, the bit that this rising edge shifts out.
   int vectors;
   int compared = 0;
   int errors = 0;
@@ -76,6 +76,8 @@ module bist_netlist_tb;
         $fatal(1, "BIST FAIL: %s line %0d cannot be read", path, line);
       end
       @(negedge tck);
+      {trst_n, tms, tdi} = pins;
+      @(posedge tck);
       if (expected != "x") begin
         compared++;
         if (tdo !== (expected == "1")) begin
@@ -85,7 +87,6 @@ module bist_netlist_tb;
           errors++;
         end
       end
-      {trst_n, tms, tdi} = pins;
     end
     @(negedge tck);
 

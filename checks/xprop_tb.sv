@@ -55,7 +55,7 @@ module xprop_tb;
     end
   end
 
-  always @(negedge tck) begin
+  always @(posedge tck) begin
     if (checking && $isunknown(tdo)) begin
       unknown++;
       $display("unknown tdo at %0t", $time);
