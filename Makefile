@@ -257,8 +257,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 
 # UNIT BENCHES
 UNIT := build/unit
-UNIT_BENCHES := pulse_detector blade_indexer blade_indexer_fast fit_sequencer fit_sequencer_4_lanes fit_sequencer_2_lanes \
-	fit_lane result_unit mbist_collar config_regs
+UNIT_BENCHES := pulse_detector arrival_merge blade_indexer blade_indexer_fast fit_sequencer fit_sequencer_4_lanes \
+	fit_sequencer_2_lanes fit_lane result_unit mbist_collar config_regs host_port jtag_tap
 
 unit: $(addprefix $(UNIT)/,$(addsuffix .log,$(UNIT_BENCHES)))
 

@@ -47,7 +47,9 @@ set_output_delay {*}$host -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$host -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$test -max 20.0 [get_ports {tms tdi}]
 set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test -max 20.0 [get_ports tdo]
+# tdo changes on the falling edge of tck (IEEE 1149.1) and the next TAP takes it on the rising edge, so the
+# path has half a period. The block takes 5 ns of it and leaves 15 ns to the chip.
+set_output_delay {*}$test -max 15.0 [get_ports tdo]
 set_output_delay {*}$test -min 0.0 [get_ports tdo]
 
 # RESETS

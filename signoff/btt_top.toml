@@ -92,7 +92,7 @@ reason = "register-port request and acknowledge, BIST start and done, and status
 scheme = "qualified"
 from = ["u_host.request_write", "u_host.request_addr", "u_host.request_wdata"]
 to = ["u_config.write", "u_config.addr", "u_config.wdata"]
-reason = "request fields are held in hclk while the request is up and taken in clk on the synchronized request"
+reason = "request fields have no reset and change in hclk only at the edge that raises the request, so they stay stable, through a host reset too, until clk has taken them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -484,21 +484,23 @@ module pulse_detector_tb;
     run("back-to-back snapshots", 100, -1, -1, 7);
     scenarios++;
 
-    // Overflow: ready held low while four groups arrive. The first goes to the output
-    // register, the next two to the banks, and the last is dropped.
+    // Overflow: ready held low while channel 0 fires three times. The first arrival goes to
+    // the output register and the second to the channel's buffer, so the third is dropped.
+    // The other channels' arrivals wait in their own buffers.
     clear_schedule();
     add_pulse(0, 30.5, 8.0, 8.0, 700.0);
     add_pulse(1, 45.25, 8.0, 8.0, 700.0);
     add_pulse(2, 45.25, 8.0, 8.0, 700.0);
-    add_pulse(3, 60.75, 8.0, 8.0, 700.0);
+    add_pulse(0, 60.75, 8.0, 8.0, 700.0);
     add_pulse(4, 60.75, 8.0, 8.0, 700.0);
     add_pulse(5, 75.5, 8.0, 8.0, 700.0);
     add_pulse(6, 75.5, 8.0, 8.0, 700.0);
+    add_pulse(0, 100.5, 8.0, 8.0, 700.0);
     add_pulse(0, 160.5, 8.0, 8.0, 700.0);
     add_pulse(5, 161.5, 8.0, 8.0, 700.0);
-    drop_from = 72;
-    drop_to = 90;
-    run("overflow", 220, 20, 120, 9);
+    drop_from = 97;
+    drop_to = 115;
+    run("overflow", 220, 20, 120, 10);
     scenarios++;
 
     $display("crossings in the arming sample: %0d, with y[n] = 0: %0d", arming_crossings, limited_fractions);
