@@ -44,8 +44,8 @@ First review
    * - DR-5
      - A retimed ``tdo`` flop lengthens every TAP register by one bit.
      - serious
-     - ``tdo`` is bit 0 of the selected register through the select, with no flop.
-     - bench ``tap_mbist``: BYPASS, IR and IDCODE lengths and IR capture
+     - ``tdo`` comes from a falling-edge flop that loads bit 0 of the selected register half a cycle after Capture-xR and after each shift, so it changes only on the falling edge and adds no bit.
+     - bench ``tap_mbist``: BYPASS, IR and IDCODE lengths and IR capture; unit bench ``jtag_tap``: every ``tdo`` change at a falling edge and the length of every register
    * - DR-6
      - A core reset with an acknowledge in flight lets ``reg_ack`` rise while the core is in reset; a short ``hrst_n`` lets a stale acknowledge end the next request.
      - serious
@@ -122,7 +122,7 @@ Later cases
    * - 3
      - Valid bits are never cleared, so a missed arrival reads an arrival two revolutions old.
      - serious
-     - Fixed. The sequencer clears each word after reading it, a discarded revolution's parity is cleared, and the store is cleared after reset.
+     - Fixed. Every sweep clears all 128 words of its stage and parity, a discarded revolution's parity is cleared, and the store is cleared after reset.
      - bench ``dr_indexing``: pulses missed in revolution 3, the parity of the first sweep, give flagged records
    * - 4
      - A blade just before the OPR gets a deflection of a whole revolution, and an arrival sharing the OPR's snapshot is booked to the old revolution.

@@ -316,13 +316,16 @@ outputs see 20 fF in the block's own timing.
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
      - 0 to 20 ns
-     - 0 to 20 ns
+     - 0 to 15 ns
    * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
      - ``clk``
      - 0 to 20 ns
      - 0 to 20 ns
 
-In shift every port has 20 ns in and out against the 40 ns scan clock.
+``tdo`` is launched on the falling edge of ``tck`` and taken by the next TAP
+on the rising edge, so its path has half a period. The block takes 5 ns of
+it and leaves 15 ns to the chip, in every mode. In shift every other port
+has 20 ns in and out against the 40 ns scan clock.
 Resets are asynchronous inputs, and each is bounded inside the block by one
 period of the clock whose registers it resets.
 
@@ -444,9 +447,12 @@ TAP
 
 The TAP is an IEEE 1149.1 controller without boundary scan, which belongs
 to the chip. The chip puts it in its daisy chain between its other TAPs.
-``tdo`` is bit 0 of the selected register through the output select, with
-no flop after it, so every register has its standard length. The chip's pin
-logic must give ``tdo`` its falling-edge change at the package pin.
+``tdo`` is driven by a flop on the falling edge of ``tck``, as IEEE 1149.1
+requires, and is low outside Shift-IR and Shift-DR. The flop loads bit 0 of
+the selected register half a cycle before the rising edge that shifts it
+out, so every register has its standard length. The next TAP in the chain
+samples it at that rising edge, and the chip needs no retiming at the
+package pin.
 
 The instruction register is 4 bits long and captures 0b0001. IDCODE is
 selected after reset.
@@ -688,8 +694,8 @@ Sign-off and limits
   converters for the netlist simulations, not by a pattern tool or a
   tester.
 - The chip's side is outside our sign-off: its TopMetal2 straps and their
-  spacing, its share of the drop, the balance of its scan clock at the
-  three pins, and the falling-edge retiming of ``tdo``.
+  spacing, its share of the drop, and the balance of its scan clock at the
+  three pins.
 
 Hand-off views
 ==============

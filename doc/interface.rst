@@ -83,6 +83,8 @@ is acknowledged and has no effect. A read of an unmapped address returns 0.
 - After either reset ends, a request is taken only once the core's
   synchronized acknowledge reads 0, so no stale acknowledge can complete it.
 - A request that is high when ``hrst_n`` ends is taken as a new request.
+- A request that has reached the core when ``hrst_n`` falls completes there
+  with its own address and data, and its acknowledge is not delivered.
 - After ``hrst_n`` the first transfer can wait until an access that the reset
   abandoned has finished, which after a coefficient access is up to one
   sweep.
@@ -177,6 +179,13 @@ The two halves of a result word are read by two transfers, so they can
 belong to different records if the result unit writes the word in between.
 Reset clears no table. A blade-angle or result word that has not been
 written since power-up, or since a BIST run, reads whatever the SRAM holds.
+
+A coefficient word holds the sine, cosine and offset weights in bits 15:0,
+31:16 and 47:32 and Gram term j in bits 63:48. Word 6 of each order carries
+the order's weight shift s (0 to 3) in bits 49:48, with bits 63:50 zero, and
+bits 63:48 of word 7 are zero. All weights of the order are at 2^(s-14) per
+bit, a range of +-2^(s+1), and the host takes the smallest s at which every
+weight of the order, rounded to the nearest unit, fits 16 bits signed.
 
 Collisions
 ==========

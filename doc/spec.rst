@@ -57,7 +57,7 @@ Units and number formats
    * - Deflection
      - 16 bits signed, 2^k / 256 sample for the sweep's scale k, with a valid flag
    * - Fit weight
-     - 16 bits signed, 2^-14 per bit
+     - 16 bits signed, 2^(s-14) per bit, with the order's weight shift s (0 to 3)
    * - Gram term
      - 16 bits signed, 2^-11 per bit
    * - Amplitude
@@ -101,15 +101,15 @@ Arrival merge
 =============
 
 The merge counts samples (40 bits) and stamps each detector arrival with its
-48-bit time. It takes a snapshot of all channels that fired in one cycle and
-serves the snapshot, one arrival per cycle, before taking the next. Within a
-snapshot the OPR channels 8 and 17 go first, then the probe channels in
-channel order, so the indexer always knows a new OPR before the arrivals
-that share its sample. The merge holds two snapshots, so each channel has
-two holding registers, and a snapshot that finds both banks busy is dropped
-whole. Each dropped arrival is counted (``MERGE_OVERFLOW``). The hold-off
-limits a channel to one arrival per 16 samples, so drops need the indexer
-to stall for many cycles.
+48-bit time. Every channel has a buffer for one arrival, so the merge holds
+up to 18 arrivals, and its output register holds one more for the indexer.
+Arrivals leave one per cycle, oldest first. Arrivals of the same cycle go
+with the OPR channels 8 and 17 first, then the probe channels in channel
+order, so the indexer always knows a new OPR before the arrivals that share
+its sample. An arrival is dropped and counted (``MERGE_OVERFLOW``) only when
+its own channel's buffer is still full. Within the envelope given under
+Revolution tracking every buffer is empty again long before its channel
+fires next, so no arrival is dropped there.
 
 Blade indexer
 =============
@@ -147,10 +147,12 @@ R is 30 bits and saturates for periods of 1,024 samples or less. While R
 is being divided (about 31 cycles after an accepted OPR) the spool's
 arrivals and OPRs wait, while the other spool's go on. The indexer takes a
 probe arrival in 16 cycles, or up to 18 when its blade-angle reads wait
-behind the sequencer's, and holds two more in a queue. The merge's two
-snapshots and the queue absorb a burst from every probe, and at the
-shortest period (64,000 samples) with 128 blades a blade pitch lasts 1,000
-cycles, of which the 16 probe arrivals of the pitch take at most 288. A
+behind the sequencer's, and holds two more in a queue. At the shortest
+period (64,000 samples) with 128 blades a blade pitch lasts 1,000 cycles, of
+which the 16 probe arrivals of the pitch take at most 288. A burst from every
+channel at once, with both OPRs and their divisions, leaves the merge in
+less than 450 cycles, so each channel's buffer is empty before its next
+blade arrives. A
 revolution in progress when the lock is lost is discarded and never swept. The seeding OPR is not an
 accepted one and does not count in ``REVOLUTION_s``, so the first sweep
 follows the third OPR after seeding, which is the second accepted.
@@ -331,8 +333,10 @@ value[30:0]}. SRAMs 0 to 3 belong to stage 0 and 4 to 7 to stage 1.
 
 - After reset the store clears all 256 words of every SRAM (256 cycles)
   before the indexer may use it.
-- The fit sequencer clears each word of a stage after reading it, so a
-  missed arrival in a later revolution of the same parity reads as invalid.
+- Every sweep clears all 128 words of its stage and parity, whatever
+  ``BLADE_COUNT`` holds, so a missed arrival in a later revolution of the
+  same parity reads as invalid, also after the count was lowered and raised
+  again.
   A discarded revolution's parity is cleared the same way.
 - Indexer accesses win a collision with a sequencer access. The sequencer
   reads one blade ahead, so a collision costs no fit cycle.
@@ -344,14 +348,21 @@ A valid revolution of stage s is queued when its closing OPR is accepted,
 and is due for its sweep once its guard of ``P >> GUARD_SHIFT`` samples after
 that OPR has passed, so that late arrivals of the revolution are written
 first. The guard must exceed the
-largest deflection plus about 20 samples of detector, merge and indexer
-latency; the default of 8 gives 302 samples at 60,000 rpm. One sweep of each stage can
+largest deflection plus the detector, merge and indexer latency, which is
+about 20 samples for a lone arrival and up to about 220 samples for the last
+arrival of a burst from every channel. The default of 8 gives 302 samples
+at 60,000 rpm. One sweep of each stage can
 wait. Sweeps run one at a time, in the order in which their guards end, stage
 0 first when both end in the same sample. A queued sweep that starts
 while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
-of 0, only clears its stage's words of that parity. It forms no deflection
+of 0, only clears all 128 words of its stage and parity. It forms no deflection
 and sends nothing to the lanes. A sweep that has started always finishes.
-A ``BLADE_COUNT`` of 0 or above 128 acts as 128.
+A ``BLADE_COUNT`` field of 0 or above 128 acts as 128, in blade numbering
+as in the sweeps. A sweep clears the words of blades 0 to N_s - 1 as it
+reads them, and those of blades N_s to 127 in the cycles that its reads
+leave the store free. A sweep therefore lasts at least 129 cycles, which
+lengthens only a sweep of up to 4 blades at 8 lanes or up to 2 blades at 4
+lanes.
 
 For each blade b = 0 to N_s - 1 the sequencer reads the four SRAMs of the
 stage at {parity, b} and the blade angle a_b, and forms eight deflections:
@@ -449,22 +460,27 @@ each order it reads eight coefficient words, one per probe, at address
    * - Bits
      - Field
    * - 15:0
-     - sine weight Ws[j], 2^-14
+     - sine weight Ws[j], 2^(s-14)
    * - 31:16
-     - cosine weight Wc[j], 2^-14
+     - cosine weight Wc[j], 2^(s-14)
    * - 47:32
-     - offset weight Wo[j], 2^-14
+     - offset weight Wo[j], 2^(s-14)
    * - 63:48
-     - Gram term j of the order: 0 Gss, 1 Gcc, 2 Goo, 3 Gsc, 4 Gso, 5 Gco, 6 and 7 zero; 2^-11
+     - words 0 to 5: Gram term j of the order (0 Gss, 1 Gcc, 2 Goo, 3 Gsc, 4 Gso, 5 Gco), 2^-11. Word 6: the order's weight shift s in bits 49:48, bits 63:50 zero. Word 7: zero
 
 The weights are the rows of (X^T X)^-1 X^T for the regressors sin(m theta_j),
 cos(m theta_j) and 1 at the probe angles theta_j, and the Gram terms are the
-entries of X^T X. The host computes and loads them.
+entries of X^T X. The host computes and loads them. The weights of an order
+are at 2^(s-14) per bit, a range of +-2^(s+1) (up to +-16 at s = 3), and the
+host takes for each order the smallest s at which every weight of the order,
+rounded to the nearest unit, fits 16 bits signed. At s = 0 the words are
+those of earlier releases. With probes at 0, 10, ... 70 degrees the order-1
+weights reach 2.72 and take s = 1. The lane ignores the zero bits.
 
 Each cycle the lane multiplies one probe's deflection by the three weights
 and adds the products into three 35-bit sums in a one-cycle loop. After eight
-cycles the sums are rounded, ``X_r = (S + 2^13) >> 14`` saturated to 20 bits
-signed, for A (sine), B (cosine) and C (offset). The order is rated by its
+cycles the sums are rounded, ``X_r = (S + 2^(13-s)) >> (14-s)`` saturated to
+20 bits signed, for A (sine), B (cosine) and C (offset). The order is rated by its
 explained energy
 
   E = (Gss A^2 + Gcc B^2 + Goo C^2 + 2 Gsc A B + 2 Gso A C + 2 Gco B C) >> 11
@@ -539,7 +555,7 @@ take 2 x 128 x 256 / LANES cycles plus the pipeline, which is 8,192 at 8 lanes a
 record of a sweep leaves the stream at most 2 x 256 / LANES + 64 cycles
 after the sweep starts when ``res_ready`` is high (192 at 4 lanes, 128 at
 8), because blade 0 can wait one blade slot for the previous sweep's last blade,
-then takes a blade's sweep, the lanes' 24-cycle pipeline and the result
+then takes a blade's sweep, the lanes' 25-cycle pipeline and the result
 unit.
 
 The figure ``fit_cycles`` is measured at the ports on a pair of sweeps, one
@@ -641,8 +657,9 @@ levels that reset to 0:
    issue no new access. Once every functional memory enable has been low for
    a cycle, ``A_BIST_EN`` rises, and the collars start a cycle later.
 3. When all collars are done, ``A_BIST_MEN`` falls, ``A_BIST_EN`` falls a
-   cycle later, and after one more idle cycle the hold is released,
-   ``TABLES_VALID`` is cleared and ``done`` rises.
+   cycle later, and after one more idle cycle the hold is released and
+   ``done`` rises. ``TABLES_VALID`` is cleared at the edge of the release,
+   so no unit sees the hold low with the tables still valid.
 4. The host clears ``start``, and the core then lowers ``done``.
 
 A host table access that reaches its table before the hold rises completes
@@ -658,6 +675,12 @@ probe arrivals are lost.
 
 March C- leaves every table cleared, so fitting stays stopped until the host
 reloads the coefficients and blade angles and sets ``TABLES_VALID``.
+
+A core reset clears ``A_BIST_EN``. Every SRAM clock runs while the reset is
+held, with all memory enables low, so each macro samples the new level on an
+idle edge. The lanes and the result unit also keep their gates open for two
+cycles after the release and start no access in them, so this holds however
+short the reset is.
 
 Timing in BIST
 --------------
@@ -684,9 +707,11 @@ Test access port
 ================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
-resets it directly (asynchronous, not synchronized). ``tdo`` is bit 0 of the
-selected register through the output select, with no flop after it, so every
-register has its standard length.
+resets it directly (asynchronous, not synchronized). ``tdo`` comes from a flop on the
+falling edge of ``tck``, which loads bit 0 of the selected register in
+Shift-IR and Shift-DR, so it changes only on the falling edge and every
+register keeps its standard length. Outside these two states, and while
+``trst_n`` is low, ``tdo`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -754,10 +779,10 @@ domain (``trst_n`` excepted). ``test_mode`` bypasses the synchronizers.
      - all ``clk`` logic and configuration; the hclk copy holds ``reg_ack`` low. SRAM contents are kept, ``TABLES_VALID`` is cleared, the deflection store is cleared after release.
    * - ``hrst_n``
      - 40 ns
-     - the host half of the register port. A request in flight in the core completes there; its acknowledge is not delivered.
+     - the host half of the register port, except the request fields, which have no reset. A request that has reached the core completes there with the address and data it was raised with, and its acknowledge is not delivered.
    * - ``trst_n``
      - 80 ns (two ``tck`` periods)
-     - the TAP; ``start`` falls, which ends a finished run's handshake. A run in progress completes.
+     - the TAP, and ``tdo`` goes low at once. ``start`` falls, which ends a finished run's handshake. A run in progress completes.
 
 Clock gating
 ============
@@ -786,12 +811,14 @@ flops or fewer, so its subtree takes almost nothing from the enable path.
      - the channel is armed above threshold
    * - arrival merge
      - an arrival is one cycle away or pending
-   * - blade indexer, fit sequencer, each lane
+   * - blade indexer, fit sequencer
      - the unit has work
+   * - each lane
+     - the lane has work, and in reset and two cycles after it
    * - deflection store
      - the indexer's or sequencer's clock runs, an access is in flight, or after reset for the clear
    * - result unit
-     - a sweep start, a host table request, a record in flight
+     - a sweep start, a host table request, a record in flight, and in reset and two cycles after it
    * - configuration registers
      - a host request or a BIST hold
    * - BIST controller
