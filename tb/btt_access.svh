@@ -95,12 +95,33 @@ task automatic host_check(input logic [11:0] addr, input logic [31:0] expected);
 endtask
 
 // TAP
-// tms and tdi change on the falling edge of tck, where tdo is also sampled.
+// tms and tdi change on the falling edge of tck, and tdo is taken at the rising edge, as IEEE 1149.1 has it.
+// A step returns the bit taken at the rising edge before its falling edge, which is the previous step's.
+logic tap_tdo_taken;
+
+always @(posedge tck) begin
+  tap_tdo_taken = tdo;
+end
+
 task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
   @(negedge tck);
-  tdo_value = tdo;
+  tdo_value = tap_tdo_taken;
   tms = tms_value;
   tdi = tdi_value;
+endtask
+
+// Bits first to last - 1 from Shift-xR, the last with tms high, then one step with next_tms out of Exit1.
+task automatic tap_shift_bits(input int first, input int last, input logic next_tms, input logic [511:0] data_in,
+                              inout logic [511:0] data_out);
+  logic taken;
+  for (int bit_index = first; bit_index < last; bit_index++) begin
+    tap_step(bit_index == last - 1, data_in[bit_index], taken);
+    if (bit_index > first) begin
+      data_out[bit_index - 1] = taken;
+    end
+  end
+  tap_step(next_tms, 1'b0, taken);
+  data_out[last - 1] = taken;
 endtask
 
 task automatic tap_reset();
@@ -122,10 +143,7 @@ task automatic tap_shift(input bit instruction_path, input int length, input log
   end
   tap_step(1'b0, 1'b0, ignored);
   tap_step(1'b0, 1'b0, ignored);
-  for (int bit_index = 0; bit_index < length; bit_index++) begin
-    tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
-  end
-  tap_step(1'b1, 1'b0, ignored);
+  tap_shift_bits(0, length, 1'b1, data_in, data_out);
   tap_step(1'b0, 1'b0, ignored);
 endtask
 
@@ -150,19 +168,15 @@ task automatic tap_paused_shift(input bit instruction_path, input int length, in
   end
   tap_step(1'b0, 1'b0, ignored);
   tap_step(1'b0, 1'b0, ignored);
-  for (int bit_index = 0; bit_index < split; bit_index++) begin
-    tap_step(bit_index == split - 1, data_in[bit_index], data_out[bit_index]);
-  end
-  tap_step(1'b0, 1'b0, ignored);
+  tap_shift_bits(0, split, 1'b0, data_in, data_out);
   tap_step(1'b0, 1'b0, ignored);
   tap_step(1'b1, 1'b0, ignored);
   if (resume) begin
     tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = split; bit_index < length; bit_index++) begin
-      tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
-    end
+    tap_shift_bits(split, length, 1'b1, data_in, data_out);
+  end else begin
+    tap_step(1'b1, 1'b0, ignored);
   end
-  tap_step(1'b1, 1'b0, ignored);
   tap_step(1'b0, 1'b0, ignored);
 endtask
 
@@ -202,6 +216,52 @@ task automatic tap_measure(input bit instruction_path, input int expected_length
   end
   if (found != expected_length) begin
     access_fail($sformatf("%s register is %0d bits long, expected %0d", name, found, expected_length));
+  end
+endtask
+
+// TDO EDGES
+// IEEE 1149.1 changes tdo only on the falling edge of tck, so tck must be low at every change.
+bit      tdo_watched;
+int      tdo_changes;
+int      tdo_rising_changes;
+realtime tdo_first_rising_change;
+
+always @(tdo) begin
+  if (tdo_watched) begin
+    tdo_changes++;
+    if (tck !== 1'b0) begin
+      if (tdo_rising_changes == 0) begin
+        tdo_first_rising_change = $realtime;
+      end
+      tdo_rising_changes++;
+    end
+  end
+end
+
+// An IDCODE scan after trst_n and a BYPASS scan of a 32-bit pattern, which the one-bit register delays by one.
+task automatic access_tdo_edges();
+  logic [511:0] captured;
+  logic [31:0]  pattern;
+  trst_n = 1'b0;
+  #80ns;
+  trst_n = 1'b1;
+  tap_reset();
+  tdo_changes = 0;
+  tdo_rising_changes = 0;
+  tdo_watched = 1'b1;
+  tap_shift_dr(32, '0, captured);
+  access_expect("IDCODE after trst_n", captured[31:0], 32'h1B77_0001);
+  tap_shift_ir(ACCESS_IR_BYPASS);
+  pattern = 32'hC3A5_96E1;
+  tap_shift_dr(33, {480'b0, pattern}, captured);
+  access_expect("BYPASS scan", captured[32:1], pattern);
+  access_expect("BYPASS capture", {31'h0, captured[0]}, 32'h0);
+  tdo_watched = 1'b0;
+  if (tdo_changes == 0) begin
+    access_fail("tdo never changed in an IDCODE and a BYPASS scan");
+  end else if (tdo_rising_changes != 0) begin
+    access_fail($sformatf("tdo changed at a rising tck edge %0d times of %0d, first at %0t", tdo_rising_changes,
+                          tdo_changes, tdo_first_rising_change));
   end
 endtask
 
@@ -329,10 +389,7 @@ task automatic tap_shift_dr_in_core_reset(input int length, output logic [511:0]
   fork
     access_pulse_core_reset(40ns);
   join_none
-  for (int bit_index = 0; bit_index < length; bit_index++) begin
-    tap_step(bit_index == length - 1, 1'b0, data_out[bit_index]);
-  end
-  tap_step(1'b1, 1'b0, ignored);
+  tap_shift_bits(0, length, 1'b1, '0, data_out);
   tap_step(1'b0, 1'b0, ignored);
 endtask
 
@@ -848,6 +905,9 @@ task automatic access_test_tap_mbist();
   logic [511:0] captured;
   logic [31:0]  data;
   access_reset_all();
+
+  // tdo timing
+  access_tdo_edges();
 
   // register lengths and capture values
   tap_measure(1'b1, 4, ACCESS_IR_IDCODE, "instruction", captured);
