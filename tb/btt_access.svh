@@ -260,8 +260,8 @@ task automatic access_tdo_edges();
   if (tdo_changes == 0) begin
     access_fail("tdo never changed in an IDCODE and a BYPASS scan");
   end else if (tdo_rising_changes != 0) begin
-    access_fail($sformatf("tdo changed at a rising tck edge %0d times of %0d, first at %0t", tdo_rising_changes,
-                          tdo_changes, tdo_first_rising_change));
+    access_fail($sformatf("tdo changed at a rising tck edge %0d times of %0d, first at %0d ns", tdo_rising_changes,
+                          tdo_changes, longint'(tdo_first_rising_change / 1ns)));
   end
 endtask
 
@@ -774,6 +774,31 @@ task automatic access_reset_in_transfer(input bit core, input bit write, input i
   end
 endtask
 
+// A GUARD_SHIFT write with hrst_n falling a given time after the hclk edge that takes reg_req. By then the
+// request has crossed, so the core completes the write, and the host, reset too, drops its request.
+task automatic access_host_reset_write(input time delay, input time length, input logic [3:0] value);
+  logic [31:0] data;
+  host_write(12'h008, {28'h0, ~value});
+  @(negedge hclk);
+  host_raise(1'b1, 12'h008, {28'h0, value});
+  @(posedge hclk);
+  #(delay);
+  access_reset_time = $realtime;
+  hrst_n = 1'b0;
+  reg_req = 1'b0;
+  #(length);
+  hrst_n = 1'b1;
+  repeat (4) begin
+    @(negedge hclk);
+    if (reg_ack !== 1'b0) begin
+      access_fail("reg_ack of a request dropped by hrst_n delivered after the reset");
+    end
+  end
+  host_read(12'h008, data);
+  access_expect($sformatf("GUARD_SHIFT written with hrst_n %0d ns after the request edge for %0d ns", delay / 1ns,
+                          length / 1ns), data, {28'h0, value});
+endtask
+
 task automatic access_test_resets();
   bit           stop;
   bit           acknowledged;
@@ -881,6 +906,11 @@ task automatic access_test_resets();
       for (int delay = 0; delay < 40; delay++) begin
         access_reset_in_transfer(1'b0, delay[0], delay, delay[1]);
       end
+
+      // host reset after the core has taken a write
+      access_host_reset_write(20ns, 40ns, 4'hB);
+      access_host_reset_write(22ns, 45ns, 4'h3);
+      access_host_reset_write(25ns, 50ns, 4'hD);
 
       // A coefficient read raised during the BIST hold, then dropped by a host reset. Its completion in the
       // core must not acknowledge the next request.
