@@ -799,6 +799,25 @@ task automatic access_host_reset_write(input time delay, input time length, inpu
                           length / 1ns), data, {28'h0, value});
 endtask
 
+// A core reset some cycles into a BIST run, then the first coefficient write and result read after it. The
+// SRAM datasheet allows no access next to an A_BIST_EN change, which the wrappers' assertions check. The
+// result word is whatever the cut run left, so only the coefficient word is compared.
+task automatic access_reset_in_bist(input int cycles, input time length, input logic [63:0] word);
+  logic [511:0] captured;
+  logic [31:0]  data;
+  tap_mbist_ctrl(1'b1, captured);
+  repeat (cycles) @(posedge clk);
+  #1ns;
+  access_pulse_core_reset(length);
+  repeat (300) @(posedge clk);
+  tap_mbist_ctrl(1'b0, captured);
+  host_write(12'h400 + 12'h1A6, word[31:0]);
+  host_write(12'h400 + 12'h1A7, word[63:32]);
+  host_check(12'h400 + 12'h1A6, word[31:0]);
+  host_check(12'h400 + 12'h1A7, word[63:32]);
+  host_read(12'hC00 + 12'h05A, data);
+endtask
+
 task automatic access_test_resets();
   bit           stop;
   bit           acknowledged;
@@ -925,6 +944,10 @@ task automatic access_test_resets();
       host_check(12'h00A, 32'h0000_0555);
       tap_wait_done(1'b1, "BIST under host reset");
       tap_bist_release("BIST under host reset");
+
+      // core reset in a BIST run, then table accesses
+      access_reset_in_bist(150, 40ns, 64'h1357_9BDF_2468_ACE0);
+      access_reset_in_bist(2000, 80ns, 64'h0F1E_2D3C_4B5A_6978);
       stop = 1'b1;
     end
   join
