@@ -593,6 +593,73 @@ task automatic access_early_sample();
   host_check(12'h048, 32'd0);
 endtask
 
+// BLADE ANGLE ACCESS AT A BIST START
+// The TAP waits in Pause-DR with start shifted in, and the host raises a blade-angle access so that the hclk
+// edge that takes reg_req comes lead ns before the tck edge that leaves Update-DR, 100 ns after the falling
+// edge that begins the update. clk makes 31 cycles in 200 ns, so that falling edge is placed at 40 * phase
+// ns into a 200 ns span to give each of five phases against clk. The access must be answered and the run
+// must end with its signatures. An access answered before the run reads the table's word and one answered
+// after it reads the cleared table, and the same holds for reading back a write.
+localparam int ACCESS_ANGLE_TIMEOUT = 2000;      // hclk cycles, over twice a BIST run
+localparam int ACCESS_ANGLE_RUN = 400;           // hclk cycles, half a BIST run
+
+task automatic access_angle_at_bist_start(input int lead, input int phase, input bit write, input logic [7:0] slot,
+                                          output bit hung);
+  string        what;
+  logic [15:0]  word;
+  logic [31:0]  data;
+  logic         ignored;
+  int           cycles;
+  bit           after_run;
+  what = $sformatf("blade-angle %s taken %0d ns before the start update, phase %0d", write ? "write" : "read",
+                   lead, phase);
+  word = 16'h4000 + 16'(slot) * 16'h0123;
+  host_write(12'h800 + 12'(slot), {16'h0, write ? ~word : word});
+  tap_shift_ir(ACCESS_IR_MBIST_CTRL);
+  tap_pause_start();
+  do begin
+    tap_step(1'b0, 1'b0, ignored);
+  end while (longint'($realtime / 1ns) % 200 != 40 * ((phase + 4) % 5));
+  hung = 1'b0;
+  fork
+    tap_update_start();
+    begin
+      @(negedge tck);
+      #((90 - lead) * 1ns);
+      host_raise(write, 12'h800 + 12'(slot), {16'h0, word});
+      cycles = 0;
+      while (reg_ack !== 1'b1 && cycles < ACCESS_ANGLE_TIMEOUT) begin
+        @(negedge hclk);
+        cycles++;
+      end
+      hung = (reg_ack !== 1'b1);
+      data = reg_rdata;
+    end
+  join
+  if (hung) begin
+    access_fail($sformatf("%s: no reg_ack within %0d hclk cycles", what, ACCESS_ANGLE_TIMEOUT));
+    reg_req = 1'b0;
+    access_reset_all();
+    return;
+  end
+  host_finish();
+
+  // An access answered after the run found the table that March C- cleared.
+  after_run = cycles > ACCESS_ANGLE_RUN;
+  if (!write) begin
+    access_expect($sformatf("%s, answered after %0d hclk cycles", what, cycles), data,
+                  after_run ? 32'h0 : {16'h0, word});
+  end
+  tap_wait_done(1'b1, what);
+  tap_check_signatures(what);
+  tap_bist_release(what);
+  if (write) begin
+    host_read(12'h800 + 12'(slot), data);
+    access_expect($sformatf("%s, answered after %0d hclk cycles, then read", what, cycles), data,
+                  after_run ? {16'h0, word} : 32'h0);
+  end
+endtask
+
 // TEST: REGISTERS
 logic [11:0] access_unmapped [12] = '{12'h00C, 12'h00F, 12'h032, 12'h03F, 12'h04A, 12'h3FF,
                                        12'h900, 12'hA00, 12'hBFF, 12'hE00, 12'hF00, 12'hFFF};
@@ -601,6 +668,7 @@ task automatic access_test_registers();
   logic [31:0] data;
   logic [31:0] first;
   bit          acknowledged;
+  bit          hung;
   access_reset_all();
 
   // reset values
@@ -677,6 +745,14 @@ task automatic access_test_registers();
   host_read(12'hC01, data);
   access_expect("result read", data, first);
   host_read(12'hDFE, data);
+
+  // blade-angle accesses at a BIST start, reads and writes in turn; a hang ends the sweep
+  hung = 1'b0;
+  for (int lead = 30; lead <= 50 && !hung; lead += 20) begin
+    for (int phase = 0; phase < 5 && !hung; phase++) begin
+      access_angle_at_bist_start(lead, phase, phase[0], 8'(8'h5A + phase), hung);
+    end
+  end
 endtask
 
 
