@@ -94,6 +94,12 @@ task automatic host_check(input logic [11:0] addr, input logic [31:0] expected);
   access_expect($sformatf("register 0x%03h", addr), data, expected);
 endtask
 
+task automatic host_check_named(input string what, input logic [11:0] addr, input logic [31:0] expected);
+  logic [31:0] data;
+  host_read(addr, data);
+  access_expect(what, data, expected);
+endtask
+
 // TAP
 // tms and tdi change on the falling edge of tck, and tdo is taken at the rising edge, as IEEE 1149.1 has it.
 // A step returns the bit taken at the rising edge before its falling edge, which is the previous step's.
@@ -1156,6 +1162,126 @@ task automatic access_test_tap_mbist();
   tap_wait_done(1'b1, "run during a sweep");
   host_check(12'h047, 32'd1);
   tap_bist_release("run during a sweep");
+
+  // probe arrivals across the end of a run
+  access_test_bist_end();
+endtask
+
+// ARRIVALS AT THE END OF A BIST RUN
+// Both spools turn once every ACCESS_TURN samples, with one blade a stage at half a turn, and all 16 probe
+// channels fire a burst together. Under the hold the indexer drops an arrival every second cycle, so a burst
+// lasts 32 cycles there. The hold is released about 2,577 cycles after the start update, and the burst's
+// first arrival reaches the indexer 26 cycles after its first sample, so ACCESS_RUN_LEAD puts the release in
+// the middle of the burst. Of two runs whose bursts differ by a cycle, one then has an arrival in the cycle
+// after the release. The tables are invalid from the release on, so no arrival may count as UNMATCHED.
+localparam int ACCESS_TURN = 3000;                // samples
+localparam int ACCESS_RUN_LEAD = 2536;            // clk cycles
+
+longint access_adc_edges;                         // falling clk edges since the drive began
+longint access_burst_edge;                        // edge of the burst's first sample, or -1
+bit     access_adc_parity;                        // samples go on edges of this parity
+bit     access_adc_stop;
+longint access_turn_samples;
+
+task automatic access_adc_drive();
+  int     shape [7] = '{0, 200, 400, 600, 400, 200, 0};
+  longint last_valid;
+  longint offset;
+  int     opr_level;
+  int     probe_level;
+  access_adc_edges = 0;
+  access_turn_samples = 0;
+  last_valid = -2;
+  while (!access_adc_stop) begin
+    @(negedge clk);
+    access_adc_edges++;
+    adc_valid = 1'b0;
+    adc_data = '0;
+    if (access_adc_edges % 2 == access_adc_parity && access_adc_edges >= last_valid + 2) begin
+      offset = access_turn_samples % ACCESS_TURN;
+      opr_level = (offset < 7) ? shape[offset] : 0;
+      offset = (access_adc_edges - access_burst_edge) / 2;
+      probe_level = 0;
+      if (access_burst_edge >= 0 && access_adc_edges >= access_burst_edge && offset < 7) begin
+        probe_level = shape[offset];
+      end
+      for (int channel = 0; channel < 18; channel++) begin
+        adc_data[10 * channel +: 10] = 10'((channel == 8 || channel == 17) ? opr_level : probe_level);
+      end
+      adc_valid = 1'b1;
+      last_valid = access_adc_edges;
+      access_turn_samples++;
+    end
+  end
+  adc_valid = 1'b0;
+  adc_data = '0;
+endtask
+
+task automatic access_burst_at(input longint edge_index);
+  access_adc_parity = edge_index[0];
+  access_burst_edge = edge_index;
+  wait (access_adc_edges >= edge_index + 16);
+endtask
+
+task automatic access_load_angles();
+  host_write(12'h800, 32'h8000);
+  host_write(12'h880, 32'h8000);
+  host_write(12'h002, 32'h1);
+endtask
+
+// One run started early in the given turn, with its burst slip cycles later than the lead.
+task automatic access_burst_after_bist(input int turn, input int slip);
+  string  what;
+  longint update_edge;
+  what = $sformatf("burst %0d cycles after the start update", ACCESS_RUN_LEAD + slip);
+  tap_shift_ir(ACCESS_IR_MBIST_CTRL);
+  tap_pause_start();
+  wait (access_turn_samples >= turn * ACCESS_TURN + 200);
+  tap_update_start();
+
+  // The start level is synchronized on rising clk edges, so an update while clk is high is seen a cycle later.
+  update_edge = access_adc_edges + longint'(clk);
+  access_burst_at(update_edge + ACCESS_RUN_LEAD + slip);
+  tap_wait_done(1'b1, what);
+  tap_bist_release(what);
+  host_check_named($sformatf("UNMATCHED after a %s", what), 12'h045, 32'h0);
+  host_write(12'h045, 32'h0);
+  access_load_angles();
+endtask
+
+task automatic access_test_bist_end();
+  access_reset_all();
+  for (int channel = 0; channel < 18; channel++) begin
+    host_write(12'h020 + 12'(channel), 32'd100);
+  end
+  host_write(12'h005, 32'd1000);
+  host_write(12'h009, 32'h0000_0101);
+  host_write(12'h00A, 32'h2000);
+  host_write(12'h00B, 32'h2000);
+  access_load_angles();
+  host_write(12'h001, 32'h2);
+  access_burst_edge = -1;
+  access_adc_parity = 1'b0;
+  access_adc_stop = 1'b0;
+  fork
+    access_adc_drive();
+  join_none
+
+  // Two bursts near half a turn find their blade, and the second one's arrivals are duplicates.
+  wait (access_turn_samples >= ACCESS_TURN + 1300);
+  access_burst_at(access_adc_edges + 10);
+  wait (access_turn_samples >= ACCESS_TURN + 1450);
+  access_burst_at(access_adc_edges + 10);
+  wait (access_turn_samples >= ACCESS_TURN + 1600);
+  host_check_named("UNMATCHED after bursts on their blade", 12'h045, 32'h0);
+  host_check_named("DUPLICATE after a burst repeated in one turn", 12'h044, 32'd16);
+  host_write(12'h044, 32'h0);
+  host_write(12'h045, 32'h0);
+
+  // runs that end inside a burst
+  access_burst_after_bist(2, 0);
+  access_burst_after_bist(3, 1);
+  access_adc_stop = 1'b1;
 endtask
 
 task automatic run_access_test(input string name, output bit known);
