@@ -611,14 +611,15 @@ localparam int ACCESS_ANGLE_RUN = 400;           // hclk cycles, half a BIST run
 
 task automatic access_angle_at_bist_start(input int lead, input int phase, input bit write, input logic [7:0] slot,
                                           output bit hung);
+  string        kind;
   string        what;
   logic [15:0]  word;
   logic [31:0]  data;
   logic         ignored;
   int           cycles;
   bit           after_run;
-  what = $sformatf("blade-angle %s taken %0d ns before the start update, phase %0d", write ? "write" : "read",
-                   lead, phase);
+  kind = write ? "write" : "read";
+  what = $sformatf("blade-angle %s taken %0d ns before the start update, phase %0d", kind, lead, phase);
   word = 16'h4000 + 16'(slot) * 16'h0123;
   host_write(12'h800 + 12'(slot), {16'h0, write ? ~word : word});
   tap_shift_ir(ACCESS_IR_MBIST_CTRL);
