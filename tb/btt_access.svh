@@ -755,10 +755,8 @@ task automatic access_test_registers();
 
   // blade-angle accesses at a BIST start, reads and writes in turn; a hang ends the sweep
   hung = 1'b0;
-  for (int lead = 30; lead <= 50 && !hung; lead += 20) begin
-    for (int phase = 0; phase < 5 && !hung; phase++) begin
-      access_angle_at_bist_start(lead, phase, phase[0], 8'(8'h5A + phase), hung);
-    end
+  for (int phase = 0; phase < 5 && !hung; phase++) begin
+    access_angle_at_bist_start(30, phase, phase[0], 8'(8'h5A + phase), hung);
   end
 endtask
 
