@@ -602,12 +602,27 @@ endtask
 // BLADE ANGLE ACCESS AT A BIST START
 // The TAP waits in Pause-DR with start shifted in, and the host raises a blade-angle access so that the hclk
 // edge that takes reg_req comes lead ns before the tck edge that leaves Update-DR, 100 ns after the falling
-// edge that begins the update. clk makes 31 cycles in 200 ns, so that falling edge is placed at 40 * phase
-// ns into a 200 ns span to give each of five phases against clk. The access must be answered and the run
-// must end with its signatures. An access answered before the run reads the table's word and one answered
-// after it reads the cleared table, and the same holds for reading back a write.
+// edge that begins the update. That falling edge is chosen to lie in the given fifth of a clk period after
+// a rising clk edge. The access must be answered and the run must end with its signatures. An access
+// answered before the run reads the table's word and one answered after it reads the cleared table, and the
+// same holds for reading back a write.
 localparam int ACCESS_ANGLE_TIMEOUT = 2000;      // hclk cycles, over twice a BIST run
 localparam int ACCESS_ANGLE_RUN = 400;           // hclk cycles, half a BIST run
+
+realtime access_clk_rise;
+realtime access_clk_period;
+
+always @(posedge clk) begin
+  access_clk_period = $realtime - access_clk_rise;
+  access_clk_rise = $realtime;
+end
+
+// A falling tck edge moves by a fifth of a clk period from one to the next, so no fifth is passed over.
+function automatic int access_clk_fifth(input realtime at);
+  real fraction;
+  fraction = (at - access_clk_rise) / access_clk_period;
+  return int'($floor(5.0 * (fraction - $floor(fraction))));
+endfunction
 
 task automatic access_angle_at_bist_start(input int lead, input int phase, input bit write, input logic [7:0] slot,
                                           output bit hung);
@@ -626,7 +641,7 @@ task automatic access_angle_at_bist_start(input int lead, input int phase, input
   tap_pause_start();
   do begin
     tap_step(1'b0, 1'b0, ignored);
-  end while (longint'($realtime / 1ns) % 200 != 40 * ((phase + 4) % 5));
+  end while (access_clk_fifth($realtime + 40ns) != phase);
   hung = 1'b0;
   fork
     tap_update_start();
