@@ -19,6 +19,8 @@ ORDERS = 32
 PROBES = 8
 LANES = 4
 WEIGHT_ONE = 1 << 14
+WEIGHT_SHIFT_MAX = 3
+SHIFT_WORD = 6         # the coefficient word whose top field holds the order's weight shift
 GRAM_ONE = 1 << 11
 FREQUENCY_MAX = (1 << 17) - 1
 FREQUENCY_NUMERATOR = 79_360_000_000
@@ -54,6 +56,7 @@ COUNTERS = 10
 ACTION_READY = 1
 ACTION_CORE_RESET = 2
 ACTION_MBIST = 3
+ACTION_WRITE = 4       # a register write from the case's late writes, by its index
 
 # CASE FILES
 HEADER_WORDS = 48
@@ -128,18 +131,35 @@ def round_half_up(value):
     return int(math.floor(value + 0.5))
 
 
-def coefficient_words(stage):
-    theta = 2.0 * math.pi * np.array(PROBE_ANGLES[stage], dtype=float) / PROBE_TURN
+# The order's weights are at 2^(s - 14), with the smallest shift s at which all of them fit 16 bits.
+def weight_shift(weights):
+    for shift in range(WEIGHT_SHIFT_MAX + 1):
+        scaled = [round_half_up(value * (WEIGHT_ONE >> shift)) for value in weights.flat]
+        if all(saturate(value, 16) == value for value in scaled):
+            return shift
+    return WEIGHT_SHIFT_MAX
+
+
+def coefficient_words(stage, probe_angles=PROBE_ANGLES):
+    theta = 2.0 * math.pi * np.array(probe_angles[stage], dtype=float) / PROBE_TURN
     words = np.zeros((ORDERS, PROBES, 4), dtype=np.int64)
     for order in range(1, ORDERS + 1):
         regressors = np.stack([np.sin(order * theta), np.cos(order * theta), np.ones(PROBES)], axis=1)
         gram = regressors.T @ regressors
-        weights = np.linalg.solve(gram, regressors.T)
+        # An order whose sine or cosine nearly vanishes at these angles gets the minimum-norm fit, which
+        # leaves that regressor's weights near 0 instead of beyond any shift.
+        if np.linalg.cond(regressors) > 1000:
+            weights = np.linalg.pinv(regressors, rcond=1e-3)
+        else:
+            weights = np.linalg.solve(gram, regressors.T)
+        shift = weight_shift(weights)
         gram_terms = [gram[0, 0], gram[1, 1], gram[2, 2], gram[0, 1], gram[0, 2], gram[1, 2], 0.0, 0.0]
         for probe in range(PROBES):
             for row in range(3):
-                words[order - 1, probe, row] = saturate(round_half_up(weights[row, probe] * WEIGHT_ONE), 16)
+                words[order - 1, probe, row] = saturate(round_half_up(weights[row, probe] * (WEIGHT_ONE >> shift)),
+                                                        16)
             words[order - 1, probe, 3] = saturate(round_half_up(gram_terms[probe] * GRAM_ONE), 16)
+        words[order - 1, SHIFT_WORD, 3] = shift
     return words
 
 
@@ -253,6 +273,11 @@ def profile_turns(profile):
 
 # INDEXER AND FIT
 
+def blade_count(field):
+    field &= 0xFF
+    return 128 if field == 0 or field > 128 else field
+
+
 def lock_window(register, period):
     relative = (register >> 16) & 0xFF
     absolute = register & 0xFFFF
@@ -277,8 +302,9 @@ class Spool:
 
 class Core:
     # One core from a reset on. Its samples count from that reset, and sweeps keep the bench's samples.
-    def __init__(self, config, coefficients, blade_angles, sample_offset):
-        self.config = config
+    def __init__(self, config, coefficients, blade_angles, sample_offset, late_writes=()):
+        self.config = dict(config)
+        self.late_writes = sorted(late_writes)
         self.coefficients = coefficients
         self.blade_angles = blade_angles
         self.sample_offset = sample_offset
@@ -340,7 +366,7 @@ class Core:
             spool.previous_valid = spool.locked
             spool.closes = (time >> 8) + (period >> config["guard_shift"])
             for other in self.queue + self.sweeps[-2:]:
-                if abs(other["ready"] - spool.closes) < 40:
+                if 0 < abs(other["ready"] - spool.closes) < 40:
                     print(f"  warning: sweeps of both stages due at {spool.closes + self.sample_offset}")
             if spool.locked:
                 change = saturate(distance - spool.period256, 32)
@@ -456,7 +482,7 @@ class Core:
         while True:
             start = None
             if self.queue:
-                self.queue.sort(key=lambda item: item["ready"])
+                self.queue.sort(key=lambda item: (item["ready"], item["stage"]))
                 start = max(self.queue[0]["ready"], self.busy_until)
             read = self.reads[0][0] if self.reads else None
             if read is not None and read <= sample and (start is None or read <= start):
@@ -466,6 +492,7 @@ class Core:
             if start is not None and start <= min(sample, last_start) and not self.reads:
                 sweep = self.queue.pop(0)
                 blades = self.config["blades"][sweep["stage"]]
+                sweep["blades"] = blades
                 sweep["start"] = start + self.sample_offset
                 sweep["finish"] = start + (blades * 256 // LANES + STREAM_LEAD) // 2 + self.sample_offset
                 self.busy_until = sweep["finish"] - self.sample_offset
@@ -482,9 +509,22 @@ class Core:
             print(f"  warning: stage {stage} blade {blade} written at {written}, read at {read_sample}")
         sweep["reads"][blade] = [self.store.get((stage, sweep["parity"], blade, probe)) for probe in range(PROBES)]
         self.clear(stage, sweep["parity"], blade)
+        # The sweep clears the words past its blade count too, left there while BLADE_COUNT was higher.
+        if blade == sweep["blades"] - 1:
+            self.clear(stage, sweep["parity"])
+
+    def register_write(self, address, data):
+        if address == REG_BLADE_COUNT:
+            self.config["blades"] = [blade_count(data >> (8 * stage)) for stage in range(2)]
+        else:
+            raise ValueError(f"no model of a late write to 0x{address:03x}")
 
     def run(self, arrivals, last, end):
         for sample, channel, time in arrivals:
+            while self.late_writes and self.late_writes[0][0] < sample:
+                write_sample, address, data = self.late_writes.pop(0)
+                self.sweep_until(write_sample)
+                self.register_write(address, data)
             self.sweep_until(sample - 1)
             self.check_timeout(sample)
             if channel in OPR_CHANNELS:
@@ -519,7 +559,8 @@ class Core:
         words = self.coefficients[stage]
         deflection = np.array(values, dtype=np.int64)
         sums = np.einsum("opr,p->or", words[:, :, 0:3], deflection)
-        fitted = np.clip((sums + (1 << 13)) >> 14, -(1 << 19), (1 << 19) - 1)
+        shifts = 14 - (words[:, SHIFT_WORD, 3:4] & 3)
+        fitted = np.clip((sums + (1 << (shifts - 1))) >> shifts, -(1 << 19), (1 << 19) - 1)
         best = (-1, 0, 0, 0)
         for order in range(ORDERS):
             a, b, c = (int(value) for value in fitted[order])
@@ -569,7 +610,7 @@ def base_config(case):
     }
     config.update(case.get("registers", {}))
     config["blades"] = case["blades"]
-    config["probe_angles"] = list(PROBE_ANGLES[0]) + list(PROBE_ANGLES[1])
+    config["probe_angles"] = list(case_probes(case)[0]) + list(case_probes(case)[1])
     if config["half_pitch"] is None:
         config["half_pitch"] = [(3 * 65536) // (8 * blades) for blades in case["blades"]]
     return config
@@ -584,7 +625,7 @@ def register_writes(config, blade_angles, load_tables, unwritten=()):
     writes += [
         (REG_LOCK_TOLERANCE, config["lock_tolerance"]),
         (REG_GUARD_SHIFT, config["guard_shift"]),
-        (REG_BLADE_COUNT, config["blades"][0] | (config["blades"][1] << 8)),
+        (REG_BLADE_COUNT, config.get("blade_count", config["blades"][0] | (config["blades"][1] << 8))),
         (REG_HALF_PITCH, config["half_pitch"][0]),
         (REG_HALF_PITCH + 1, config["half_pitch"][1]),
     ]
@@ -596,9 +637,13 @@ def register_writes(config, blade_angles, load_tables, unwritten=()):
     return writes
 
 
+def case_probes(case):
+    return case.get("probe_angles", PROBE_ANGLES)
+
+
 def vibration(case, stage, blade, probe, revolution):
     amplitude, order, phase, step = case["vibration"](stage, blade)
-    theta = 2.0 * math.pi * PROBE_ANGLES[stage][probe] / PROBE_TURN
+    theta = 2.0 * math.pi * case_probes(case)[stage][probe] / PROBE_TURN
     return amplitude * math.sin(order * theta + phase + step * revolution)
 
 
@@ -633,7 +678,7 @@ def build_pulses(case, blade_angles):
                 for probe in range(PROBES):
                     if (stage, turn, blade, probe) in case.get("missing", ()):
                         continue
-                    turns = turn + ((angle * 256 + PROBE_ANGLES[stage][probe]) % PROBE_TURN) / PROBE_TURN
+                    turns = turn + ((angle * 256 + case_probes(case)[stage][probe]) % PROBE_TURN) / PROBE_TURN
                     if turns > total:
                         continue
                     peak = int(round((turn_time(profile, start, turns)
@@ -644,7 +689,7 @@ def build_pulses(case, blade_angles):
     # extra pulses and reference glitches
     for stage, probe, turn, blade, pitches in case.get("extra", ()):
         blades = len(blade_angles[stage])
-        angle = blade_angles[stage][blade] * 256 + PROBE_ANGLES[stage][probe] + pitches * PROBE_TURN / blades
+        angle = blade_angles[stage][blade] * 256 + case_probes(case)[stage][probe] + pitches * PROBE_TURN / blades
         peak = turn_time(case["profiles"][stage], case["spool_start"][stage], turn + angle / PROBE_TURN)
         pulses[probe + 9 * stage].append((int(round(peak * 256)), 640))
     for stage, turn in case.get("opr_glitch", ()):
@@ -736,7 +781,9 @@ def simulate(case):
     core = None
     for first, last in zip(bounds[:-1], bounds[1:]):
         end = last if last in resets else last + TAIL_SAMPLES
-        core = Core(config, coefficients, blade_angles, first)
+        late_writes = [(sample - first, address, data) for sample, address, data in case.get("late_writes", ())
+                       if first <= sample < last]
+        core = Core(config, coefficients, blade_angles, first, late_writes)
         if adc is None:
             arrivals = sparse_arrivals(case, config, first, last)
         else:
@@ -790,7 +837,7 @@ def expected_stream(case, sweeps, limit):
             sweep["overrun"] = True
             earlier["skipped"] = True
             sweep["core"].count(OVERRUN)
-        blades = case["blades"][stage]
+        blades = sweep["blades"]
         sweep["drained"] = ready_from(max(sweep["finish"], stream_free)) + blades // 2 + 1
         stream_free = sweep["drained"]
         pending[stage] = sweep
@@ -803,7 +850,7 @@ def expected_stream(case, sweeps, limit):
         attribute = sweep["scale"] << ATTR_SCALE_SHIFT
         if mbist and sweep["finish"] >= mbist[0]:
             attribute |= ATTR_TRUNCATE
-        for blade in range(case["blades"][sweep["stage"]]):
+        for blade in range(sweep["blades"]):
             word = core.record(sweep, blade) | (int(sweep["overrun"]) << 62)
             if sweep["skipped"]:
                 # The record on offer when the overrun came may still be taken.
@@ -873,10 +920,11 @@ def report_fit(case, sweeps):
     for sweep in sweeps:
         core = sweep["core"]
         amplitude_error = []
+        relative_error = []
         deflection_error = 0.0
         order_hits = 0
         flagged = 0
-        blades = case["blades"][sweep["stage"]]
+        blades = sweep["blades"]
         turn = sweep_turn(case, sweep)
         for blade in range(blades):
             word = core.record(sweep, blade)
@@ -884,9 +932,10 @@ def report_fit(case, sweeps):
                 flagged += 1
                 continue
             order, amplitude, _ = ideal_fit(case, sweep["stage"], blade, turn)
-            if ((word >> 49) & 31) + 1 == order:
+            if ((word >> 49) & 31) + 1 in (order,) + case.get("aliases", {}).get(order, ()):
                 order_hits += 1
             amplitude_error.append(abs(((word >> 33) & 0xFFFF) - amplitude))
+            relative_error.append(amplitude_error[-1] / max(amplitude, 1.0))
             values, _ = core.deflections(sweep, blade)
             for probe, value in enumerate(values):
                 seen = value * (1 << sweep["scale"]) / 256.0
@@ -896,6 +945,9 @@ def report_fit(case, sweeps):
               f"{order_hits}/{blades - flagged}, amplitude error mean {np.mean(amplitude_error or [0]):.1f} "
               f"max {np.max(amplitude_error or [0]):.1f}/256 sample, deflection error up to {deflection_error:.5f} "
               f"degree, {flagged} flagged")
+        # A case may bound the amplitude error as a share of the amplitude put in.
+        if "amplitude_share" in case:
+            amplitude_error = [error / case["amplitude_share"] for error in relative_error]
         fits.append((sweep, order_hits, blades - flagged, np.max(amplitude_error or [0]), deflection_error))
         for stage, missed_turn, blade, probe in sorted(case.get("missing", ()) if len(case.get("missing", ())) < 20 else ()):
             if stage == sweep["stage"] and missed_turn == turn:
@@ -923,7 +975,9 @@ def write_case(name):
     writes = register_writes(config, blade_angles, case.get("load_tables", True), case.get("unwritten", ()))
     if "weights" in case:
         writes = [(word >> 32, word & 0xFFFFFFFF) for word in coefficient_writes(coefficients)] + writes
-    actions = [(code << 56) | ((arg & 0xFFFF) << 40) | sample for sample, code, arg in sorted(case["actions"])]
+    late_writes = case.get("late_writes", [])
+    actions = case["actions"] + [(sample, ACTION_WRITE, index) for index, (sample, _, _) in enumerate(late_writes)]
+    actions = [(code << 56) | ((arg & 0xFFFF) << 40) | sample for sample, code, arg in sorted(actions)]
     pulse_words = []
     channel_start = []
     for pulses in case["pulses"]:
@@ -938,7 +992,7 @@ def write_case(name):
     header = [len(writes), len(actions), len(pulse_words), len(records), case["baseline"], case["noise_mask"],
               case["seed"], case["rise"], case["fall"], case["samples"], len(counters),
               int(case.get("load_tables", True) and "weights" not in case), int(case.get("host_traffic", False)),
-              int(case.get("sparse", False))]
+              int(case.get("sparse", False)), len(late_writes)]
     header += [0] * (16 - len(header))
     header += channel_start
     header += [0] * (HEADER_WORDS - len(header))
@@ -949,6 +1003,9 @@ def write_case(name):
         ("expected records {record, attribute}", record_words),
         ("expected counters", counters),
     ]
+    if late_writes:
+        sections.append(("late register writes {addr, data}",
+                         [(address << 32) | data for _, address, data in late_writes]))
     os.makedirs(CASES, exist_ok=True)
     write_hex(os.path.join(CASES, f"{name}.hex"), f"model/btt_model.py {name}", header, sections)
     print(f"{name}: {len(pulse_words)} pulses, {len(sweeps)} sweeps, {len(records)} records, counters {counters}")
@@ -963,10 +1020,11 @@ def write_case(name):
                       f"last {decision['last_period']}, change {change:+d}, W {decision['window']}, "
                       f"{decision['outcome']}")
     # The model must find the order put in, with the amplitude within four units of its scale, or within the
-    # case's deflection limit where that is wider.
+    # case's deflection limit where that is wider, or within the case's share of the amplitude.
     limit = case.get("deflection_limit")
     for sweep, hits, blades, error, deflection_error in fits:
         tolerance = max(4 << sweep["scale"], (limit or 0) / 360.0 * sweep["period256"])
+        tolerance = 1 if "amplitude_share" in case else tolerance
         if case.get("fit_check") and (hits != blades or error > tolerance):
             raise SystemExit(f"{name}: stage {sweep['stage']} order found on {hits}/{blades}, "
                              f"amplitude off by up to {error:.0f}")
@@ -1424,10 +1482,142 @@ def dr_window():
     return case
 
 
+def dr_sweep_order():
+    # Both spools turn at 5,000 samples from the same start, and with a flat input between pulses the two OPR
+    # channels carry identical samples. Their closing OPRs fall in one sample with one fraction, so both guards
+    # end in the same sample, and stage 0 must be swept first.
+    return {
+        "blades": [5, 4],
+        "blade_angles": [blade_angle_table(5, 60, 81), blade_angle_table(4, 60, 82)],
+        "profiles": [[(3.2, 5000, 5000)], [(3.2, 5000, 5000)]],
+        "spool_start": [300, 300],
+        "registers": dict(FAST_REGISTERS, guard_shift=4),
+        "vibration": lambda stage, blade: (0.8 + 0.2 * (blade % 4), 2 + (5 * blade + 7 * stage) % 20,
+                                           0.4 * blade, 0.3),
+        "samples": 17_000,
+        "baseline": 64, "noise_mask": 0, "seed": 0x1, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
+def dr_blade_count():
+    # 128 evenly spaced blades a stage with BLADE_COUNT fields of 0 and 220, which both act as 128. Spool 1
+    # trails spool 0 by 4.3 blade pitches, so the arrivals of the two stages interleave.
+    period = 32_000
+    registers = {"period_min": 20_000, "period_max": 40_000, "half_pitch": [256, 256], "blade_count": 0xDC00}
+    return {
+        "blades": [128, 128],
+        "blade_angles": [blade_angle_table(128, 0, 0), blade_angle_table(128, 0, 0)],
+        "profiles": [[(2.05, period, period)], [(2.05, period, period)]],
+        "spool_start": [300, 300 + 4.3 * period / 128],
+        "registers": registers,
+        "vibration": lambda stage, blade: (0.3 + 0.02 * (blade % 20), 2 + (3 * blade + stage) % 28,
+                                           0.05 * blade, 0.0),
+        "samples": 2 * period + 300 + 2 * (128 * 128 // LANES) + 1000,
+        "baseline": 64, "noise_mask": 7, "seed": 0x2C5D, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
+# Samples after an OPR of dr_count_change by which the sweep of the revolution before has read its last blade,
+# and the gap after each BLADE_COUNT write in which no pulse comes
+COUNT_WRITE_DELAY = 620
+COUNT_WRITE_GAP = 260
+
+
+def dr_count_change():
+    # Stage 0 has 8 blades at 3,000 samples a turn, and spool 1 stands still. BLADE_COUNT goes from 8 to 4
+    # in revolution 2 and back to 8 in revolution 5, each write after the previous revolution's sweep. Blades 4
+    # to 7 arrive in revolution 2 before the first write and then go unmatched until the second. Revolution 6
+    # has the parity of revolution 2, and its records must carry its own arrivals, with the missed ones of
+    # blade 5 invalid.
+    # The pulses of blades 0 to 3 before each write, and of every blade in the gap after it, are missed. The
+    # records then do not depend on whether a write clears the stage's words, nor on arrivals dropped meanwhile.
+    period = 3000
+    start = 300
+    angles = blade_angle_table(8, 0, 0, {blade: 8192 * blade + 4000 for blade in range(8)})
+    case = {
+        "blades": [8, 4],
+        "blade_angles": [angles, blade_angle_table(4, 0, 0)],
+        "profiles": [[(7.3, period, period)], [(1, period, period)]],
+        "spool_start": [start, 10_000_000],
+        "registers": dict(FAST_REGISTERS, guard_shift=4, blade_count=0x0408),
+        "vibration": lambda stage, blade: (0.8 + 0.15 * (blade % 4), 2 + (5 * blade) % 20, 0.5 * blade, 0.7),
+        "samples": start + 7 * period + 800,
+        "baseline": 64, "noise_mask": 7, "seed": 0x4D31, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+    writes = {2: 0x0404, 5: 0x0408}
+    case["late_writes"] = [(start + turn * period + COUNT_WRITE_DELAY, REG_BLADE_COUNT, value)
+                           for turn, value in writes.items()]
+    missing = set()
+    for blade in range(8):
+        for probe in range(PROBES):
+            offset = ((angles[blade] * 256 + PROBE_ANGLES[0][probe]) % PROBE_TURN) / PROBE_TURN * period
+            if offset < COUNT_WRITE_DELAY + COUNT_WRITE_GAP and (blade < 4 or offset > COUNT_WRITE_DELAY - 20):
+                missing |= {(0, turn, blade, probe) for turn in writes}
+            if blade == 5 and offset < COUNT_WRITE_DELAY - 20:
+                missing.add((0, 6, blade, probe))
+    case["missing"] = missing
+    return case
+
+
+def dr_merge_burst():
+    # 60,000 rpm with 128 blades a stage and the eight probes of a stage 45 degrees apart, so each probe sees a
+    # blade in the same few samples. Spool 1 turns 0.4% slower, and its bursts drift across spool 0's. Every
+    # register not listed keeps its reset value. No arrival may be lost, and no record is flagged.
+    period = 77_500
+    probes = tuple(tuple(probe << 21 for probe in range(PROBES)) for _ in range(2))
+    case = {
+        "blades": [128, 128],
+        "blade_angles": [blade_angle_table(128, 2, 101), blade_angle_table(128, 2, 102)],
+        "probe_angles": probes,
+        "weights": lambda stage: coefficient_words(stage, probes),
+        "profiles": [[(2.02, period, period)], [(2.02, period * 1.004, period * 1.004)]],
+        "spool_start": [300, 300 + 0.2 * period / 128],
+        "registers": {"half_pitch": [256, 256]},
+        "vibration": lambda stage, blade: (0.5 + 2.0 * ((7 * blade + stage) % 16) / 15, 1 + (blade + stage) % 3,
+                                           0.05 * blade, 0.0),
+        "samples": int(2 * period * 1.004) + 300 + 2 * (128 * 128 // LANES) + 1000,
+        "baseline": 64, "noise_mask": 0, "seed": 0x1, "rise": 8, "fall": 12,
+        "actions": [], "sparse": True, "numbering": True, "flagged": 0,
+    }
+    return case
+
+
+# Probes 0 to 70 degrees, which give order 1 weights up to 2.72 and a weight shift of 1
+NARROW_PROBES = tuple(tuple(round(probe * PROBE_TURN / 36) for probe in range(PROBES)) for _ in range(2))
+
+
+def dr_probe_span():
+    # Both stages have their probes at 0, 10, ... 70 degrees. Most blades vibrate at engine order 9, which
+    # must be found, and not order 1, whose weights need the shift. Two blades a stage vibrate at order 1,
+    # whose sums are formed at the shift.
+    return {
+        "blades": [6, 6],
+        "blade_angles": [blade_angle_table(6, 40, 111, {blade: round((blade + 0.25) * 65536 / 6) for blade in range(6)}),
+                         blade_angle_table(6, 40, 112, {blade: round((blade + 0.3) * 65536 / 6) for blade in range(6)})],
+        "probe_angles": NARROW_PROBES,
+        "weights": lambda stage: coefficient_words(stage, NARROW_PROBES),
+        "profiles": [[(3.2, 6000, 6000)], [(3.2, 6200, 6200)]],
+        "spool_start": [300, 1100],
+        "registers": dict(FAST_REGISTERS, period_max=8000),
+        "vibration": lambda stage, blade: ((1.5 + blade, 9) if blade < 4 else (8.0 + 3 * blade - 12, 1))
+                                          + (0.7 * blade + stage, 0.4),
+        "fit_check": True, "aliases": {9: (27,)}, "amplitude_share": 0.05,
+        "flagged": 0,
+        "samples": 21_000,
+        "baseline": 64, "noise_mask": 3, "seed": 0x6E0B, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
 CASES_BY_NAME = {"full_load": full_load, "idle": idle, "dr_indexing": dr_indexing, "dr_speed": dr_speed,
                  "dr_stream": dr_stream, "dr_opr": dr_opr, "dr_mbist": dr_mbist,
                  "dr_limits": dr_limits, "dr_scale": dr_scale, "dr_slow_spool": dr_slow_spool, "dr_slow_ramp": dr_slow_ramp,
-                 "dr_slow_surge": dr_slow_surge, "dr_window": dr_window}
+                 "dr_slow_surge": dr_slow_surge, "dr_window": dr_window, "dr_sweep_order": dr_sweep_order,
+                 "dr_blade_count": dr_blade_count, "dr_count_change": dr_count_change,
+                 "dr_merge_burst": dr_merge_burst, "dr_probe_span": dr_probe_span}
 
 
 def main(argv):
