@@ -81,6 +81,7 @@ module btt_tb;
   localparam int ACTION_READY = 1;
   localparam int ACTION_CORE_RESET = 2;
   localparam int ACTION_MBIST = 3;
+  localparam int ACTION_WRITE = 4;             // one of the case's late register writes, by its index
 
   localparam logic [2:0] ATTR_OPTIONAL = 3'b001;
   localparam logic [2:0] ATTR_TRUNCATE = 3'b010;
@@ -97,11 +98,13 @@ module btt_tb;
   int           pulse_count;
   int           record_count;
   int           counter_count;
+  int           late_count;
   int           write_base;
   int           action_base;
   int           pulse_base;
   int           record_base;
   int           counter_base;
+  int           late_base;
 
   // BENCH STATE
   string        test_name;
@@ -537,11 +540,13 @@ module btt_tb;
     pulse_count = int'(case_words[2]);
     record_count = int'(case_words[3]);
     counter_count = int'(case_words[10]);
+    late_count = int'(case_words[14]);
     write_base = HEADER_WORDS;
     action_base = write_base + write_count;
     pulse_base = action_base + action_count;
     record_base = pulse_base + pulse_count;
     counter_base = record_base + 2 * record_count;
+    late_base = counter_base + counter_count;
     if (case_words[9] == 0 || coefficient_words[0] != 1024) begin
       fail($sformatf("case files for %s missing or empty", name));
     end
@@ -580,6 +585,17 @@ module btt_tb;
         host_write(addr, case_words[write_base + index][31:0]);
       end
     end
+  endtask
+
+  task automatic late_write(input int index);
+    logic [11:0] addr;
+    if (index >= late_count) begin
+      fail($sformatf("late write %0d of %0d", index, late_count));
+      return;
+    end
+    addr = case_words[late_base + index][43:32];
+    note_register(addr, case_words[late_base + index][31:0]);
+    host_write(addr, case_words[late_base + index][31:0]);
   endtask
 
   task automatic check_counters();
@@ -699,6 +715,7 @@ module btt_tb;
           sample_limit = next_stop(index + 1);
         end
         ACTION_MBIST: mbist_run();
+        ACTION_WRITE: late_write(int'(action[55:40]));
         default: fail($sformatf("unknown action %0d", action[63:56]));
       endcase
     end
@@ -774,7 +791,8 @@ module btt_tb;
     return name == "full_load" || name == "idle" || name == "dr_indexing" || name == "dr_speed"
            || name == "dr_stream" || name == "dr_opr" || name == "dr_mbist" || name == "dr_limits"
            || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge"
-           || name == "dr_window";
+           || name == "dr_window" || name == "dr_sweep_order" || name == "dr_blade_count"
+           || name == "dr_count_change" || name == "dr_merge_burst" || name == "dr_probe_span";
   endfunction
 
   // NEXT CASE
@@ -816,6 +834,7 @@ module btt_tb;
   initial begin
     bit    known;
     string next_name;
+    string next_list;
     failures = 0;
     cycle = 0;
     record_next = 0;
@@ -887,13 +906,25 @@ module btt_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     end
-    if ($value$plusargs("then=%s", next_name)) begin
-      test_name = {test_name, " then ", next_name};
-      if (is_case(next_name)) begin
-        restart_case();
-        run_case(next_name);
-      end else begin
-        fail($sformatf("unknown case %s", next_name));
+    // +then lists the cases that follow, separated by commas
+    if ($value$plusargs("then=%s", next_list)) begin
+      while (next_list.len() > 0) begin
+        next_name = next_list;
+        next_list = "";
+        for (int index = 0; index < next_name.len(); index++) begin
+          if (next_name[index] == ",") begin
+            next_list = next_name.substr(index + 1, next_name.len() - 1);
+            next_name = next_name.substr(0, index - 1);
+            break;
+          end
+        end
+        test_name = {test_name, " then ", next_name};
+        if (is_case(next_name)) begin
+          restart_case();
+          run_case(next_name);
+        end else begin
+          fail($sformatf("unknown case %s", next_name));
+        end
       end
     end
 
