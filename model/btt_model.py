@@ -1520,9 +1520,10 @@ def dr_blade_count():
 
 
 # Samples after an OPR of dr_count_change by which the sweep of the revolution before has read its last blade,
-# and the gap after each BLADE_COUNT write in which no pulse comes
-COUNT_WRITE_DELAY = 620
-COUNT_WRITE_GAP = 260
+# and the gap after each BLADE_COUNT write in which no pulse comes. The gap covers a clear of both parities
+# of the stage, 512 samples each.
+COUNT_WRITE_DELAY = 800
+COUNT_WRITE_GAP = 1150
 
 
 def dr_count_change():
