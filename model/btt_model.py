@@ -1503,7 +1503,7 @@ def dr_sweep_order():
 def dr_blade_count():
     # 128 evenly spaced blades a stage with BLADE_COUNT fields of 0 and 220, which both act as 128. Spool 1
     # trails spool 0 by 4.3 blade pitches, so the arrivals of the two stages interleave.
-    period = 32_000
+    period = 24_000
     registers = {"period_min": 20_000, "period_max": 40_000, "half_pitch": [256, 256], "blade_count": 0xDC00}
     return {
         "blades": [128, 128],
@@ -1600,14 +1600,14 @@ def dr_probe_span():
                          blade_angle_table(6, 40, 112, {blade: round((blade + 0.3) * 65536 / 6) for blade in range(6)})],
         "probe_angles": NARROW_PROBES,
         "weights": lambda stage: coefficient_words(stage, NARROW_PROBES),
-        "profiles": [[(3.2, 6000, 6000)], [(3.2, 6200, 6200)]],
+        "profiles": [[(2.2, 6000, 6000)], [(2.2, 6200, 6200)]],
         "spool_start": [300, 1100],
         "registers": dict(FAST_REGISTERS, period_max=8000),
         "vibration": lambda stage, blade: ((1.5 + blade, 9) if blade < 4 else (8.0 + 3 * blade - 12, 1))
                                           + (0.7 * blade + stage, 0.4),
         "fit_check": True, "aliases": {9: (27,)}, "amplitude_share": 0.05,
         "flagged": 0,
-        "samples": 21_000,
+        "samples": 15_000,
         "baseline": 64, "noise_mask": 3, "seed": 0x6E0B, "rise": 8, "fall": 12,
         "actions": [],
     }
