@@ -1586,14 +1586,14 @@ def dr_merge_burst():
     return case
 
 
-# Probes 0 to 70 degrees, which give order 1 weights up to 2.72 and a weight shift of 1
+# Probes at 0, 10, ... 70 degrees, where the order 1 weights reach 2.72 and take a weight shift of 1
 NARROW_PROBES = tuple(tuple(round(probe * PROBE_TURN / 36) for probe in range(PROBES)) for _ in range(2))
 
 
 def dr_probe_span():
-    # Both stages have their probes at 0, 10, ... 70 degrees. Most blades vibrate at engine order 9, which
-    # must be found, and not order 1, whose weights need the shift. Two blades a stage vibrate at order 1,
-    # whose sums are formed at the shift.
+    # Blades 0 to 3 of each stage vibrate at engine order 9, which must be found (or its alias 27) at its
+    # amplitude, where weights saturated at +-2 gave order 1 at almost twice the amplitude. Blades 4 and 5
+    # vibrate at order 1, whose fit needs the shift.
     return {
         "blades": [6, 6],
         "blade_angles": [blade_angle_table(6, 40, 111, {blade: round((blade + 0.25) * 65536 / 6) for blade in range(6)}),
