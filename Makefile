@@ -213,7 +213,7 @@ bench:
 
 # Slow-spool cases, on the RTL only. Their wrapper moves the core's sample count by its name, which
 # netlists do not keep, so they stay out of the sign-off bench.
-LONG_CASES := dr_slow_spool dr_slow_ramp dr_slow_surge
+LONG_CASES := dr_slow_spool dr_slow_ramp dr_slow_surge dr_merge_burst
 LONG_LOGS := $(addprefix build/bench_long/,$(addsuffix .log,$(LONG_CASES)))
 
 bench-long: $(LONG_LOGS)

@@ -44,11 +44,11 @@
       "+test=full_load",
       "+test=idle",
       "+test=dr_indexing",
-      "+test=dr_speed",
+      "+test=dr_speed +then=dr_blade_count",
       "+test=dr_stream",
       "+test=dr_opr +then=dr_window",
-      "+test=dr_mbist",
-      "+test=dr_limits",
+      "+test=dr_mbist +then=dr_count_change",
+      "+test=dr_limits +then=dr_sweep_order,dr_probe_span",
       "+test=dr_scale",
       "+test=registers",
       "+test=resets",
