@@ -112,8 +112,8 @@ Later cases
    * - 1
      - Ranking orders by A^2 + B^2 picks the largest amplitude, not the best fit: order 1 with offset beats an exact order-9 fit.
      - serious
-     - Fixed. Orders are ranked by explained energy, the quadratic form of A, B and C with the order's Gram matrix, carried in the coefficient words.
-     - bench ``full_load``
+     - Fixed. Orders are ranked by explained energy, the quadratic form of A, B and C with the order's Gram matrix, carried in the coefficient words. Each order's weights carry a shift of 0 to 3 in its word 6, so weights up to +-16 load without saturation, as the order-1 weights of up to 2.72 at probes 0, 10, ... 70 degrees need (release 1.3).
+     - bench ``full_load``; bench ``dr_probe_span``: probes at 0 to 70 degrees, order 9 (or its alias 27) found at its amplitude and order 1 at weight shift 1; lane unit bench (rounding at every shift)
    * - 2
      - 16-bit deflections and angles: at 600 rpm angle rounding alone uses most of the 128-sample range, and saturated deflections stay valid.
      - serious
@@ -123,7 +123,7 @@ Later cases
      - Valid bits are never cleared, so a missed arrival reads an arrival two revolutions old.
      - serious
      - Fixed. Every sweep clears all 128 words of its stage and parity, a discarded revolution's parity is cleared, and the store is cleared after reset.
-     - bench ``dr_indexing``: pulses missed in revolution 3, the parity of the first sweep, give flagged records
+     - bench ``dr_indexing``: pulses missed in revolution 3, the parity of the first sweep, give flagged records; bench ``dr_count_change``: ``BLADE_COUNT`` lowered from 8 to 4 and raised again, and the next revolution of that parity carries its own arrivals with a missed one flagged
    * - 4
      - A blade just before the OPR gets a deflection of a whole revolution, and an arrival sharing the OPR's snapshot is booked to the old revolution.
      - serious
@@ -210,9 +210,11 @@ Release 1.1 makes the lock window follow the period (R6-6). The changed
 sections (revolution tracking, the new lock window and the acceleration
 limits) were read against the requirements by a reader who had no part in
 them. The table keeps each case, what became of it and the test that covers
-it. The benches named here are the 1.1 benches, which the patches in
-``eco/`` make from the 1.0 ones. The bench case ``dr_window`` runs after
-``dr_opr`` in the same run, because sign-off allows twelve runs. It sets
+it. The benches named here have been part of ``tb/`` since release 1.3.
+Because sign-off allows twelve runs, some cases follow another in one run
+(``+then`` takes a list): ``dr_window`` after ``dr_opr``, ``dr_blade_count``
+after ``dr_speed``, ``dr_count_change`` after ``dr_mbist``, and
+``dr_sweep_order`` and ``dr_probe_span`` after ``dr_limits``. ``dr_window`` sets
 ABSOLUTE 801 and RELATIVE 133 and places OPRs on both edges of the window
 (P - W - 1, P - W, P + W and P + W + 1 samples), each found by the model's
 own period measurement.
@@ -332,3 +334,65 @@ Found in verification and layout
      - minor
      - Not changed, because the records of such blades saturate and are flagged. The specification states the limit (a quarter of a turn at P / 256 with 128 blades).
      - indexer unit bench; ``make bench-long`` ``dr_slow_surge``: no pulse for 0.06 of a turn at P / 64, and every record of that revolution flagged
+
+Faults at the ports of release 1.2
+==================================
+
+Release 1.2 (the logic of 1.1) was checked at its ports against the
+requirements, the specification, the interface note, the integration notes,
+IEEE 1149.1 and the SRAM datasheet. Release 1.3 mends each fault at its
+cause, and each case below fails on the 1.2 logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After ``rst_n`` in a BIST run, or at the first access after power-up, a lane or the result unit raised a memory enable on the macro edge after an A_BIST_EN change, because the macro's gated clock was closed through the reset.
+     - serious
+     - The lanes' and the result unit's macro gates stay open in reset and for two cycles after it, with every enable low, and no access starts in those cycles.
+     - bench ``resets``: ``rst_n`` 150 and 2,000 cycles into a BIST run, then a coefficient write and a result read, with the SRAM wrapper assertions; lane and result unit benches
+   * - When the guards of both stages ended in one sample, stage 1 was swept first, because the elapsed-time subtractor serves the spools on alternate cycles.
+     - minor
+     - Spool 1 judges its guard one sample back in the cycle after the count moves, so stage 0 closes first on a common guard end.
+     - bench ``dr_sweep_order``; indexer unit bench ``window_stage_order``
+   * - A ``BLADE_COUNT`` field of 0 or above 128 numbered blades with the raw field, so most records were flagged.
+     - serious
+     - The indexer maps the field to 128 as the sequencer does.
+     - bench ``dr_blade_count`` (fields 0 and 220); indexer unit bench ``window_blade_count``
+   * - An arrival in the cycle after the BIST hold fell was numbered against the cleared blade-angle table and counted ``UNMATCHED``.
+     - minor
+     - ``TABLES_VALID`` is cleared at the edge that releases the hold.
+     - bench ``tap_mbist``: a burst of 16 probe arrivals across the release in two runs one cycle apart; register unit bench (34 runs)
+   * - A blade-angle access whose table request came the cycle before the BIST hold was never served, and the register port and the BIST hung.
+     - serious
+     - The indexer serves a host request under the hold, and its idle flag waits for that request.
+     - bench ``registers``: blade-angle reads and writes taken 30 ns before the start update at five phases against ``clk``; register and indexer unit benches
+   * - After ``BLADE_COUNT`` was lowered and raised, the words of the blades past the lower count kept their valid bits, so new arrivals were counted ``DUPLICATE`` and old deflections were fitted unflagged.
+     - serious
+     - Every sweep clears all 128 words of its stage and parity.
+     - bench ``dr_count_change``; sequencer unit bench
+   * - ``hrst_n`` in the last part of a register write cleared the request fields before the core took them, so the write was lost or could land torn.
+     - serious
+     - The request fields have no reset and change only when a request is taken.
+     - bench ``resets``: ``GUARD_SHIFT`` written with ``hrst_n`` 20, 22 and 25 ns after the request edge; host port unit bench
+   * - ``tdo`` changed on the rising edge of ``tck``, against IEEE 1149.1, which a retime at the package pin cannot mend in the chip's daisy chain.
+     - serious
+     - A falling-edge flop drives ``tdo`` (row DR-5).
+     - bench ``tap_mbist``: ``tdo`` edges over an IDCODE and a BYPASS scan; TAP unit bench
+   * - At 60,000 rpm with the eight probes of each stage 16 pitches apart, the merge's two snapshots overflowed and dropped whole samples of arrivals (58% of the records flagged).
+     - serious
+     - Every channel has a buffer of one arrival, served oldest first, so 18 arrivals are held.
+     - ``make bench-long`` ``dr_merge_burst``: no drop and no flagged record; merge unit bench
+   * - With probes at 0, 10, ... 70 degrees the order-1 weights reached 2.72 and saturated at 2, so order 1 beat order 9 (review case 1 at its own layout).
+     - serious
+     - A per-order weight shift in word 6 of the coefficient words.
+     - bench ``dr_probe_span``; lane unit bench
+   * - The specification bounded a still blade's amplitude at k = 0 by 32 units on any probe layout, which does not hold.
+     - minor
+     - The floor is stated by its cause, the interpolation error times the order's gain.
+     - not tested (documents only)
+
