@@ -54,7 +54,7 @@ $(eval $(call stage_digest,07_detail_place,06_global_place,flow/detail_place.tcl
 $(eval $(call stage_digest,08_scan_stitch,07_detail_place,flow/scan_stitch.tcl))
 $(eval $(call stage_digest,09_cts,08_scan_stitch,flow/cts.tcl))
 $(eval $(call stage_digest,10_route,09_cts,flow/route.tcl))
-$(eval $(call stage_digest,11_finish,14_spares,flow/finish.tcl))
+$(eval $(call stage_digest,11_finish,13_eco,flow/finish.tcl))
 $(eval $(call stage_digest,12_gds,11_finish,flow/merge_gds.py))
 
 # SYNTHESIS
@@ -95,7 +95,7 @@ $(BUILD)/09_cts.odb: $(DIGEST)/09_cts | $(BUILD)/08_scan_stitch.odb
 $(BUILD)/10_route.odb: $(DIGEST)/10_route | $(BUILD)/09_cts.odb
 	$(call run_stage,flow/route.tcl,$(BUILD)/logs/10_route.log)
 
-$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/14_spares.odb
+$(BUILD)/final.def: $(DIGEST)/11_finish | $(BUILD)/13_eco.odb
 	$(call run_stage,flow/finish.tcl,$(BUILD)/logs/11_finish.log)
 
 $(BUILD)/final.gds: $(DIGEST)/12_gds | $(BUILD)/final.def
@@ -183,16 +183,17 @@ $(HANDOFF)/btt_top_mbist.svf: tests/cases/mbist_signatures.hex flow/mbist_svf.py
 
 # ECO
 # A repair round on the routed database, with sign-off's parasitics where they are newer than it.
-$(eval $(call stage_digest,13_eco,10_route,flow/eco.tcl))
+$(eval $(call stage_digest,13_eco,14_spares,flow/eco.tcl))
 eco: $(BUILD)/13_eco.odb
-$(BUILD)/13_eco.odb: $(DIGEST)/13_eco | $(BUILD)/10_route.odb
+$(BUILD)/13_eco.odb: $(DIGEST)/13_eco | $(BUILD)/14_spares.odb
 	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/13_eco.log)
 
 # SPARE CELLS
-# Clusters of spare gates for metal-only fixes, planned over the repaired layout and placed in its free sites.
-$(eval $(call stage_digest,14_spares,13_eco,flow/spares.tcl flow/spare_plan.py))
-$(BUILD)/14_spares.odb: $(DIGEST)/14_spares | $(BUILD)/13_eco.odb
-	python3 flow/spare_plan.py $(BUILD)/13_eco.def $(PICTURE_LEFS) --plan $(BUILD)/spare_plan.txt \
+# Clusters of spare gates for metal-only fixes, planned over the routed layout and placed in its free sites ahead of
+# the repair round, so that a repeat of that round keeps the plan.
+$(eval $(call stage_digest,14_spares,10_route,flow/spares.tcl flow/spare_plan.py))
+$(BUILD)/14_spares.odb: $(DIGEST)/14_spares | $(BUILD)/10_route.odb
+	python3 flow/spare_plan.py $(BUILD)/10_route.def $(PICTURE_LEFS) --plan $(BUILD)/spare_plan.txt \
 	> $(BUILD)/logs/14_spare_plan.log 2>&1 || { tail -5 $(BUILD)/logs/14_spare_plan.log; exit 1; }
 	SPARE_PLAN=$(BUILD)/spare_plan.txt $(call run_stage,flow/spares.tcl,$(BUILD)/logs/14_spares.log)
 
@@ -408,7 +409,7 @@ ci-layout:
 # first round alone can leave a path short (19 ps on one path at commit bdc3e65). CI checks this same layout.
 layout: gds
 	$(SIGNOFF) -D build=$(BUILD) -j 8 --only parasitics --out build/signoff/$(SIGNOFF_CONFIG)
-	rm -f $(BUILD)/13_eco.odb $(BUILD)/14_spares.odb $(BUILD)/final.def $(BUILD)/final.gds
+	rm -f $(BUILD)/13_eco.odb $(BUILD)/final.def $(BUILD)/final.gds
 	$(MAKE) gds
 
 # FULL SIGN-OFF

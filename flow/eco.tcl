@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 10_route
+load_stage 14_spares
 
 set_propagated_clock [all_clocks]
 add_shift_scene
@@ -17,7 +17,7 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 }
 set slow_spef $parasitics/slow_1p08V_125C.spef
 set fast_spef $parasitics/fast_1p32V_m40C.spef
-if {[file exists $slow_spef] && [file exists $fast_spef] && [file mtime $slow_spef] > [file mtime $build/10_route.odb]} {
+if {[file exists $slow_spef] && [file exists $fast_spef] && [file mtime $slow_spef] > [file mtime $build/14_spares.odb]} {
     read_spef -corner slow $slow_spef
     read_spef -corner fast $fast_spef
     read_spef -corner shift_fast $fast_spef

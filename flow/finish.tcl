@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 14_spares
+load_stage 13_eco
 
 # FILL
 # Filler cells only, because decap cells break Metal1 spacing next to routed wires on this kit.

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 13_eco
+load_stage 10_route
 set_propagated_clock [all_clocks]
 add_shift_scene
 add_slow_scene capture
@@ -19,7 +19,7 @@ file mkdir $reports
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # PLACED CELLS
-# Every cell of the repaired layout is locked, so only the spares move in legalization.
+# Every cell of the routed layout is locked, so only the spares move in legalization.
 remove_fillers
 set placed [$block getInsts]
 set statuses {}
