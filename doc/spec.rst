@@ -265,9 +265,16 @@ on probe g (stage s, probe angle p_g):
    the next OPR is accepted, then written with that OPR's time. It is
    dropped if the lock is lost first. A second arrival for an occupied
    entry counts ``DUPLICATE`` for the same blade and ``UNMATCHED`` for
-   another. An arrival for the previous revolution is dropped and counted
-   ``UNMATCHED`` once that revolution's guard time has passed, and dropped
-   without a count if that revolution was not valid.
+   another. A lone arrival for the previous revolution is written if its
+   crossing sample lies 17 or more samples before sample n + (P >>
+   GUARD_SHIFT), where n is the crossing sample of the OPR that closed the
+   revolution and P its period. One at 15 or fewer samples before that
+   sample, or later, is dropped and counted ``UNMATCHED``, and at 16 samples
+   the outcome is free. These limits hold while ``adc_valid`` comes every
+   second cycle. A pause of ``adc_valid`` in between can let an arrival up
+   to 3 samples before that sample be written, and from 2 samples before it
+   every arrival is dropped. An arrival for a revolution that was not valid
+   is dropped without a count.
 8. The indexer reads the half word first. If its valid bit is set, the
    arrival is a duplicate: it is counted (``DUPLICATE``) and the first is
    kept. Otherwise it writes {1, value}.
@@ -349,11 +356,21 @@ and is due for its sweep once its guard of ``P >> GUARD_SHIFT`` samples after
 that OPR has passed, so that late arrivals of the revolution are written
 first. The guard must exceed the
 largest deflection plus the detector, merge and indexer latency, which is
-about 20 samples for a lone arrival and up to about 220 samples for the last
-arrival of a burst from every channel. The default of 8 gives 302 samples
+17 samples for a lone arrival (Blade numbering by phase, step 7) and up to
+about 220 samples for the last arrival of a burst from every channel. The default of 8 gives 302 samples
 at 60,000 rpm. One sweep of each stage can
 wait. Sweeps run one at a time, in the order in which their guards end, stage
-0 first when both end in the same sample. A queued sweep that starts
+0 first when both end in the same sample.
+
+With the sequencer idle, a due sweep of stage 0 starts 8 or 9 ``clk``
+cycles after the input register takes sample n + (P >> GUARD_SHIFT) - 2,
+where n is the closing OPR's crossing sample, and a sweep of stage 1 one
+cycle later. Which of the two applies depends on the phase of that sample
+against the indexer's guard check, which serves each spool every second
+cycle. The start does not wait for a later sample, so a pause of
+``adc_valid`` does not delay it. A deflection write in flight delays it by a
+few cycles, and a sweep in progress until that sweep ends. These figures
+hold for a guard of 13 samples or more. A queued sweep that starts
 while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
 of 0, only clears all 128 words of its stage and parity. It forms no deflection
 and sends nothing to the lanes. A sweep that has started always finishes.
