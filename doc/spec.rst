@@ -274,7 +274,7 @@ on probe g (stage s, probe angle p_g):
    second cycle. A pause of ``adc_valid`` in between can let an arrival up
    to 3 samples before that sample be written, and from 2 samples before it
    every arrival is dropped. An arrival for a revolution that was not valid
-   is dropped without a count.
+   is dropped without a count. The figures are those of run 37.
 8. The indexer reads the half word first. If its valid bit is set, the
    arrival is a duplicate: it is counted (``DUPLICATE``) and the first is
    kept. Otherwise it writes {1, value}.
@@ -370,7 +370,7 @@ against the indexer's guard check, which serves each spool every second
 cycle. The start does not wait for a later sample, so a pause of
 ``adc_valid`` does not delay it. A deflection write in flight delays it by a
 few cycles, and a sweep in progress until that sweep ends. These figures
-hold for a guard of 13 samples or more. A queued sweep that starts
+hold for a guard of 13 samples or more (run 37). A queued sweep that starts
 while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
 of 0, only clears all 128 words of its stage and parity. It forms no deflection
 and sends nothing to the lanes. A sweep that has started always finishes.
