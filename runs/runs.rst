@@ -313,3 +313,19 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - n/a
+   * - 36
+     - 6e2c388 with the spare stage, then 3ba70c0 (mended RTL), clone
+     - make gds, trials of the spare stage; floorplan and spare checks
+     - +0.36 / 0 (flow)
+     - +0.04 (flow)
+     - 0
+     - 0
+     - 4.02 (65.46% of the core)
+   * - 37
+     - 6840516, RTL
+     - measurement bench of the sweep start and the late-arrival limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
