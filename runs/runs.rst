@@ -318,7 +318,7 @@ the SRAMs. The records beside this table give cause and fix.
      - make gds, trials of the spare stage; floorplan and spare checks
      - +0.36 / 0 (flow)
      - +0.04 (flow)
-     - 0
+     - 0 over the real capacity
      - 0
      - 4.02 (65.46% of the core)
    * - 37
