@@ -2,16 +2,16 @@
 Integration notes
 =================
 
-``btt_top`` is one flat hard block of about 136,000 synthesized cells and
+``btt_top`` is one flat hard block of about 141,000 synthesized cells and
 14 SRAMs in IHP SG13G2, 2,963.52 x 2,222.64 um, with 369 signal pins, its
 own supply grid up to TopMetal1 and nothing on TopMetal2. These notes give
 what the chip must provide around it and what it can rely on. Ports and
 registers are specified in the interface note, behaviour in the
 specification.
 
-Measured figures come from the routed layout of run 22 (``make signoff``
-from a clean checkout of commit 19fffe6) with sign-off's extracted
-parasitics, unless a figure names another run.
+Measured figures come from run 38, ``make signoff`` from a clean checkout
+of commit 6840516, on its routed layout with sign-off's extracted
+parasitics.
 
 Pins
 ====
@@ -43,7 +43,7 @@ of 0.2 x 0.72 um. The north edge has no signal pin.
    * - south
      - Metal2
      - ``scan_in[15:0]``, ``scan_out[15:0]``, each under its chain's first or last flop
-     - x 48.0 to 2,935.7
+     - x 24.5 to 2,935.7
    * - south
      - Metal2
      - ``scan_en``, ``test_mode``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
@@ -90,31 +90,14 @@ Static IR drop
 --------------
 
 Sign-off measures the static drop inside the block, from the taps to every
-cell, at the power of the full-load bench run (180.5 mW at the typical
-corner). Static drop scales with current, so the drop at 1.25 times full
-load follows directly.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Full load (run 22)
-     - 1.25 x full load
-     - Left to the chip at 1.25 x full load
-   * - VDD
-     - 1.11% (13.3 mV)
-     - 1.38% (16.6 mV)
-     - 0.62% (7.4 mV)
-   * - VSS
-     - 0.91% (10.9 mV)
-     - 1.14% (13.7 mV)
-     - 0.86% (10.3 mV)
+cell, at the power of the full-load bench run at the typical corner. Static
+drop scales with current, so the drop at 1.25 times full load follows
+directly.
 
 The limit of 2% of 1.2 V at 1.25 times full load covers the whole path from
 the chip's supply to the cells, and the drops of the two levels add. The
 chip's own drop, from its supply to the six taps of each rail, must
-therefore stay within the last column. At full load the block draws about
-150 mA on each rail.
+therefore stay within what the block leaves of that limit.
 
 Clocks
 ======
@@ -129,7 +112,7 @@ Clocks
    * - ``clk``
      - 6.4516 ns (155 MHz)
      - west
-     - 21,282, and the 14 SRAMs on an early branch
+     - 22,315, and the 14 SRAMs on an early branch
    * - ``hclk``
      - 20 ns (50 MHz)
      - east
@@ -137,7 +120,7 @@ Clocks
    * - ``tck``
      - 40 ns (25 MHz)
      - south
-     - 255
+     - 256
 
 The three clocks are asynchronous to each other in functional mode, in
 capture and in BIST. Each has its own tree from its pin. The hclk and tck
@@ -147,75 +130,36 @@ when those of clk do, which shift needs.
 Insertion delay
 ---------------
 
-The insertion delay is the latency from the clock pin to the register clock
-pins, measured by ``make check-insertion`` (``checks/insertion_delay.tcl``)
-on the layout of run 22 with sign-off's extracted parasitics at each
-corner, under the functional constraints and without the 5% derates. SRAM
-clock pins are listed apart, because they are clocked about 1.5 ns (slow) ahead of
-their read registers on purpose.
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip can time a port against its clock pin plus the mean of its corner.
+Sign-off takes that mean over every clock pin of the clock, lockup latches
+included, with the 5% derates in place. The SRAM clock pins are not in it,
+because they hang on an early branch of the ``clk`` tree, ahead of their
+read registers on purpose. Run 38 gives these means:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Clock
-     - Pins
-     - Minimum (ns)
-     - Mean (ns)
-     - Maximum (ns)
-   * - slow (1.08 V, 125 C)
-     - ``clk`` registers
-     - 21,282
-     - 2.495
-     - 2.768
-     - 3.071
-   * - slow
-     - ``clk`` SRAMs
-     - 14
-     - 0.852
-     - 1.200
-     - 1.665
-   * - slow
-     - ``hclk``
-     - 85
-     - 2.595
-     - 2.604
-     - 2.624
-   * - slow
-     - ``tck``
-     - 255
-     - 2.587
-     - 2.663
-     - 2.744
-   * - fast (1.32 V, -40 C)
-     - ``clk`` registers
-     - 21,282
-     - 1.057
-     - 1.205
-     - 1.413
-   * - fast
-     - ``clk`` SRAMs
-     - 14
-     - 0.362
-     - 0.521
-     - 0.717
-   * - fast
-     - ``hclk``
-     - 85
-     - 1.131
-     - 1.133
-     - 1.137
-   * - fast
-     - ``tck``
-     - 255
-     - 1.094
-     - 1.132
-     - 1.165
-
-Port budgets count from the mean arrival, so the chip can time a port
-against its clock pin plus the mean of its corner. Sign-off takes that mean
-over every clock pin of the clock, lockup latches included, which moves it
-by less than 0.02 ns for ``hclk`` and ``tck`` (2.619 and 2.646 ns at slow).
+   * - Clock
+     - Clock pins
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk``
+     - 22,405
+     - 2.688 ns
+     - 1.747 ns
+     - 1.200 ns
+   * - ``hclk``
+     - 106
+     - 2.484 ns
+     - 1.559 ns
+     - 1.053 ns
+   * - ``tck``
+     - 325
+     - 2.621 ns
+     - 1.687 ns
+     - 1.159 ns
 
 Clock pin skew in shift
 -----------------------
@@ -226,38 +170,27 @@ tolerates up to 0.5 ns between any two of these pins, in either direction,
 and the shift constraints carry it as inter-clock uncertainty on top of
 each clock's own (0.2 ns setup, 0.05 ns hold).
 
-We derived the figure from the layout of run 08:
+Run 38 shows where the figure binds, with the 0.5 ns in place:
 
-- Setup is far from binding. At a 40 ns shift period every shift path keeps
-  at least 12.96 ns of setup slack at the slow corner, and every path from
-  one clock to another at least 17.7 ns with the 0.5 ns skew.
+- Setup is far from binding. At a 40 ns shift period every register path
+  keeps at least 13.43 ns of setup slack at the slow corner. The worst shift
+  setup slack, 4.37 ns, is on ``tdo`` against its 15 ns budget.
 - A lockup latch holds a bit for the next domain until the launching clock
-  falls, so a chain that changes domain has half a period (about 19.8 ns at
-  the fast corner) of hold margin against the skew.
+  falls, so a chain that changes domain has about half a period of hold
+  margin against the skew.
 - Hold binds where a path leaves one clock and is captured by another on
-  the same edge. There are 312 such endpoints: 310 functional crossings into
-  the register port, the configuration registers and the TAP, and two
-  stitches of chain 9 where a lockup latch sits beside a falling-edge TAP
-  flop and opens on the capture edge. At the fast corner they had 0.169 to
-  0.33 ns of hold slack beyond the 0.05 ns uncertainty, so the layout as
-  built tolerates 0.17 ns.
+  the same edge. There are four such endpoints, on chains 0 and 5, where a
+  lockup latch sits beside a falling-edge TAP flop and opens on the capture
+  edge. At the fast corner they keep 0.120 to 0.154 ns of hold slack with
+  the skew in place, so the layout as built tolerates 0.62 ns.
 - We leave the chip 0.5 ns, which a balanced scan clock at 25 MHz can keep
-  across a 3 mm block with margin. Repairing the 312 endpoints by up to
-  0.33 ns takes about 330 delay cells (sg13g2_dlygate4sd3_1, about 0.25 ns
-  each at the fast corner), 0.2% of the cell area, so the hold buffers stay
-  under their limit of 2% (1.53% in run 08). A tolerance of 1 ns would need
-  about 950 cells and break that limit.
+  across a 3 mm block with margin.
 
-The 310 functional crossings end on D pins of scan flops, which
-``scan_en`` deselects in shift, so the shift constraints leave hold from
-registers to those pins out (the scan shift simulation shows that every
-chain cell takes its scan input). The flow repaired the two chain 9
-stitches of run 08. The layout of run 22 has one such stitch, in chain 10,
-where ``u_tap.instruction[1]`` passes ``scan_lockup_10_29`` to
-``u_mbist.signature[15]``, and it keeps 0.044 ns of hold slack at the fast
-corner with the skew in place. Shift hold is met at every corner (+0.030 ns
-at fast, on a path within ``clk``), the worst shift setup slack is 14.89 ns
-at slow, and the hold buffers take 0.29% of the cell area.
+The functional crossings between the clocks end on D pins of scan flops,
+which ``scan_en`` deselects in shift, so the shift constraints leave hold
+from registers to those pins out (the scan shift simulation shows that
+every chain cell takes its scan input). Shift hold is met at every corner,
+with +0.030 ns at fast as the worst, on a path within ``clk``.
 
 Resets
 ======
@@ -337,7 +270,6 @@ each with its written reason beside it, and the chip's timing should take
 them over as they stand. The block has no multicycle path, clock group,
 disabled arc or generated clock. The clock pin skew of shift is added as
 inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
-Endpoint counts are sign-off's, from run 22 at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -357,39 +289,39 @@ Endpoint counts are sign-off's, from run 22 at the slow corner.
      - In shift and capture the resets come straight from their pins, and shift holds them inactive. Func and mbist take them through their synchronizers.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``hclk``, both ways
-     - the register port crossing, 59 ``hclk`` and 72 ``clk`` endpoints
-     - A qualified crossing. Address and data stay still while request and acknowledge pass two-flop synchronizers, and the bound keeps the bits of a word together.
+     - the register port crossing
+     - A qualified crossing. Address and data have no reset and stay still, through a host reset too, while request and acknowledge pass two-flop synchronizers, and the bound keeps the bits of a word together.
    * - func, capture, mbist
      - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
-     - the same 59 and 72 endpoints
+     - the same endpoints
      - The clocks are asynchronous, so there is no hold relation.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``tck``, both ways
-     - the BIST handshake and result crossing, 292 ``tck`` and 62 ``clk`` endpoints
+     - the BIST handshake and result crossing
      - BIST start and done are level handshakes through synchronizers, and signatures and status are read only after done has been synchronized.
    * - func, capture, mbist
      - ``set_false_path -hold`` between ``clk`` and ``tck``, both ways
-     - the same 292 and 62 endpoints
+     - the same endpoints
      - The clocks are asynchronous, so there is no hold relation.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency -through scan_lockup_*/Q``
-     - the 174 scan data pins after the lockup latches
+     - the scan data pins after the 180 lockup latches
      - The scan data pin after a lockup latch is checked whatever ``scan_en`` says. Outside shift such a path crosses asynchronous clocks and carries nothing, so it is bounded like the other crossings.
    * - func, capture, mbist
      - ``set_false_path -hold -through scan_lockup_*/Q``
-     - the same 174 pins
+     - the same pins
      - No hold relation between asynchronous clocks. Shift times these paths with the clocks in step.
    * - func, capture, mbist
      - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (6.4516 ns to ``clk``, 20 ns to ``hclk``), ``hrst_n`` (20 ns) and ``trst_n`` (40 ns)
-     - 2, 2, 3 and 255 endpoints in func and mbist (the synchronizers and the TAP), 4,923, 83, 83 and 255 in capture (every reset pin)
+     - the synchronizers and the TAP in func and mbist, every reset pin in capture
      - Reset pins are asynchronous to every clock. Each path is bounded by one period of the clock whose registers it resets.
    * - func, capture, mbist
      - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
-     - 262 endpoints in func and mbist, 5,263 in capture
+     - the same endpoints
      - Reset assertion has no hold relation to any clock.
    * - func, capture, mbist
      - ``set_max_delay 40.0`` from ``scan_in[*]``
-     - 16 scan data pins
+     - the first scan data pin of every chain
      - A scan input reaches only scan data pins, which these modes never read, and their setup belongs to shift at 40 ns. Hold stays timed, so the repair covers the shift edge too.
    * - func, capture, mbist
      - ``set_false_path -to scan_out[*]``
@@ -397,43 +329,19 @@ Endpoint counts are sign-off's, from run 22 at the slow corner.
      - Scan outputs carry nothing outside shift, where they are timed at 40 ns.
    * - shift
      - ``set_false_path -hold`` from every register to the D pins of the scan flops
-     - 21,417 D pins
+     - every D pin of a scan flop
      - ``scan_en`` selects the scan input, so D is not sampled. This leaves the 0.5 ns pin skew to the scan paths alone, and ports keep their hold checks.
    * - shift
      - ``set_max_delay 40.0 -ignore_clock_latency`` from ``rst_n``, ``hrst_n`` and ``trst_n``
-     - 5,263 reset pins
+     - every reset pin
      - The resets are asynchronous to the scan clock and held inactive while it runs. Each is bounded by one shift period.
    * - shift
      - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
-     - the same 5,263 pins
+     - the same pins
      - Reset assertion has no hold relation to the scan clock.
 
-Sign-off counts 28 exceptions, case analysis included. It finds a reason
-for each, paths under each and no blanket exception. It counts an endpoint
-once for every exception that reaches it, so an endpoint under both a
-bound and a hold cut counts twice.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Endpoints under an exception
-     - Timed endpoints
-   * - func
-     - 1,874
-     - 51,551
-   * - shift
-     - 31,943
-     - 49,050
-   * - capture
-     - 11,957
-     - 51,550
-   * - mbist
-     - 1,874
-     - 51,551
-   * - all modes
-     - 47,648
-     - 203,702
+The constraints hold 28 exceptions, case analysis included, each with
+its written reason.
 
 Sign-off cannot prove the shift hold cut to the D pins where it lies inside
 one clock, so that cut rests on the scan shift simulation of the routed
@@ -489,14 +397,16 @@ Scan
 ----
 
 Every flop is on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``,
-1,350 to 1,352 flops each and 21,622 in all, with 174 lockup latches where a
-chain changes clock domain. The chain definitions come with the netlist.
-The five falling-edge TAP flops sit on chains 9 and 10. On chain 9 two of
-them follow a rising-edge flop and take its bit in the same cycle, so chain
-9 shifts its 1,351 flops in 1,349 cycles. On chain 10 the falling-edge flop
-feeds a lockup latch, and the pair takes a whole cycle, so chain 10 shifts
-in one cycle per flop. A full load or unload takes 1,352 shift cycles
-(54.08 us).
+1,416 flops each and 22,656 in all, with 180 lockup latches where a chain
+changes clock domain. The chain definitions come with the netlist. The six
+falling-edge TAP flops sit on chains 0, 5 and 14. On chain 14 the four
+instruction register flops follow a rising-edge ``tck`` flop, and the first
+of them takes its bit in the same cycle, so the chain shifts its 1,416
+flops in 1,415 cycles. On chains 0 and 5 a falling-edge flop
+(``u_tap.mbist_start`` and ``u_tap.tdo``) lies between the lockup latches
+where the chain enters and leaves ``tck``. The latch after it adds a cycle,
+so these two chains shift in 1,417 cycles. A full load or unload takes
+1,417 shift cycles (56.68 us). The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -507,84 +417,84 @@ in one cycle per flop. A full load or unload takes 1,352 shift cycles
      - Shift cycles
      - Clocks
    * - 0
-     - 1,350
-     - 0
-     - 1,350
-     - ``clk``
+     - 1,416
+     - 4
+     - 1,417
+     - ``clk``, ``tck``
    * - 1
-     - 1,352
-     - 20
-     - 1,352
+     - 1,416
+     - 6
+     - 1,416
      - ``clk``, ``tck``, ``hclk``
    * - 2
-     - 1,352
-     - 0
-     - 1,352
-     - ``clk``
-   * - 3
-     - 1,351
+     - 1,416
      - 4
-     - 1,351
+     - 1,416
+     - ``clk``, ``hclk``
+   * - 3
+     - 1,416
+     - 2
+     - 1,416
      - ``clk``, ``hclk``
    * - 4
-     - 1,351
-     - 8
-     - 1,351
+     - 1,416
+     - 20
+     - 1,416
      - ``clk``, ``tck``
    * - 5
-     - 1,352
-     - 14
-     - 1,352
-     - ``clk``, ``tck``, ``hclk``
-   * - 6
-     - 1,351
-     - 12
-     - 1,351
+     - 1,416
+     - 16
+     - 1,417
      - ``clk``, ``tck``
+   * - 6
+     - 1,416
+     - 0
+     - 1,416
+     - ``clk``
    * - 7
-     - 1,352
-     - 32
-     - 1,352
-     - ``clk``, ``hclk``, ``tck``
+     - 1,416
+     - 0
+     - 1,416
+     - ``clk``
    * - 8
-     - 1,351
-     - 30
-     - 1,351
-     - ``clk``, ``tck``, ``hclk``
+     - 1,416
+     - 0
+     - 1,416
+     - ``clk``
    * - 9
-     - 1,351
-     - 20
-     - 1,349
+     - 1,416
+     - 32
+     - 1,416
      - ``clk``, ``tck``
    * - 10
-     - 1,352
-     - 32
-     - 1,352
+     - 1,416
+     - 20
+     - 1,416
      - ``clk``, ``tck``
    * - 11
-     - 1,351
-     - 2
-     - 1,351
-     - ``clk``, ``tck``
+     - 1,416
+     - 22
+     - 1,416
+     - ``clk``, ``hclk``, ``tck``
    * - 12
-     - 1,351
-     - 0
-     - 1,351
-     - ``clk``
+     - 1,416
+     - 16
+     - 1,416
+     - ``clk``, ``hclk``, ``tck``
    * - 13
-     - 1,352
-     - 0
-     - 1,352
-     - ``clk``
+     - 1,416
+     - 20
+     - 1,416
+     - ``clk``, ``tck``
    * - 14
-     - 1,351
-     - 0
-     - 1,351
-     - ``clk``
+     - 1,416
+     - 18
+     - 1,415
+     - ``clk``, ``tck``
    * - 15
-     - 1,352
+     - 1,416
      - 0
-     - 1,352
+     - 1,416
      - ``clk``
 
 The test pins are set as below in each step.
@@ -653,10 +563,10 @@ lets the fit sequencer finish the sweep in progress and start no other, and
 a sweep queued for the other stage is dropped after the run, so at most one
 sweep of one stage delays the run. A sweep of 128 blades takes
 128 x 256 / 4 = 8,192 cycles at the 4 lanes built, plus its fetch and
-pipeline. The full-load bench measures 16,450 cycles (``fit_cycles``, run
-22) for a pair of sweeps, one of each stage, of which the second alone
-takes at least 8,192. The wait can therefore grow by up to
-16,450 - 8,192 = 8,258 ``clk`` cycles (53.3 us, about 1,330 TCK). Polling
+pipeline. The full-load bench of run 38 measures 16,451 cycles
+(``fit_cycles``) for a pair of sweeps, one of each stage, of which the
+second alone takes at least 8,192. The wait can therefore grow by up to
+16,451 - 8,192 = 8,259 ``clk`` cycles (53.3 us, about 1,330 TCK). Polling
 for ``done`` covers it, but the fixed wait of the SVF does not.
 
 A run passes when every fail flag is 0 and each signature equals its word
@@ -670,9 +580,9 @@ Estimates
 These figures rest on a model that is abstract or typical only, and are
 estimates:
 
-- Power (180.5 mW at full load, standard-cell idle power 11.24% of the
-  standard cells' full-load power) is at the typical corner only, and the
-  SRAMs' share (30.7 mW) comes from their typical Liberty tables.
+- Power at full load and the idle share of the standard cells are at the
+  typical corner only, and the SRAMs' share comes from their typical
+  Liberty tables.
 - The IR drop takes the SRAMs' current at their LEF supply pins. The drop
   inside each macro's own grid is not in the figure.
 - The BIST signatures and the netlist BIST run use the kit's behavioural
@@ -685,9 +595,11 @@ estimates:
 Sign-off and limits
 ===================
 
-- The block is signed off. ``make signoff`` from a clean checkout of
-  commit 19fffe6 ends SIGNOFF PASS, and every own check passes on the same
-  layout (run 22).
+- The block is not signed off. Two targets are missed and stand as open
+  items in ``signoff/pending``: the routed utilization, which the mended
+  units take above 62% +/- 2 in the frozen outline, and the output budget
+  of ``tdo``, which is 15 ns against the specification's 20 ns for test
+  pins, because IEEE 1149.1 leaves ``tdo`` half a period.
 - The extra DRC rules of the kit are left out, as a release does above
   10,000 cells.
 - The scan chain file and the BIST patterns were read only by our own
@@ -750,6 +662,9 @@ the tree was clean. The target fails if a view is missing.
    * - ``mbist_signatures.hex``
      - expected signature of each SRAM, from the reference model
      - MBIST
+   * - ``btt_top_spare_cells.txt``
+     - every spare cell with its type and place
+     - all
 
 Each timing model holds one corner. The parasitics are extracted from the
 DEF with the kit's nominal rules, and the slow and fast files scale the
@@ -764,9 +679,9 @@ shift length in cycles, its clocks and every element in shift order,
 lockup latches included. Cell names are instance names of ``btt_top.v``,
 where a dot is part of the name. A lockup latch after a rising-edge flop
 adds no cycle, and nor does a falling-edge flop that follows a rising-edge
-flop. A falling-edge flop and a lockup latch after it take one cycle
-together, as on chain 10. The resulting shift lengths are those of the
-chain table under Scan.
+flop. A lockup latch after a falling-edge flop adds one, as on chains 0
+and 5. The resulting shift lengths are those of the chain table under
+Scan.
 
 The ``load_unload`` procedure holds ``scan_en``, ``test_mode``, ``rst_n``,
 ``hrst_n`` and ``trst_n`` at 1. It pulses ``clk``, ``hclk`` and ``tck``
@@ -798,66 +713,50 @@ TAPs chained around this one.
 Both test files are the ones simulated on the routed netlist.
 ``check-scan`` shifts every chain as the STIL file defines it and checks
 each cell in its place. ``check-bist`` replays the SVF, and the SVF fails
-when D0's read data is forced to a solid all-ones word. On the layout of
-run 22 the scan check compared 42,380 shifted bits with no error. The SVF
-took 983 TCK cycles (39.3 us), all 327 of its tdo bits matched, and 10 of
-them differed with D0 forced.
+when D0's read data is forced to a solid all-ones word. In run 38 the scan
+check compared 41,343 shifted bits with no error. The SVF took 983 TCK
+cycles (39.3 us), all 327 of its tdo bits matched, and 10 of them differed
+with D0 forced.
 
-Release 1.1
+Release 1.3
 ===========
 
-Release 1.1 is an ECO on the routed layout of release 1.0. Pins, outline,
-supplies, the clock tree and the placement of every unchanged cell are the
-same, and ``make eco-handoff`` builds the 1.1 views in
-``build/eco/handoff``. For the chip the changes are these:
+Release 1.3 mends ten faults found at the ports of release 1.2, which the
+design review lists, and is laid out from its RTL in one flow, spare cells
+included. For the chip the changes against 1.2 are these:
 
-- ``LOCK_TOLERANCE`` (0x007) holds ABSOLUTE in bits 15:0 and RELATIVE in
-  bits 23:16, with the reset value 0x030000 (see the interface note). A 1.0
-  setting of up to 65,535 samples keeps its meaning.
-- An OPR takes two ``clk`` cycles more in the indexer at the reset value,
-  and up to eight more at RELATIVE 128 or above.
-- Eleven new flops (``u_indexer.window_bits[7:0]`` and
-  ``u_indexer.window_index[2:0]``) are on chain 7, which now holds 1,363
-  flops. The other chains are as in 1.0. A full load or unload takes 1,363
-  shift cycles (54.52 us).
-- Three ``LOCK_TOLERANCE`` flops changed their reset value and with it
-  their names (bits 12, 16 and 17). The 1.1 STIL file and DEF give the new
-  names.
+- ``tdo`` comes from a flop on the falling edge of ``tck`` and changes only
+  on that edge, as IEEE 1149.1 asks. Its output budget is 15 ns in every
+  mode, against 20 ns in 1.2 (see Port budgets).
+- Word 6 of each order's coefficient words carries the order's weight shift
+  in bits 49:48, and the order's weights are at 2^(s-14) per bit (see the
+  interface note). A 1.2 table has zero there, which is s = 0, so it keeps
+  its meaning.
+- The arrival merge holds one arrival for each of the 18 channels, served
+  oldest first, where 1.2 held two snapshots. ``MERGE_OVERFLOW`` counts an
+  arrival only when its own channel's buffer is still full.
+- The outline and the pins are those of 1.2. Run 38's DEF has the same
+  die, the same 369 signal pins on the same edges and layers and the
+  positions of the pin table, and only the scan pins have moved, each to
+  the end of its new chain.
+- The chains are stitched anew on the 1.3 placement and hold 1,416 flops
+  each, where 1.2 had 1,350 to 1,353, with 180 lockup latches. A full load
+  or unload takes 1,417 shift cycles (56.68 us) instead of 1,353
+  (54.12 us). The 1.3 STIL file and DEF give the new order.
+- The spare cells are placed by the flow, between routing and the repair
+  round, and are listed with their type and place in
+  ``btt_top_spare_cells.txt`` as before. Run 38 has 117 clusters of nine
+  gates, 51 of them with a spare flop, and 1,389 cells in all, tie cells
+  included.
 
+The other seven mends make the block do what the specification and the
+interface note already said, and ask nothing new of the chip.
 
-Measured on the ECO layout of run 26 with sign-off's extracted parasitics:
-
-- Setup +0.065 ns at slow, on the new window sum inside the indexer, and
-  +0.146 ns or more on every released path. Hold +0.024 ns at fast.
-- Full load 180.7 mW at typical, static IR drop 1.11%, port skew 0.28 ns.
-- Insertion delay of the ``clk`` registers 2.495 to 3.086 ns at slow
-  (mean 2.772) and 1.057 to 1.417 ns at fast (mean 1.206). The eleven new
-  flops hang on existing leaves of the indexer's branch, so the tree itself
-  is unchanged.
-
-Release 1.2
-===========
-
-Release 1.2 adds 1,383 spare cells to the routed layout of release 1.1 and
-rebalances the scan chains. Pins, outline, supplies, the clock tree, the
-logic and the placement of every released cell are those of 1.1, and ``make
-spare-handoff`` builds the 1.2 views in ``build/spare/handoff``. For the chip
-the changes are these:
-
-- The spare cells are listed with their type and place in
-  ``btt_top_spare_cells.txt``, which the manifest names. They sit in 117
-  clusters of nine gates (``inv_1``, ``inv_2``, ``buf_1``, ``buf_4``,
-  ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``), 48 of them
-  with a spare ``sdfrbpq_1`` flop, and every input is tied low by a
-  ``tielo`` cell of its cluster. The plan and its derivation are in the
-  spare cells note.
-- A spare flop's ``CLK`` and ``RESET_B`` are tied low, so it is off the
-  clock tree and held in reset. A fix that uses one must join ``CLK`` to a
-  leaf net of the right clock gate with room for one more pin.
-- Ten flops of chain 7 moved to chains 1, 4, 5, 6, 9 and 11, so every chain
-  holds 1,350 to 1,353 flops. A full load or unload takes 1,353 shift cycles
-  (54.12 us). The 1.2 STIL file and DEF give the new order. The spare flops
-  are on no chain.
+Releases 1.0 to 1.2 were built at commit 2af932f. Release 1.0 came from
+the flow, and 1.1 and 1.2 were ECOs on its routed database: 1.1 changed
+the indexer's lock window, and 1.2 added spare cells and rebalanced the
+scan chains. The ECO scripts and patches stay in ``eco/`` and run at that
+commit. The 1.3 layout does not use them.
 
 Spare cells
 -----------
@@ -865,47 +764,12 @@ Spare cells
 Each cluster's members are named ``spare_cNNN_`` and their function
 (``inv1``, ``inv2``, ``buf1``, ``buf4``, ``nand2``, ``nor2``, ``a21oi``,
 ``o21ai``, ``xnor2``, ``flop``), and its tie cells ``spare_cNNN_tie0`` to
-``tie2`` drive nets of the same name with ``_net`` added. A metal-only fix
-cuts a spare's inputs from its tie net, wires them and its output to the
-logic it mends, and reroutes those nets. The pool reaches every logic cell
-as follows, measured Manhattan from cell centre to cluster centre:
+``tie2`` drive nets of the same name with ``_net`` added. Every input is
+tied low and every output is open. A spare flop's ``CLK`` and ``RESET_B``
+are tied low, so it is off the clock tree and held in reset, and it is on
+no scan chain. A metal-only fix cuts a spare's inputs from its tie net,
+wires them and its output to the logic it mends, and reroutes those nets.
+A fix that uses a spare flop must also join ``CLK`` to a leaf net of the
+right clock gate with room for one more pin. The plan and its derivation
+are in the spare cells note.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Clusters of nine gates, of them with a spare flop
-     - 117, 48
-   * - Cells and area of the pool, tie cells included
-     - 1,383, 14,648 um2
-   * - Largest distance from a logic cell to a full cluster
-     - 195.9 um (limit 200 um)
-   * - Largest distance from a logic cell to a spare flop
-     - 382.8 um (limit 400 um)
-   * - Full clusters within 200 um of a register, fewest and median
-     - 1 and 1 to 2, by unit
-
-The chains of release 1.2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops
-     - Change from 1.1
-   * - 0, 3, 8, 12, 14
-     - 1,350 (chain 0), 1,351
-     - none
-   * - 2, 10, 13, 15
-     - 1,352
-     - none
-   * - 1, 5
-     - 1,353
-     - one flop from chain 7
-   * - 4, 6, 9, 11
-     - 1,353
-     - two flops from chain 7
-   * - 7
-     - 1,353
-     - ten flops to other chains

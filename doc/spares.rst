@@ -2,19 +2,32 @@
 Spare cells
 ===========
 
-Release 1.2 adds spare cells to the routed layout of release 1.1, so that a
-fault found after first silicon can be mended in metal alone. The spares
-are placed by an ECO on the 1.1 routed database with every released cell
-locked, and the same run rebalances the scan chains. This note gives the
-plan and its derivation. ``eco/spare_plan.py`` computes the cluster places
-from the 1.1 DEF, and ``eco/spare_plan.txt`` holds the result.
+The layout carries clusters of spare gates and spare flops, so that a fault
+found after first silicon can be mended in metal alone. They are placed by
+a stage of the flow (``14_spares``) between routing and the repair round.
+``flow/spare_plan.py`` plans the cluster places over the routed DEF and
+writes ``spare_plan.txt`` in the build folder, and ``flow/spares.tcl``
+places and ties the cells. This note gives the plan and its derivation.
+
+Flow stage
+==========
+
+The stage works on the routed layout with every cell locked, so only the
+spares move when the legalizer finds them free sites near their planned
+places. Their tie nets are then routed incrementally, and the repair
+round follows on the layout with the spares in it. The layout target repeats
+that round on sign-off's parasitics, and the plan stays as it was, because
+the stage's inputs have not changed.
+
+The scan chains are stitched and balanced long before this stage, and the
+spare flops stay off them, so no chain is stitched again.
 
 Mix
 ===
 
-The mix follows the functions that the synthesized netlist uses most. In
-the 1.1 routed netlist, leaving out fill, flops and the clock tree, the most
-frequent cells are these:
+The mix follows the functions that the synthesized netlist uses most. We
+derived it from the routed netlist of release 1.1, in which the most
+frequent cells, leaving out fill, flops and the clock tree, are these:
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +91,13 @@ Spare flops
 -----------
 
 A spare flop's clock pin is tied low, with its reset asserted. A flop on a
-leaf of the tree would change the tree, which release 1.2 keeps frozen, and
-would load the leaf and add to the clock power in every mode, idle
-included. A fix that uses a spare flop must therefore cut the tie from
-``CLK`` and join ``CLK`` to the nearest leaf net of the right clock gate,
-and cut ``RESET_B`` over to the unit's reset. Leaf buffers drive at most
-eight pins, so the fix must pick a leaf with room, as the 1.1 ECO did for
-its eleven registers. A spare flop is on no scan chain, so a fix that uses
-it also leaves that register out of scan unless it re-stitches a chain.
+leaf of the tree would load the leaf and add to the clock power in every
+mode, idle included. A fix that uses a spare flop must therefore cut the
+tie from ``CLK`` and join ``CLK`` to the nearest leaf net of the right clock
+gate, and cut ``RESET_B`` over to the unit's reset. Leaf buffers drive at
+most eight pins, so the fix must pick a leaf with room. A spare flop is on
+no scan chain, so a fix that uses it also leaves that register out of scan
+unless it stitches the flop into a chain.
 
 Spread
 ======
@@ -102,19 +114,18 @@ starts from that lattice at r = 190 um, which leaves 5 um for the 5 um bins
 of the planner and 5 um for the legalizer, moves each point to the nearest
 place with room, and adds places greedily where the moves left cells
 uncovered. A place must lie 15 um or more from an SRAM, 10 um from the pin
-blockages and the read-register fences, outside the channels between stacked
-SRAMs, where the read data and deflection buses pass, and in a 40 um square
-below 75% standard-cell area (85% where nothing else reaches). The flops go
-to clusters on a second lattice at r = 365 um, which leaves 30 um for the
-legalizer, since a flop needs 16.8 um of free row and can land some tens of
-um from its place.
+blockages, the read-register fences and the core edge, outside the channels
+between stacked SRAMs, where the read data and deflection buses pass, and
+in a 40 um square below 75% standard-cell area (85% where nothing else
+reaches). The flops go to clusters on a second lattice at r = 365 um, which
+leaves 30 um for the legalizer, since a flop needs 16.8 um of free row and
+can land some tens of um from its place. A cluster below 55% in its square
+is preferred for a flop.
 
 Budget
 ======
 
-Release 1.1 stands at 63.72% routed utilization (2,674,119 um2 of cells and
-1,239,474 um2 of SRAMs in a 6,141,635 um2 core), and the project holds 62%
-+/- 2. The pool may therefore take up to 17,050 um2.
+The pool of run 38 is the plan in ``spare_plan.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -126,41 +137,17 @@ Release 1.1 stands at 63.72% routed utilization (2,674,119 um2 of cells and
      - 117
      - 11,251.1
    * - Spare flops with their third tie cell, at 70.8 um2
-     - 48
-     - 3,396.6
+     - 51
+     - 3,608.8
    * - Pool
-     - 1,383 cells
-     - 14,647.7
+     - 1,389 cells
+     - 14,859.9
 
 A cluster pitch of 190 um in the lattice is the widest that meets 200 um
-with the margins above. The pool then takes 86% of the budget and brings
-the routed utilization to 63.96%.
+with the margins above, so a smaller pool would miss the spread targets.
+The pool takes 0.24% of the core.
 
-Reach by region
-===============
-
-The pool's own check (``make check-spares`` on the 1.2 build) counts, for
-the registers of each unit, how many full clusters lie within 200 um and
-how many spare flops within 400 um. Every register has at least one full
-cluster, nine gates, within 200 um. The median register of the detectors,
-the merge unit, the sequencer and the deflection store has two clusters,
-18 gates, within 200 um. The indexer, the lanes, the result unit and the
-register and test units have one at the median, so a fix there of more than
-nine gates takes gates from farther clusters, with longer wires and the
-delay that comes with them. Every unit has at least one spare flop within
-400 um, and the median register has two.
-
-Scan chains
-===========
-
-Release 1.1 put its eleven new flops on chain 7, so the chains ran from
-1,350 to 1,363 flops (0.95% against the 1% limit). The 1.2 ECO moves runs
-of chain 7, near those flops in the indexer, into other chains at the link
-that adds the least wire, until no chain holds more than 1,353 flops, the
-mean rounded up. A run is taken only between flops of ``clk`` on the rising
-edge, with no synchronizer stage in it, so no lockup latch is needed. No
-new stitch is longer than 150 um. Each moved scan input takes over a net
-that already fed a scan input, hold buffers included, so no cell is added.
-A move is taken only where the released wires leave 0.08 ns of hold for
-the new capture flop and 0.6 ns of setup at the driver of each moved net,
-because the net then runs to another flop.
+The routed layout misses the utilization target of 62% +/- 2, and the
+miss stands as an open item in ``signoff/pending``, with its figure and
+cause. The pool adds only 0.24% of the core, so the layout would miss the
+target without it as well.
