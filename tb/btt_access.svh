@@ -334,16 +334,19 @@ task automatic tap_check_signatures(input string what);
   end
 endtask
 
+// TABLES_VALID keeps its value through the run and is cleared only as the hold is released.
 task automatic tap_bist_run(input string what);
   logic [511:0] captured;
   logic [31:0]  data;
+  logic [31:0]  tables_before;
+  host_read(12'h002, tables_before);
   tap_mbist_ctrl(1'b1, captured);
   tap_mbist_ctrl(1'b1, captured);
   if (captured[1] !== 1'b0) begin
     access_fail($sformatf("%s: done read 1 right after start", what));
   end
   host_read(12'h003, data);
-  access_expect($sformatf("%s: STATUS while running", what), data & 32'h18, 32'h08);
+  access_expect($sformatf("%s: STATUS while running", what), data & 32'h38, 32'h08 | (tables_before[0] << 5));
   tap_wait_done(1'b1, what);
   tap_mbist_ctrl(1'b1, captured);
   if (captured[ACCESS_SRAMS + 1:2] !== '0) begin
