@@ -354,13 +354,23 @@ Fit sequencer
 A valid revolution of stage s is queued when its closing OPR is accepted,
 and is due for its sweep once its guard of ``P >> GUARD_SHIFT`` samples after
 that OPR has passed, so that late arrivals of the revolution are written
-first. The guard must exceed the
-largest deflection plus the detector, merge and indexer latency, which is
-17 samples for a lone arrival (Blade numbering by phase, step 7) and up to
-about 220 samples for the last arrival of a burst from every channel. The default of 8 gives 302 samples
-at 60,000 rpm. One sweep of each stage can
-wait. Sweeps run one at a time, in the order in which their guards end, stage
-0 first when both end in the same sample.
+first. The guard must exceed the largest deflection plus the detector,
+merge and indexer latency, which is 17 samples for a lone arrival (Blade
+numbering by phase, step 7) and up to about 220 samples for the last
+arrival of a burst from every channel. The default of 8 gives 302 samples
+at 60,000 rpm. One sweep of each stage can wait. Sweeps run one at a time,
+in the order in which their guards end, stage 0 first when both end in the
+same sample.
+
+A queued sweep that starts while ``CONTROL.fit_enable`` or ``TABLES_VALID``
+is clear, or with a period of 0, only clears all 128 words of its stage and
+parity. It forms no deflection and sends nothing to the lanes. A sweep that
+has started always finishes. A ``BLADE_COUNT`` field of 0 or above 128 acts
+as 128, in blade numbering as in the sweeps. A sweep clears the words of
+blades 0 to N_s - 1 as it reads them, and those of blades N_s to 127 in the
+cycles that its reads leave the store free. A sweep therefore lasts at
+least 129 cycles, which lengthens only a sweep of up to 4 blades at 8 lanes
+or up to 2 blades at 4 lanes.
 
 With the sequencer idle, a due sweep of stage 0 starts 8 or 9 ``clk``
 cycles after the input register takes sample n + (P >> GUARD_SHIFT) - 2,
@@ -370,16 +380,7 @@ against the indexer's guard check, which serves each spool every second
 cycle. The start does not wait for a later sample, so a pause of
 ``adc_valid`` does not delay it. A deflection write in flight delays it by a
 few cycles, and a sweep in progress until that sweep ends. These figures
-hold for a guard of 13 samples or more (run 37). A queued sweep that starts
-while ``CONTROL.fit_enable`` or ``TABLES_VALID`` is clear, or with a period
-of 0, only clears all 128 words of its stage and parity. It forms no deflection
-and sends nothing to the lanes. A sweep that has started always finishes.
-A ``BLADE_COUNT`` field of 0 or above 128 acts as 128, in blade numbering
-as in the sweeps. A sweep clears the words of blades 0 to N_s - 1 as it
-reads them, and those of blades N_s to 127 in the cycles that its reads
-leave the store free. A sweep therefore lasts at least 129 cycles, which
-lengthens only a sweep of up to 4 blades at 8 lanes or up to 2 blades at 4
-lanes.
+hold for a guard of 13 samples or more (run 37).
 
 For each blade b = 0 to N_s - 1 the sequencer reads the four SRAMs of the
 stage at {parity, b} and the blade angle a_b, and forms eight deflections:
