@@ -9,9 +9,9 @@ what the chip must provide around it and what it can rely on. Ports and
 registers are specified in the interface note, behaviour in the
 specification.
 
-Measured figures come from run 38, ``make signoff`` from a clean checkout
-of commit 6840516, on its routed layout with sign-off's extracted
-parasitics.
+Measured figures come from the routed layout of run 38, ``make signoff``
+from a clean checkout of commit 6840516, with sign-off's extracted
+parasitics of run 39, the whole sign-off run of that layout.
 
 Pins
 ====
@@ -94,6 +94,24 @@ cell, at the power of the full-load bench run at the typical corner. Static
 drop scales with current, so the drop at 1.25 times full load follows
 directly.
 
+The full-load power of run 38 is 186.3 mW, about 155 mA on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Full load
+     - 1.25 x full load
+     - Left to the chip at 1.25 x full load
+   * - VDD
+     - 1.15% (13.8 mV)
+     - 1.44% (17.2 mV)
+     - 0.56% (6.8 mV)
+   * - VSS
+     - 0.97% (11.6 mV)
+     - 1.21% (14.5 mV)
+     - 0.79% (9.5 mV)
+
 The limit of 2% of 1.2 V at 1.25 times full load covers the whole path from
 the chip's supply to the cells, and the drops of the two levels add. The
 chip's own drop, from its supply to the six taps of each rail, must
@@ -161,6 +179,70 @@ read registers on purpose. Run 38 gives these means:
      - 1.687 ns
      - 1.159 ns
 
+The spread of the tree comes from ``make check-insertion``
+(``checks/insertion_delay.tcl``), which measures the latency from the clock
+pin to every register clock pin on the layout of run 38, with sign-off's
+extracted parasitics and the functional constraints, and without the
+derates. The SRAM clock pins are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Pins
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
+   * - slow (1.08 V, 125 C)
+     - ``clk`` registers
+     - 22,315
+     - 2.462
+     - 2.688
+     - 3.049
+   * - slow
+     - ``clk`` SRAMs
+     - 14
+     - 0.799
+     - 1.193
+     - 1.874
+   * - slow
+     - ``hclk`` registers
+     - 85
+     - 2.484
+     - 2.492
+     - 2.498
+   * - slow
+     - ``tck`` registers
+     - 256
+     - 2.529
+     - 2.634
+     - 2.762
+   * - fast (1.32 V, -40 C)
+     - ``clk`` registers
+     - 22,315
+     - 1.074
+     - 1.200
+     - 1.439
+   * - fast
+     - ``clk`` SRAMs
+     - 14
+     - 0.345
+     - 0.541
+     - 0.875
+   * - fast
+     - ``hclk`` registers
+     - 85
+     - 1.053
+     - 1.057
+     - 1.060
+   * - fast
+     - ``tck`` registers
+     - 256
+     - 1.109
+     - 1.163
+     - 1.246
+
 Clock pin skew in shift
 -----------------------
 
@@ -190,7 +272,8 @@ The functional crossings between the clocks end on D pins of scan flops,
 which ``scan_en`` deselects in shift, so the shift constraints leave hold
 from registers to those pins out (the scan shift simulation shows that
 every chain cell takes its scan input). Shift hold is met at every corner,
-with +0.030 ns at fast as the worst, on a path within ``clk``.
+with +0.030 ns at fast as the worst, on a path within ``clk``. The hold
+buffers take 0.34% of the standard-cell area.
 
 Resets
 ======
@@ -270,6 +353,7 @@ each with its written reason beside it, and the chip's timing should take
 them over as they stand. The block has no multicycle path, clock group,
 disabled arc or generated clock. The clock pin skew of shift is added as
 inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
+Endpoint counts are sign-off's, from run 38 at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +373,7 @@ inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
      - In shift and capture the resets come straight from their pins, and shift holds them inactive. Func and mbist take them through their synchronizers.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``hclk``, both ways
-     - the register port crossing
+     - the register port crossing, 54 ``hclk`` and 67 ``clk`` endpoints
      - A qualified crossing. Address and data have no reset and stay still, through a host reset too, while request and acknowledge pass two-flop synchronizers, and the bound keeps the bits of a word together.
    * - func, capture, mbist
      - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
@@ -297,7 +381,7 @@ inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
      - The clocks are asynchronous, so there is no hold relation.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency`` between ``clk`` and ``tck``, both ways
-     - the BIST handshake and result crossing
+     - the BIST handshake and result crossing, 300 ``tck`` and 70 ``clk`` endpoints
      - BIST start and done are level handshakes through synchronizers, and signatures and status are read only after done has been synchronized.
    * - func, capture, mbist
      - ``set_false_path -hold`` between ``clk`` and ``tck``, both ways
@@ -305,7 +389,7 @@ inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
      - The clocks are asynchronous, so there is no hold relation.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency -through scan_lockup_*/Q``
-     - the scan data pins after the 180 lockup latches
+     - the scan data pins after the 180 lockup latches, 180 pins
      - The scan data pin after a lockup latch is checked whatever ``scan_en`` says. Outside shift such a path crosses asynchronous clocks and carries nothing, so it is bounded like the other crossings.
    * - func, capture, mbist
      - ``set_false_path -hold -through scan_lockup_*/Q``
@@ -313,15 +397,15 @@ inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
      - No hold relation between asynchronous clocks. Shift times these paths with the clocks in step.
    * - func, capture, mbist
      - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (6.4516 ns to ``clk``, 20 ns to ``hclk``), ``hrst_n`` (20 ns) and ``trst_n`` (40 ns)
-     - the synchronizers and the TAP in func and mbist, every reset pin in capture
+     - 2, 2, 3 and 256 endpoints in func and mbist (the synchronizers and the TAP), 5,076, 38, 38 and 256 in capture (every reset pin)
      - Reset pins are asynchronous to every clock. Each path is bounded by one period of the clock whose registers it resets.
    * - func, capture, mbist
      - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
-     - the same endpoints
+     - 263 endpoints in func and mbist, 5,372 in capture
      - Reset assertion has no hold relation to any clock.
    * - func, capture, mbist
      - ``set_max_delay 40.0`` from ``scan_in[*]``
-     - the first scan data pin of every chain
+     - 16 scan data pins
      - A scan input reaches only scan data pins, which these modes never read, and their setup belongs to shift at 40 ns. Hold stays timed, so the repair covers the shift edge too.
    * - func, capture, mbist
      - ``set_false_path -to scan_out[*]``
@@ -329,19 +413,43 @@ inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
      - Scan outputs carry nothing outside shift, where they are timed at 40 ns.
    * - shift
      - ``set_false_path -hold`` from every register to the D pins of the scan flops
-     - every D pin of a scan flop
+     - 22,446 D pins
      - ``scan_en`` selects the scan input, so D is not sampled. This leaves the 0.5 ns pin skew to the scan paths alone, and ports keep their hold checks.
    * - shift
      - ``set_max_delay 40.0 -ignore_clock_latency`` from ``rst_n``, ``hrst_n`` and ``trst_n``
-     - every reset pin
+     - 5,372 reset pins
      - The resets are asynchronous to the scan clock and held inactive while it runs. Each is bounded by one shift period.
    * - shift
      - ``set_false_path -hold`` from ``rst_n``, ``hrst_n`` and ``trst_n``
      - the same pins
      - Reset assertion has no hold relation to the scan clock.
 
-The constraints hold 28 exceptions, case analysis included, each with
-its written reason.
+Sign-off counts 28 exceptions, case analysis included. It finds a reason
+for each, paths under each and no blanket exception. It counts an endpoint
+once for every exception that reaches it, so an endpoint under both a
+bound and a hold cut counts twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Endpoints under an exception
+     - Timed endpoints
+   * - func
+     - 1,900
+     - 53,729
+   * - shift
+     - 33,190
+     - 51,228
+   * - capture
+     - 12,154
+     - 53,728
+   * - mbist
+     - 1,900
+     - 53,729
+   * - all modes
+     - 49,144
+     - 212,414
 
 Sign-off cannot prove the shift hold cut to the D pins where it lies inside
 one clock, so that cut rests on the scan shift simulation of the routed
@@ -580,9 +688,9 @@ Estimates
 These figures rest on a model that is abstract or typical only, and are
 estimates:
 
-- Power at full load and the idle share of the standard cells are at the
-  typical corner only, and the SRAMs' share comes from their typical
-  Liberty tables.
+- Power (186.3 mW at full load, standard-cell idle power 10.71% of the
+  standard cells' full-load power) is at the typical corner only, and the
+  SRAMs' share (30.7 mW) comes from their typical Liberty tables.
 - The IR drop takes the SRAMs' current at their LEF supply pins. The drop
   inside each macro's own grid is not in the figure.
 - The BIST signatures and the netlist BIST run use the kit's behavioural
@@ -595,11 +703,12 @@ estimates:
 Sign-off and limits
 ===================
 
-- The block is not signed off. Two targets are missed and stand as open
-  items in ``signoff/pending``: the routed utilization, which the mended
-  units take above 62% +/- 2 in the frozen outline, and the output budget
-  of ``tdo``, which is 15 ns against the specification's 20 ns for test
-  pins, because IEEE 1149.1 leaves ``tdo`` half a period.
+The whole sign-off run of this layout (run 39) ended SIGNOFF OPEN: 28
+checks passed, and the ``sdc`` check stands open on the output budget of
+``tdo`` alone (see Port budgets), so the block is not signed off. The own
+checks pass except the utilization, which is open (65.48% routed against
+62% +/- 2). Both items stand in ``signoff/pending``.
+
 - The extra DRC rules of the kit are left out, as a release does above
   10,000 cells.
 - The scan chain file and the BIST patterns were read only by our own
@@ -772,4 +881,20 @@ wires them and its output to the logic it mends, and reroutes those nets.
 A fix that uses a spare flop must also join ``CLK`` to a leaf net of the
 right clock gate with room for one more pin. The plan and its derivation
 are in the spare cells note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters of nine gates, of them with a spare flop
+     - 117, 51
+   * - Cells and area of the pool, tie cells included
+     - 1,389, 14,860 um2
+   * - Largest distance from a logic cell to a full cluster
+     - 196.8 um (limit 200 um)
+   * - Largest distance from a logic cell to a spare flop
+     - 381.1 um (limit 400 um)
+   * - Full clusters within 200 um of a register, fewest and median
+     - 1 and 1 to 2, by unit
 

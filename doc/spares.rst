@@ -147,7 +147,84 @@ A cluster pitch of 190 um in the lattice is the widest that meets 200 um
 with the margins above, so a smaller pool would miss the spread targets.
 The pool takes 0.24% of the core.
 
-The routed layout misses the utilization target of 62% +/- 2, and the
-miss stands as an open item in ``signoff/pending``, with its figure and
-cause. The pool adds only 0.24% of the core, so the layout would miss the
-target without it as well.
+The routed layout of run 38 fills 65.48% of the core (2,782,205 um2 of
+cells and 1,239,474 um2 of SRAMs in 6,141,635 um2), and the project holds
+62% +/- 2, so the utilization target is missed. Without the pool the layout
+would still fill 65.24%. The miss stands as an open item in
+``signoff/pending``, with its cause.
+
+Reach by region
+===============
+
+The pool's own check (``make check-spares``) counts, for the registers of
+each unit, how many full clusters lie within 200 um and how many spare
+flops within 400 um. On the layout of run 38 every logic cell lies within
+196.8 um of a full cluster and 381.1 um of a spare flop, and every
+register has at least one full cluster and one spare flop in reach. Where
+the median register has one cluster, a fix of more than nine gates takes
+gates from farther clusters, with longer wires and the delay that comes
+with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Full clusters within 200 um, fewest and median
+     - Spare flops within 400 um, fewest and median
+   * - ``g_detector``
+     - 8,082
+     - 1 and 1
+     - 1 and 2
+   * - ``g_lane``
+     - 6,514
+     - 1 and 1
+     - 1 and 2
+   * - ``u_config``
+     - 1,124
+     - 1 and 1
+     - 1 and 3
+   * - ``u_core_reset``
+     - 2
+     - 1 and 1
+     - 2 and 2
+   * - ``u_core_reset_host``
+     - 2
+     - 1 and 1
+     - 3 and 3
+   * - ``u_host``
+     - 120
+     - 1 and 2
+     - 1 and 3
+   * - ``u_host_reset``
+     - 2
+     - 1 and 1
+     - 2 and 2
+   * - ``u_indexer``
+     - 2,155
+     - 1 and 1
+     - 1 and 2
+   * - ``u_mbist``
+     - 257
+     - 1 and 2
+     - 1 and 2
+   * - ``u_merge``
+     - 1,150
+     - 1 and 2
+     - 1 and 2
+   * - ``u_result``
+     - 1,406
+     - 1 and 1
+     - 1 and 2
+   * - ``u_sequencer``
+     - 1,240
+     - 1 and 2
+     - 1 and 3
+   * - ``u_store``
+     - 1,832
+     - 1 and 2
+     - 1 and 2
+   * - ``u_tap``
+     - 256
+     - 1 and 2
+     - 1 and 2

@@ -329,3 +329,19 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - n/a
+   * - 38
+     - 8c95c15, then 6840516 from routing on, clean clone
+     - make signoff, SIGNOFF FAIL on the sdc check alone (a pending row under the wrong item key); stopped before the own checks
+     - +0.152 / 0
+     - +0.030
+     - 0 over the real capacity
+     - 0
+     - 4.02 (2.78 cells, 1.24 SRAMs)
+   * - 39
+     - 273a229 on run 38's build
+     - whole sign-off run again, @@RUN39@@; own checks and equivalence on the same build pass, utilization open
+     - +0.152 / 0
+     - +0.030
+     - n/a
+     - 0
+     - 4.02
