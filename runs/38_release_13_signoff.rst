@@ -62,6 +62,16 @@ Results of run 38, which run 39 repeats on the same layout:
      - 16 of 1,416 flops, 180 lockup latches, longest stitch 147.0 um
      - 1,350 to 1,353 flops
 
+Run 39 ended ``SIGNOFF OPEN btt_top (not signed off): 28 passed; open: sdc``
+after 4,885 s. It read 1.15% (13.8 mV) of static drop on the worse rail,
+0.23 ns of port skew, 98.7% of lines and 98.4% of branches covered, and 28
+of 30 and 17 of 20 mutants caught, and wrote the same 18 figures to
+``runs/signoff.csv`` as run 38. The own checks on the build all passed,
+utilization aside, which the floorplan check reports as open (63.53%
+placed, 65.48% routed). Idle power is 10.71% of full load (16.75 of 156.44
+mW of standard-cell power), and the hold buffers take 0.34% of the cell
+area.
+
 The equivalence job proved the synthesized and the routed netlist equal
 to the RTL (EQUIVALENT, 155 s for both). The netlist BIST check passed (983
 TCK cycles, 327 tdo bits as the SVF expects, with ``tdo`` taken at the

@@ -339,7 +339,7 @@ the SRAMs. The records beside this table give cause and fix.
      - 4.02 (2.78 cells, 1.24 SRAMs)
    * - 39
      - 273a229 on run 38's build
-     - whole sign-off run again, @@RUN39@@; own checks and equivalence on the same build pass, utilization open
+     - whole sign-off run again, SIGNOFF OPEN (28 passed, sdc open on tdo); own checks and equivalence on the same build pass, utilization open
      - +0.152 / 0
      - +0.030
      - n/a
