@@ -864,8 +864,10 @@ interface note already said, and ask nothing new of the chip.
 Releases 1.0 to 1.2 were built at commit 2af932f. Release 1.0 came from
 the flow, 1.1 was an ECO on its routed database that changed the
 indexer's lock window, and 1.2 an ECO on that of 1.1 that added spare cells
-and rebalanced the scan chains. The ECO scripts and patches stay in ``eco/`` and run at that
-commit. The 1.3 layout does not use them.
+and rebalanced the scan chains. ``eco/`` keeps the 1.1 patches and ECO
+stages, and the 1.2 stages other than the spare plan and placement, which
+became the flow's spare stage; releases 1.1 and 1.2 build whole only at
+that commit. The 1.3 layout does not use them.
 
 Spare cells
 -----------
