@@ -6,8 +6,10 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set row_height 3.78
+set site_width 0.48
 
 # FIND THE SRAMS
 # Lane SRAMs sit under g_lane[k] (64x64 at eight lanes, 256x64 below), and deflection SRAMs carry their number as the first index.
@@ -44,10 +46,50 @@ proc place_sram {name x y orientation} {
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+# COLUMN POSITIONS
+# Two SRAM columns, each one 256x64 macro wide, cross the core from south to north. Of the width they leave, the detector
+# side west of the deflection column takes 42.5%, the spine between the columns, which carries the broadcast buses, 12.5%,
+# and the east strip beyond the coefficient column, with the lane tails, the stream registers and the host port, 45%.
+# The pdn stage's TopMetal1 straps are 10 um wide with centres every 30 um from 24.64 um into the core. An SRAM edge
+# under a strap puts the SRAM grid's TopVia1 cuts too close to those of the rail stacks, so each column moves by whole
+# sites from its share until every SRAM edge in it is at least 9.9 um from a strap centre (4.9 um clear of the strap).
+set strap_first [expr {$core_x + 24.64}]
+set strap_step 30.0
+set strap_clear 9.9
+proc strap_distance {x} {
+    set offset [expr {fmod($x - $::strap_first, $::strap_step)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $::strap_step}]
+    }
+    expr {min($offset, $::strap_step - $offset)}
+}
+proc column_x {target widths} {
+    set start [expr {$::core_x + round(($target - $::core_x) / $::site_width) * $::site_width}]
+    for {set step 0} {$step < 64} {incr step} {
+        foreach x [list [expr {$start + $step * $::site_width}] [expr {$start - $step * $::site_width}]] {
+            set clear 1
+            foreach width $widths {
+                if {[strap_distance $x] < $::strap_clear || [strap_distance [expr {$x + $width}]] < $::strap_clear} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                return $x
+            }
+        }
+    }
+    error "no column position near $target um keeps the SRAM edges clear of the straps"
+}
+set wide [expr {[[[$block findInst $result] getMaster] getWidth] / double($dbu)}]
+set narrow [expr {[[[$block findInst $blade_angle] getMaster] getWidth] / double($dbu)}]
+set lane_width [expr {[[[$block findInst $coefficient(0)] getMaster] getWidth] / double($dbu)}]
+set free [expr {$core_width - 2 * $wide}]
+set deflection_x [column_x [expr {$core_x + 0.425 * $free}] [list $wide $narrow]]
+set coefficient_x [column_x [expr {$core_x + 0.55 * $free + $wide}] [list $lane_width]]
+puts [format "deflection column at x %.2f um, coefficient column at x %.2f um" $deflection_x $coefficient_x]
+
 # DEFLECTION COLUMN
-# The detector column takes the 580 um west of it, and the 170 um spine east of it carries the broadcast buses.
 # Five back-to-back pairs, pins facing out, with six equal channels: above, between and below the pairs.
-set deflection_x [expr {$core_x + 580.32}]
 set tall 118.78
 set deflection_channel [expr {($core_height - 10 * $tall) / 6.0}]
 set pairs [list \
@@ -70,15 +112,27 @@ foreach pair $pairs {
 }
 
 # COEFFICIENT COLUMN
-# The 610 um east strip beyond it holds the lane tails, the stream registers and the host port.
 # C0 sits against the north edge, and every SRAM faces south into its own lane's channel.
-set coefficient_x [expr {$core_x + 1535.04}]
 set lanes [array size coefficient]
 set lane_height [expr {[[[$block findInst $coefficient(0)] getMaster] getHeight] / double($dbu)}]
 set coefficient_channel [expr {($core_height - $lanes * $lane_height) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set lower [expr {$core_height - $lane_height - $lane * ($lane_height + $coefficient_channel)}]
     place_sram $coefficient($lane) $coefficient_x [expr {$core_y + [snap $lower $row_height]}] R0
+}
+
+# The placer aligns each SRAM's pins to the tracks, which moves it by up to half a micron.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+        set distance [strap_distance [expr {$edge / double($dbu)}]]
+        if {$distance < $strap_clear - 0.5} {
+            error [format "%s: edge at x %.2f um is %.2f um from a strap centre" [$inst getName] [expr {$edge / double($dbu)}] $distance]
+        }
+    }
 }
 
 # HALOS

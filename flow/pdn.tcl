@@ -15,9 +15,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # TopMetal1 straps of 10 um carry the feed points' current from the Metal5 collectors to mid-height. TopMetal1 carries
-# no signals, and the kit has no wide-line spacing rule on it. Their centres lie at x = 10 um modulo 30 um, which keeps
-# every strap at least 7 um clear of the SRAMs' east and west edges. A strap across an edge put the SRAM grid's
-# TopVia1 cuts too close to those of the rail stacks.
+# no signals, and the kit has no wide-line spacing rule on it. Their centres lie every 30 um from 24.64 um into the core,
+# and the macro stage places the SRAM columns so that every SRAM edge stays at least 4.4 um clear of a strap.
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 60.0 -offset 24.64 -extend_to_core_ring
 
 # The ring's Metal5 sides are the collectors along the north and south edges that carry the six taps into every TopMetal1

@@ -78,7 +78,10 @@ figure = "bench_fit_cycles"
 max = 16600
 
 # OUTLINE
-# The frozen outline, 2,963.52 x 2,222.64 um (4:3), from 62% utilization of the routed layout.
+# 4:3 at 62% utilization of the routed layout. Release 1.0 froze 2,963.52 x 2,222.64 um (6,586,838 um2) from
+# 62% of its logic. The mends of release 1.3 route 4.02 mm2 of cells and SRAMs (65.5% of that core). At 62%,
+# with the same core margins and about 1% more cells in the larger die, that is a 4:3 die of about
+# 7,010,000 um2. A die at the ceiling still routes at about 61.5%.
 [[goal]]
 figure = "die_area_um2"
-max = 6587000
+max = 7050000
