@@ -3,15 +3,15 @@ Integration notes
 =================
 
 ``btt_top`` is one flat hard block of about 141,000 synthesized cells and
-14 SRAMs in IHP SG13G2, 2,963.52 x 2,222.64 um, with 369 signal pins, its
+14 SRAMs in IHP SG13G2, 3,054.24 x 2,290.68 um, with 369 signal pins, its
 own supply grid up to TopMetal1 and nothing on TopMetal2. These notes give
 what the chip must provide around it and what it can rely on. Ports and
 registers are specified in the interface note, behaviour in the
 specification.
 
-Measured figures come from the routed layout of run 38, ``make signoff``
-from a clean checkout of commit 6840516, with sign-off's extracted
-parasitics of run 39, the whole sign-off run of that layout.
+Measured figures come from run 41, ``make signoff`` from a clean checkout
+of commit b98d993: its routed layout, sign-off's extracted parasitics and
+its whole sign-off run.
 
 Pins
 ====
@@ -31,23 +31,23 @@ of 0.2 x 0.72 um. The north edge has no signal pin.
    * - west
      - Metal3
      - ``adc_data[179:0]`` in channel order, channel 0 at the top; ``adc_valid``, ``clk``, ``rst_n`` at mid-height
-     - y 23.9 to 2,198.7; ``clk`` at y 1,111.3
+     - y 26.0 to 2,265.1; ``clk`` at y 1,145.3
    * - east
      - Metal3
      - ``res_data[63:0]``, ``res_valid``, ``res_ready``
-     - y 1,181.5 to 2,000.5
+     - y 1,242.8 to 2,061.8
    * - east
      - Metal3
      - ``hclk``, ``hrst_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
-     - y 78.1 to 1,123.9; ``hclk`` at y 1,123.9
+     - y 112.1 to 1,157.9; ``hclk`` at y 1,157.9
    * - south
      - Metal2
      - ``scan_in[15:0]``, ``scan_out[15:0]``, each under its chain's first or last flop
-     - x 24.5 to 2,935.7
+     - x 25.9 to 2,902.1
    * - south
      - Metal2
      - ``scan_en``, ``test_mode``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - x 1,451.5 to 1,512.0; ``tck`` at x 1,471.7
+     - x 1,497.1 to 1,557.6; ``tck`` at x 1,517.3
 
 The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
 TopMetal1, and its abstract blocks every layer up to TopMetal1. The chip may
@@ -72,11 +72,11 @@ rail's TopMetal1 strap nearest to x = W/6, W/2 and 5W/6.
      - x of the taps (um)
      - y of the taps, south and north (um)
    * - VDD
-     - 520.0, 1,480.0, 2,440.0
-     - 5.26, 2,217.38
+     - 520.0, 1,540.0, 2,560.0
+     - 5.26, 2,285.42
    * - VSS
-     - 490.0, 1,510.0, 2,470.0
-     - 5.26, 2,217.38
+     - 490.0, 1,510.0, 2,530.0
+     - 5.26, 2,285.42
 
 The taps of the two rails lie at the same y, 30 um apart in x, so a
 TopMetal2 line running east to west along an edge would join VDD to VSS.
@@ -94,7 +94,7 @@ cell, at the power of the full-load bench run at the typical corner. Static
 drop scales with current, so the drop at 1.25 times full load follows
 directly.
 
-The full-load power of run 38 is 186.3 mW, about 155 mA on each rail.
+The full-load power of run 41 is 185.9 mW, about 155 mA on each rail.
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ The full-load power of run 38 is 186.3 mW, about 155 mA on each rail.
      - 1.25 x full load
      - Left to the chip at 1.25 x full load
    * - VDD
-     - 1.15% (13.8 mV)
-     - 1.44% (17.2 mV)
-     - 0.56% (6.8 mV)
+     - 1.27% (15.2 mV)
+     - 1.59% (19.0 mV)
+     - 0.41% (5.0 mV)
    * - VSS
-     - 0.97% (11.6 mV)
-     - 1.21% (14.5 mV)
-     - 0.79% (9.5 mV)
+     - 1.14% (13.6 mV)
+     - 1.42% (17.0 mV)
+     - 0.58% (7.0 mV)
 
 The limit of 2% of 1.2 V at 1.25 times full load covers the whole path from
 the chip's supply to the cells, and the drops of the two levels add. The
@@ -153,7 +153,7 @@ the chip can time a port against its clock pin plus the mean of its corner.
 Sign-off takes that mean over every clock pin of the clock, lockup latches
 included, with the 5% derates in place. The SRAM clock pins are not in it,
 because they hang on an early branch of the ``clk`` tree, ahead of their
-read registers on purpose. Run 38 gives these means:
+read registers on purpose. Run 41 gives these means:
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +164,24 @@ read registers on purpose. Run 38 gives these means:
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 22,405
-     - 2.688 ns
-     - 1.747 ns
-     - 1.200 ns
+     - 22,391
+     - 2.542 ns
+     - 1.643 ns
+     - 1.124 ns
    * - ``hclk``
-     - 106
-     - 2.484 ns
-     - 1.559 ns
-     - 1.053 ns
+     - 100
+     - 2.423 ns
+     - 1.535 ns
+     - 1.049 ns
    * - ``tck``
-     - 325
-     - 2.621 ns
-     - 1.687 ns
-     - 1.159 ns
+     - 317
+     - 2.411 ns
+     - 1.555 ns
+     - 1.067 ns
 
 The spread of the tree comes from ``make check-insertion``
 (``checks/insertion_delay.tcl``), which measures the latency from the clock
-pin to every register clock pin on the layout of run 38, with sign-off's
+pin to every register clock pin on the layout of run 41, with sign-off's
 extracted parasitics and the functional constraints, and without the
 derates. The SRAM clock pins are listed apart.
 
@@ -197,51 +197,51 @@ derates. The SRAM clock pins are listed apart.
    * - slow (1.08 V, 125 C)
      - ``clk`` registers
      - 22,315
-     - 2.462
-     - 2.688
-     - 3.049
+     - 2.282
+     - 2.542
+     - 2.853
    * - slow
      - ``clk`` SRAMs
      - 14
-     - 0.799
-     - 1.193
-     - 1.874
+     - 0.848
+     - 1.162
+     - 1.759
    * - slow
      - ``hclk`` registers
      - 85
-     - 2.484
-     - 2.492
-     - 2.498
+     - 2.421
+     - 2.430
+     - 2.436
    * - slow
      - ``tck`` registers
      - 256
-     - 2.529
-     - 2.634
-     - 2.762
+     - 2.348
+     - 2.414
+     - 2.477
    * - fast (1.32 V, -40 C)
      - ``clk`` registers
      - 22,315
-     - 1.074
-     - 1.200
-     - 1.439
+     - 0.991
+     - 1.124
+     - 1.330
    * - fast
      - ``clk`` SRAMs
      - 14
-     - 0.345
-     - 0.541
-     - 0.875
+     - 0.369
+     - 0.531
+     - 0.824
    * - fast
      - ``hclk`` registers
      - 85
+     - 1.047
      - 1.053
-     - 1.057
-     - 1.060
+     - 1.058
    * - fast
      - ``tck`` registers
      - 256
-     - 1.109
-     - 1.163
-     - 1.246
+     - 1.035
+     - 1.067
+     - 1.113
 
 Clock pin skew in shift
 -----------------------
@@ -252,19 +252,21 @@ tolerates up to 0.5 ns between any two of these pins, in either direction,
 and the shift constraints carry it as inter-clock uncertainty on top of
 each clock's own (0.2 ns setup, 0.05 ns hold).
 
-Run 38 shows where the figure binds, with the 0.5 ns in place:
+Run 41 shows where the figure binds, with the 0.5 ns in place:
 
 - Setup is far from binding. At a 40 ns shift period every register path
-  keeps at least 13.43 ns of setup slack at the slow corner. The worst shift
-  setup slack, 4.37 ns, is on ``tdo`` against its 15 ns budget.
+  keeps at least 13.62 ns of setup slack at the slow corner. The worst shift
+  setup slack, 4.27 ns, is on ``tdo`` against its 15 ns budget.
 - A lockup latch holds a bit for the next domain until the launching clock
   falls, so a chain that changes domain has about half a period of hold
   margin against the skew.
 - Hold binds where a path leaves one clock and is captured by another on
-  the same edge. There are four such endpoints, on chains 0 and 5, where a
-  lockup latch sits beside a falling-edge TAP flop and opens on the capture
-  edge. At the fast corner they keep 0.120 to 0.154 ns of hold slack with
-  the skew in place, so the layout as built tolerates 0.62 ns.
+  the same edge. There are three such endpoints, on chains 2 and 9, where
+  a lockup latch sits beside a falling-edge TAP flop and opens on the
+  capture edge (``u_tap.tdo`` and ``u_tap.instruction[0]`` after ``clk``
+  latches, one indexer flop after a ``tck`` latch). At the fast corner they
+  keep 0.149 to 0.191 ns of hold slack with the skew in place, so the
+  layout as built tolerates 0.64 ns.
 - We leave the chip 0.5 ns, which a balanced scan clock at 25 MHz can keep
   across a 3 mm block with margin.
 
@@ -272,8 +274,8 @@ The functional crossings between the clocks end on D pins of scan flops,
 which ``scan_en`` deselects in shift, so the shift constraints leave hold
 from registers to those pins out (the scan shift simulation shows that
 every chain cell takes its scan input). Shift hold is met at every corner,
-with +0.030 ns at fast as the worst, on a path within ``clk``. The hold
-buffers take 0.34% of the standard-cell area.
+with +0.059 ns at fast as the worst, on the input ``reg_wdata[13]`` at its
+zero-delay budget. The hold buffers take 0.78% of the standard-cell area.
 
 Resets
 ======
@@ -353,7 +355,10 @@ each with its written reason beside it, and the chip's timing should take
 them over as they stand. The block has no multicycle path, clock group,
 disabled arc or generated clock. The clock pin skew of shift is added as
 inter-clock uncertainty (see Clock pin skew in shift) and cuts no path.
-Endpoint counts are sign-off's, from run 38 at the slow corner.
+Endpoint counts are sign-off's at the slow corner, from run 38, and those of
+the lockup latches from run 41. Run 41 has the same synthesized netlist and
+28 fewer lockup latches, and sign-off counts 48,808 excepted endpoints in
+all against 49,144 in run 38. The other counts were not taken again.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +394,7 @@ Endpoint counts are sign-off's, from run 38 at the slow corner.
      - The clocks are asynchronous, so there is no hold relation.
    * - func, capture, mbist
      - ``set_max_delay 6.4516 -ignore_clock_latency -through scan_lockup_*/Q``
-     - the scan data pins after the 180 lockup latches, 180 pins
+     - the scan data pins after the 152 lockup latches, 152 pins
      - The scan data pin after a lockup latch is checked whatever ``scan_en`` says. Outside shift such a path crosses asynchronous clocks and carries nothing, so it is bounded like the other crossings.
    * - func, capture, mbist
      - ``set_false_path -hold -through scan_lockup_*/Q``
@@ -505,15 +510,13 @@ Scan
 ----
 
 Every flop is on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``,
-1,416 flops each and 22,656 in all, with 180 lockup latches where a chain
+1,416 flops each and 22,656 in all, with 152 lockup latches where a chain
 changes clock domain. The chain definitions come with the netlist. The six
-falling-edge TAP flops sit on chains 0, 5 and 14. On chain 14 the four
-instruction register flops follow a rising-edge ``tck`` flop, and the first
-of them takes its bit in the same cycle, so the chain shifts its 1,416
-flops in 1,415 cycles. On chains 0 and 5 a falling-edge flop
-(``u_tap.mbist_start`` and ``u_tap.tdo``) lies between the lockup latches
-where the chain enters and leaves ``tck``. The latch after it adds a cycle,
-so these two chains shift in 1,417 cycles. A full load or unload takes
+falling-edge TAP flops sit on chains 1, 2 and 9. Where such a flop follows a
+rising-edge ``tck`` flop it takes its bit in the same cycle, and where it
+lies between the lockup latches at which a chain enters and leaves ``tck``
+the latch after it adds a cycle. Chain 1 therefore shifts in 1,414 cycles,
+chain 2 in 1,417 and every other chain in 1,416. A full load or unload takes
 1,417 shift cycles (56.68 us). The spare flops are on no chain.
 
 .. list-table::
@@ -526,79 +529,79 @@ so these two chains shift in 1,417 cycles. A full load or unload takes
      - Clocks
    * - 0
      - 1,416
-     - 4
-     - 1,417
-     - ``clk``, ``tck``
+     - 0
+     - 1,416
+     - ``clk``
    * - 1
      - 1,416
-     - 6
-     - 1,416
-     - ``clk``, ``tck``, ``hclk``
+     - 8
+     - 1,414
+     - ``clk``, ``tck``
    * - 2
      - 1,416
-     - 4
-     - 1,416
-     - ``clk``, ``hclk``
+     - 6
+     - 1,417
+     - ``clk``, ``tck``, ``hclk``
    * - 3
      - 1,416
-     - 2
+     - 0
      - 1,416
-     - ``clk``, ``hclk``
+     - ``clk``
    * - 4
      - 1,416
-     - 20
+     - 8
      - 1,416
-     - ``clk``, ``tck``
+     - ``clk``, ``hclk``
    * - 5
      - 1,416
-     - 16
-     - 1,417
+     - 14
+     - 1,416
      - ``clk``, ``tck``
    * - 6
      - 1,416
-     - 0
-     - 1,416
-     - ``clk``
-   * - 7
-     - 1,416
-     - 0
-     - 1,416
-     - ``clk``
-   * - 8
-     - 1,416
-     - 0
-     - 1,416
-     - ``clk``
-   * - 9
-     - 1,416
-     - 32
+     - 2
      - 1,416
      - ``clk``, ``tck``
-   * - 10
+   * - 7
      - 1,416
      - 20
+     - 1,416
+     - ``clk``, ``tck``
+   * - 8
+     - 1,416
+     - 34
+     - 1,416
+     - ``clk``, ``tck``, ``hclk``
+   * - 9
+     - 1,416
+     - 16
+     - 1,416
+     - ``clk``, ``hclk``, ``tck``
+   * - 10
+     - 1,416
+     - 44
      - 1,416
      - ``clk``, ``tck``
    * - 11
      - 1,416
-     - 22
+     - 0
      - 1,416
-     - ``clk``, ``hclk``, ``tck``
+     - ``clk``
    * - 12
      - 1,416
-     - 16
+     - 0
      - 1,416
-     - ``clk``, ``hclk``, ``tck``
+     - ``clk``
    * - 13
      - 1,416
-     - 20
+     - 0
      - 1,416
-     - ``clk``, ``tck``
+     - ``clk``
    * - 14
      - 1,416
-     - 18
-     - 1,415
-     - ``clk``, ``tck``
+     - 0
+     - 1,416
+     - ``clk``
    * - 15
      - 1,416
      - 0
@@ -671,7 +674,7 @@ lets the fit sequencer finish the sweep in progress and start no other, and
 a sweep queued for the other stage is dropped after the run, so at most one
 sweep of one stage delays the run. A sweep of 128 blades takes
 128 x 256 / 4 = 8,192 cycles at the 4 lanes built, plus its fetch and
-pipeline. The full-load bench of run 38 measures 16,451 cycles
+pipeline. The full-load bench of run 41 measures 16,451 cycles
 (``fit_cycles``) for a pair of sweeps, one of each stage, of which the
 second alone takes at least 8,192. The wait can therefore grow by up to
 16,451 - 8,192 = 8,259 ``clk`` cycles (53.3 us, about 1,330 TCK). Polling
@@ -688,7 +691,7 @@ Estimates
 These figures rest on a model that is abstract or typical only, and are
 estimates:
 
-- Power (186.3 mW at full load, standard-cell idle power 10.71% of the
+- Power (185.9 mW at full load, standard-cell idle power 10.65% of the
   standard cells' full-load power) is at the typical corner only, and the
   SRAMs' share (30.7 mW) comes from their typical Liberty tables.
 - The IR drop takes the SRAMs' current at their LEF supply pins. The drop
@@ -703,11 +706,10 @@ estimates:
 Sign-off and limits
 ===================
 
-The whole sign-off run of this layout (run 39) ended SIGNOFF OPEN: 28
+The whole sign-off run of this layout (run 41) ended SIGNOFF OPEN: 28
 checks passed, and the ``sdc`` check stands open on the output budget of
-``tdo`` alone (see Port budgets), so the block is not signed off. The own
-checks pass except the utilization, which is open (65.48% routed against
-62% +/- 2). Both items stand in ``signoff/pending``.
+``tdo`` alone (see Port budgets), so the block is not signed off. The item
+stands in ``signoff/pending``.
 
 - The extra DRC rules of the kit are left out, as a release does above
   10,000 cells.
@@ -822,8 +824,8 @@ TAPs chained around this one.
 Both test files are the ones simulated on the routed netlist.
 ``check-scan`` shifts every chain as the STIL file defines it and checks
 each cell in its place. ``check-bist`` replays the SVF, and the SVF fails
-when D0's read data is forced to a solid all-ones word. In run 38 the scan
-check compared 41,343 shifted bits with no error. The SVF took 983 TCK
+when D0's read data is forced to a solid all-ones word. In run 41 the scan
+check compared 41,345 shifted bits with no error. The SVF took 983 TCK
 cycles (39.3 us), all 327 of its tdo bits matched, and 10 of them differed
 with D0 forced.
 
@@ -844,18 +846,21 @@ included. For the chip the changes against 1.2 are these:
 - The arrival merge holds one arrival for each of the 18 channels, served
   oldest first, where 1.2 held two snapshots. ``MERGE_OVERFLOW`` counts an
   arrival only when its own channel's buffer is still full.
-- The outline and the pins are those of 1.2. Run 38's DEF has the same
-  die, the same 369 signal pins on the same edges and layers and the
-  positions of the pin table, and only the scan pins have moved, each to
-  the end of its new chain.
+- The die is 3,054.24 x 2,290.68 um, 4:3 as before and 6.2% larger than
+  the 2,963.52 x 2,222.64 um of 1.2, so that the mended logic fills 62% of
+  its core. The 369 signal pins keep their edges, layers and order and are
+  placed by the same rules along the longer edges, so every position in the
+  pin table has moved; the scan pins sit at the ends of their new chains.
+  The supply taps are again on the straps nearest to x = W/6, W/2 and 5W/6
+  (see Supplies), and the north taps have moved up with the edge.
 - The chains are stitched anew on the 1.3 placement and hold 1,416 flops
-  each, where 1.2 had 1,350 to 1,353, with 180 lockup latches. A full load
+  each, where 1.2 had 1,350 to 1,353, with 152 lockup latches. A full load
   or unload takes 1,417 shift cycles (56.68 us) instead of 1,353
   (54.12 us). The 1.3 STIL file and DEF give the new order.
 - The spare cells are placed by the flow, between routing and the repair
   round, and are listed with their type and place in
-  ``btt_top_spare_cells.txt`` as before. Run 38 has 117 clusters of nine
-  gates, 51 of them with a spare flop, and 1,389 cells in all, tie cells
+  ``btt_top_spare_cells.txt`` as before. Run 41 has 123 clusters of nine
+  gates, 53 of them with a spare flop, and 1,459 cells in all, tie cells
   included.
 
 The other seven mends make the block do what the specification and the
@@ -890,13 +895,13 @@ are in the spare cells note.
    * - Figure
      - Value
    * - Clusters of nine gates, of them with a spare flop
-     - 117, 51
+     - 123, 53
    * - Cells and area of the pool, tie cells included
-     - 1,389, 14,860 um2
+     - 1,459, 15,578 um2
    * - Largest distance from a logic cell to a full cluster
-     - 196.8 um (limit 200 um)
+     - 196.7 um (limit 200 um)
    * - Largest distance from a logic cell to a spare flop
-     - 381.1 um (limit 400 um)
+     - 372.4 um (limit 400 um)
    * - Full clusters within 200 um of a register, fewest and median
      - 1 and 1 to 2, by unit
 

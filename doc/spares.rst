@@ -125,7 +125,7 @@ is preferred for a flop.
 Budget
 ======
 
-The pool of run 38 is the plan in ``spare_plan.txt``:
+The pool of run 41 is the plan in ``spare_plan.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -134,32 +134,30 @@ The pool of run 38 is the plan in ``spare_plan.txt``:
      - Count
      - Area (um2)
    * - Clusters of nine gates and two tie cells, at 96.2 um2
-     - 117
-     - 11,251.1
+     - 123
+     - 11,828.0
    * - Spare flops with their third tie cell, at 70.8 um2
-     - 51
-     - 3,608.8
+     - 53
+     - 3,750.4
    * - Pool
-     - 1,389 cells
-     - 14,859.9
+     - 1,459 cells
+     - 15,578.4
 
 A cluster pitch of 190 um in the lattice is the widest that meets 200 um
 with the margins above, so a smaller pool would miss the spread targets.
 The pool takes 0.24% of the core.
 
-The routed layout of run 38 fills 65.48% of the core (2,782,205 um2 of
-cells and 1,239,474 um2 of SRAMs in 6,141,635 um2), and the project holds
-62% +/- 2, so the utilization target is missed. Without the pool the layout
-would still fill 65.24%. The miss stands as an open item in
-``signoff/pending``, with its cause.
+The routed layout of run 41 fills 61.75% of the core (2,797,549 um2 of
+cells and 1,239,474 um2 of SRAMs in 6,537,334 um2), inside the 62% +/- 2
+that the project holds.
 
 Reach by region
 ===============
 
 The pool's own check (``make check-spares``) counts, for the registers of
 each unit, how many full clusters lie within 200 um and how many spare
-flops within 400 um. On the layout of run 38 every logic cell lies within
-196.8 um of a full cluster and 381.1 um of a spare flop, and every
+flops within 400 um. On the layout of run 41 every logic cell lies within
+196.7 um of a full cluster and 372.4 um of a spare flop, and every
 register has at least one full cluster and one spare flop in reach. Where
 the median register has one cluster, a fix of more than nine gates takes
 gates from farther clusters, with longer wires and the delay that comes
@@ -182,8 +180,8 @@ with them.
      - 1 and 2
    * - ``u_config``
      - 1,124
-     - 1 and 1
-     - 1 and 3
+     - 1 and 2
+     - 1 and 2
    * - ``u_core_reset``
      - 2
      - 1 and 1
@@ -191,18 +189,18 @@ with them.
    * - ``u_core_reset_host``
      - 2
      - 1 and 1
-     - 3 and 3
+     - 2 and 2
    * - ``u_host``
      - 120
-     - 1 and 2
-     - 1 and 3
+     - 1 and 1
+     - 2 and 3
    * - ``u_host_reset``
      - 2
-     - 1 and 1
+     - 2 and 2
      - 2 and 2
    * - ``u_indexer``
      - 2,155
-     - 1 and 1
+     - 1 and 2
      - 1 and 2
    * - ``u_mbist``
      - 257
@@ -210,19 +208,19 @@ with them.
      - 1 and 2
    * - ``u_merge``
      - 1,150
-     - 1 and 2
-     - 1 and 2
+     - 1 and 1
+     - 1 and 3
    * - ``u_result``
      - 1,406
      - 1 and 1
-     - 1 and 2
+     - 1 and 3
    * - ``u_sequencer``
      - 1,240
      - 1 and 2
-     - 1 and 3
+     - 1 and 2
    * - ``u_store``
      - 1,832
-     - 1 and 2
+     - 1 and 1
      - 1 and 2
    * - ``u_tap``
      - 256

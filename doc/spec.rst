@@ -898,12 +898,18 @@ Sizes and margins
   200 um limit where no closer neighbour exists. The clock-tree and routing
   repairs that follow move flops by a few sites (at most 28 um in run 15),
   well inside the 50 um left.
-- Outline. The routed layout of run 08 holds 2.58 mm2 of standard cells and
-  1.24 mm2 of SRAMs. At 62% utilization they need a core of 6.15 mm2. The
-  core is 2,932.8 x 2,094.12 um (6,110 sites by 554 rows, 62.1% used when
-  routed) inside a die of 2,963.52 x 2,222.64 um (6,174 sites by 588 rows),
-  exactly 4:3. The margins are 32 sites at the sides and 17 rows at the
-  north and south edges, where the supply ring's collectors lie.
+- Outline. The release 1.3 logic routed in the release 1.2 outline (run 38)
+  holds 2.78 mm2 of standard cells and 1.24 mm2 of SRAMs. At 62%
+  utilization, with about 1% more cells in a larger die, they need a core
+  of 6.54 mm2. The core is 3,023.52 x 2,162.16 um (6,299 sites by 572 rows,
+  61.75% used when routed) inside a die of 3,054.24 x 2,290.68 um (6,363
+  sites by 606 rows, 6,996,286 um2), exactly 4:3 and under the limit of
+  7,050,000 um2. The margins are 32 sites at the sides and 17 rows at the
+  north and south edges, where the supply ring's collectors lie. The two
+  SRAM columns share the width they leave 42.5 : 12.5 : 45 between the
+  detector side, the spine and the east strip, and each moves by whole
+  sites until every placed SRAM edge lies at least 4.4 um clear of a
+  TopMetal1 strap (4.66 um at the closest).
 - IR drop. Static drop scales with current, so 2% at 1.25 times full load
   is 1.6% at full load, the limit that sign-off applies with the full-load
   bench run as the workload. The block is fed at six points per rail on its
@@ -921,11 +927,11 @@ apply.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8e25b5e, the netlist of run 08. Its routed
-layout has 2.58 mm2 of standard cells and 1.24 mm2 of SRAMs, which give
-the outline above: die 2,963.52 x 2,222.64 um and core 2,932.8 x
-2,094.12 um. A later RTL change needs a reason from a report, a review or
-a failing test, and is listed in the design review.
+The RTL is frozen at commit 8e25b5e, the netlist of run 08. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed in the design review. The die of releases 1.0 to 1.2,
+2,963.52 x 2,222.64 um, was sized from that netlist; the die of release 1.3
+is sized from the mended logic (Outline above).
 
 Changes after the freeze, each listed in the design review:
 
@@ -934,8 +940,8 @@ Changes after the freeze, each listed in the design review:
   findings of their own review.
 - The detectors' input and hold-off gates and the history ring, for the
   idle-power target.
+- The lock window that follows the period (release 1.1).
+- The ten mends at the ports of release 1.2 (release 1.3), whose
+  per-channel merge buffers and lane weight-shift stage add 1,040 flops.
 
-They add about 0.19 mm2 of standard cells. The outline stays as frozen, so
-the routed layout of run 16 filled 65.4% of the core instead of 62%. Flops
-without ``Q_N`` and hold repair on extracted wires only took the routed
-layout back to 63.5% (run 20), inside the 62% +/- 2 of the floorplan check.
+The die of release 1.3 holds all of them at 61.75% routed.

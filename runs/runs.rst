@@ -345,3 +345,19 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - 0
      - 4.02
+   * - 40
+     - b98d993 flow, run 38's netlist
+     - make layout in the 606-row die, floorplan check on both stages; utilization 59.62% placed and 61.75% routed
+     - +0.09 / 0 (repair round on sign-off's parasitics)
+     - +0.06
+     - 0 over the real capacity
+     - 0
+     - 4.04 (2.80 cells, 1.24 SRAMs)
+   * - 41
+     - b98d993, clean clone
+     - make signoff, SIGNOFF OPEN (28 passed, sdc open on tdo); every own check and both equivalence proofs pass
+     - +0.091 / 0
+     - +0.059
+     - 0 over the real capacity
+     - 0
+     - 4.04 (2.80 cells, 1.24 SRAMs)

@@ -4,19 +4,19 @@ btt_top,bench_idle_end_ns,84934
 btt_top,bench_idle_start_ns,7520
 btt_top,bench_sweep_end_ns,2.3485e+06
 btt_top,bench_sweep_start_ns,2.24236e+06
-btt_top,cell_area_um2,2.7822e+06
-btt_top,core_area_um2,6.14164e+06
-btt_top,die_area_um2,6.58684e+06
-btt_top,excepted_endpoints,49144
+btt_top,cell_area_um2,2.79755e+06
+btt_top,core_area_um2,6.53733e+06
+btt_top,die_area_um2,6.99629e+06
+btt_top,excepted_endpoints,48808
 btt_top,exceptions,28
-btt_top,hold_slack_ns,0.029901
+btt_top,hold_slack_ns,0.058885
 btt_top,max_delays_ns,66.4516
 btt_top,period_ns,6.4516
-btt_top,power_mw,186.252
-btt_top,setup_slack_ns,0.152416
+btt_top,power_mw,185.883
+btt_top,setup_slack_ns,0.090736
 btt_top,synth_cells,141316
-btt_top,timed_endpoints,212414
-btt_top,wire_length_um,9.69981e+06
+btt_top,timed_endpoints,212302
+btt_top,wire_length_um,9.64954e+06
 btt_top_eco,bench_fit_cycles,16450
 btt_top_eco,bench_idle_end_ns,84934
 btt_top_eco,bench_idle_start_ns,7520
