@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 40: trial layout of release 1.3 in a larger die
-==================================================
+===================================================
 
 The specification's outline limit now allows a die of up to 7,050,000 um2.
 The floorplan takes 606 rows and 6,363 sites (3,054.24 x 2,290.68 um,
