@@ -361,3 +361,11 @@ the SRAMs. The records beside this table give cause and fix.
      - 0 over the real capacity
      - 0
      - 4.04 (2.80 cells, 1.24 SRAMs)
+   * - 42
+     - 67d3c1a, clean clone
+     - .ci/run with an empty HOME, pass in 3,740 s
+     - n/a (slack check of the layout checks passes)
+     - n/a
+     - 0 over the real capacity
+     - 0
+     - 4.04
