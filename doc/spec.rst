@@ -279,7 +279,7 @@ on probe g (stage s, probe angle p_g):
    arrival is a duplicate: it is counted (``DUPLICATE``) and the first is
    kept. Otherwise it writes {1, value}.
 9. When an arrival with O_k = O_last is written for the revolution of
-   O_last and |e| <= ``HALF_PITCH_s`` >> 2, the running phase error moves a
+   O_last and abs(e) <= ``HALF_PITCH_s`` >> 2, the running phase error moves a
    quarter of the way towards it: c_s = c_s + (e >>> 2), 16 bits signed
    (e >>> 2 is an arithmetic shift). Held arrivals, arrivals with
    O_k = O_prev, duplicates and unmatched arrivals leave c_s alone. c_s is
@@ -360,7 +360,11 @@ numbering by phase, step 7) and up to about 220 samples for the last
 arrival of a burst from every channel. The default of 8 gives 302 samples
 at 60,000 rpm. One sweep of each stage can wait. Sweeps run one at a time,
 in the order in which their guards end, stage 0 first when both end in the
-same sample.
+same sample. When the guard of stage 1 ends one or two samples before that
+of stage 0, either may go first: a deflection write in flight holds back a
+due sweep for up to five cycles, and when both stages are due as it ends,
+stage 0 starts first. Every record carries its stage, so the order of the
+two stages' sweeps changes no record.
 
 A queued sweep that starts while ``CONTROL.fit_enable`` or ``TABLES_VALID``
 is clear, or with a period of 0, only clears all 128 words of its stage and
@@ -459,7 +463,7 @@ same amount, which the fit's offset term C takes up, so A and B do not
 see it. A blade that does not vibrate, on probes at any 24-bit angles,
 still reports an amplitude, its floor. At k = 0 the floor is the
 interpolation error of the probe channels, and of the OPR channel through
-P256, times the reported order's gain sqrt((sum |Ws_j|)^2 + (sum |Wc_j|)^2),
+P256, times the reported order's gain sqrt((sum abs(Ws_j))^2 + (sum abs(Wc_j))^2),
 plus the rounding above, so it depends on the pulse shape and on the probe
 layout, and no bound holds for every layout. Above k = 0 the floor is at
 least 3 x 2^k units (192 units, 0.75 sample, at the lowest speed), from the
