@@ -1,6 +1,6 @@
-==================================
+======================================
 Run 06: whole sign-off, commit e99ecac
-==================================
+======================================
 
 The layout with the SRAM clock taps behind their gates and the 35%
 capacitance margin, signed off with ``signoff run signoff/btt_top.toml

@@ -1,6 +1,6 @@
-===================================
+====================================
 Run 09: whole sign-off, SIGNOFF OPEN
-===================================
+====================================
 
 Run 08's layout (build of commit e83be7c, RTL of 8e25b5e) signed off again
 after the stale pending rows were removed and the bench gained three mutant

@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Run 19: make signoff from a clean checkout, SIGNOFF PASS
-======================================================
+========================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 81f412e with ``build/`` empty. It rebuilt the block from synthesis to GDS,

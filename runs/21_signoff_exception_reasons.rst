@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 21: make signoff at 579378f, fails on four reasons
-=====================================================
+======================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 579378f with ``build/`` empty. The layout came out as in run 20 (the same

@@ -1,6 +1,6 @@
-======================================
+=========================================
 Run 24: lock window ECO on the 1.0 layout
-======================================
+=========================================
 
 Release 1.1 makes the lock window follow the period (review finding
 R6-6). The change went in as an ECO on the routed database of release 1.0

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 25: first whole sign-off of the ECO
-======================================
+=======================================
 
 ``make eco-signoff ECO_FROM=build/release4/flow SIGNOFF_FLAGS=--record``
 at commit 0b78d36 (with the ECO benches of the following commit) built the

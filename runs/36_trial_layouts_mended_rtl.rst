@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 36: trial layouts of the spare stage and the mends
-=====================================================
+======================================================
 
 Release 1.3 is laid out from its RTL, so the spare clusters of release 1.2
 became a flow stage (``14_spares``) after the repair round, planned over the
