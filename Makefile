@@ -149,9 +149,9 @@ $(HANDOFF)/btt_top.odb: $(BUILD)/final.def | $(HANDOFF)/logs
 	cp $(BUILD)/final.odb $@
 
 # Parasitics come from OpenROAD on the DEF, as in sign-off, which the router's own extraction does not match.
-$(HANDOFF)/btt_top_%.spef: $(HANDOFF_INPUTS) | $(HANDOFF)/logs
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=spef HANDOFF_CORNER=$* FLOW_BUILD=$(BUILD) THREADS=$(THREADS) \
-	openroad -exit -no_init flow/handoff.tcl > $(HANDOFF)/logs/spef_$*.log 2>&1
+$(HANDOFF)/btt_top_%.spef: flow/extract.tcl $(BUILD)/final.def | $(HANDOFF)/logs
+	EXTRACT_DEF=$(BUILD)/final.def EXTRACT_OUTPUTS="$* $@" THREADS=$(THREADS) \
+	openroad -exit -no_init flow/extract.tcl > $(HANDOFF)/logs/spef_$*.log 2>&1 || { tail -5 $(HANDOFF)/logs/spef_$*.log; exit 1; }
 
 # The timing models are written without the input driving cell, which would otherwise be counted into every arc.
 $(HANDOFF)/timing_model.sdc: $(HANDOFF)/btt_top_func.sdc
@@ -182,10 +182,20 @@ $(HANDOFF)/btt_top_mbist.svf: tests/cases/mbist_signatures.hex flow/mbist_svf.py
 	python3 flow/mbist_svf.py $< $@
 
 # ECO
-# A repair round on the routed database, with sign-off's parasitics where they are newer than it.
-$(eval $(call stage_digest,13_eco,14_spares,flow/eco.tcl))
+# A repair round on the routed database with its spares, on parasitics extracted from it as sign-off extracts them.
+# The two corners come from one extraction, so they are one target.
+$(eval $(call stage_digest,14_parasitics,14_spares,flow/extract.tcl))
+$(BUILD)/parasitics/slow_1p08V_125C.spef $(BUILD)/parasitics/fast_1p32V_m40C.spef &: $(DIGEST)/14_parasitics \
+	| $(BUILD)/14_spares.odb
+	mkdir -p $(BUILD)/parasitics
+	EXTRACT_DEF=$(BUILD)/14_spares.def THREADS=$(THREADS) \
+	EXTRACT_OUTPUTS="slow $(BUILD)/parasitics/slow_1p08V_125C.spef fast $(BUILD)/parasitics/fast_1p32V_m40C.spef" \
+	openroad -exit -no_init flow/extract.tcl > $(BUILD)/logs/14_parasitics.log 2>&1 \
+	|| { tail -5 $(BUILD)/logs/14_parasitics.log; exit 1; }
+
+$(eval $(call stage_digest,13_eco,14_parasitics,flow/eco.tcl))
 eco: $(BUILD)/13_eco.odb
-$(BUILD)/13_eco.odb: $(DIGEST)/13_eco | $(BUILD)/14_spares.odb
+$(BUILD)/13_eco.odb: $(DIGEST)/13_eco | $(BUILD)/parasitics/slow_1p08V_125C.spef
 	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/13_eco.log)
 
 # SPARE CELLS
@@ -404,13 +414,10 @@ ci-layout:
 	$(MAKE) -j2 layout-checks equivalence
 
 # LAYOUT FOR SIGN-OFF
-# The ECO round is run again on sign-off's own extraction of the first routed layout. The flow's extraction at
-# nominal reads up to 0.45 ns more slack than sign-off's slow corner on paths with long, weakly driven nets, so the
-# first round alone can leave a path short (19 ps on one path at commit bdc3e65). CI checks this same layout.
+# The layout that sign-off signs and CI checks. Its repair round reads parasitics made as sign-off makes them, because
+# the flow's extraction at nominal reads up to 0.45 ns more slack than sign-off's slow corner on paths with long,
+# weakly driven nets (19 ps short on one path at commit bdc3e65).
 layout: gds
-	$(SIGNOFF) -D build=$(BUILD) -j 8 --only parasitics --out build/signoff/$(SIGNOFF_CONFIG)
-	rm -f $(BUILD)/13_eco.odb $(BUILD)/final.def $(BUILD)/final.gds
-	$(MAKE) gds
 
 # FULL SIGN-OFF
 # The netlist activity for the power check takes longer than the sign-off itself, so the two run side by side,

@@ -15,9 +15,8 @@ Flow stage
 The stage works on the routed layout with every cell locked, so only the
 spares move when the legalizer finds them free sites near their planned
 places. Their tie nets are then routed incrementally, and the repair
-round follows on the layout with the spares in it. The layout target repeats
-that round on sign-off's parasitics, and the plan stays as it was, because
-the stage's inputs have not changed.
+round follows on the layout with the spares in it, reading parasitics
+extracted from that layout as sign-off extracts them.
 
 The scan chains are stitched and balanced long before this stage, and the
 spare flops stay off them, so no chain is stitched again.

@@ -9,24 +9,20 @@ add_slow_scene capture
 add_slow_scene mbist
 
 # PARASITICS
-# Sign-off's own extraction is used when it is newer than the routed database, so the repair starts from the
-# slack that sign-off reported. A stale one would describe other nets.
-set parasitics build/signoff/btt_top/parasitics
-if {[info exists ::env(ECO_PARASITICS)]} {
-    set parasitics $::env(ECO_PARASITICS)
+# The layout's own extraction, made as sign-off makes it (flow/extract.tcl), so the repair starts from the slack that
+# sign-off would report for this database.
+set slow_spef $build/parasitics/slow_1p08V_125C.spef
+set fast_spef $build/parasitics/fast_1p32V_m40C.spef
+foreach spef [list $slow_spef $fast_spef] {
+    if {![file exists $spef]} {
+        error "no parasitics $spef for the repair round"
+    }
 }
-set slow_spef $parasitics/slow_1p08V_125C.spef
-set fast_spef $parasitics/fast_1p32V_m40C.spef
-if {[file exists $slow_spef] && [file exists $fast_spef] && [file mtime $slow_spef] > [file mtime $build/14_spares.odb]} {
-    read_spef -corner slow $slow_spef
-    read_spef -corner fast $fast_spef
-    read_spef -corner shift_fast $fast_spef
-    read_spef -corner capture_slow $slow_spef
-    read_spef -corner mbist_slow $slow_spef
-} else {
-    puts "No sign-off parasitics for this database; extracting with the nominal rules."
-    extract_routed $platform/IHP_rcx_patterns.rules
-}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+read_spef -corner shift_fast $fast_spef
+read_spef -corner capture_slow $slow_spef
+read_spef -corner mbist_slow $slow_spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -9,9 +9,6 @@ set_thread_count $::env(THREADS)
 # CORNERS
 set cell_libraries {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-# The rules are nominal. Sign-off puts the slow and fast corners 12% above and below them in capacitance, the spread
-# of the kit's other rule sets, and the views follow it.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # LAYOUT VIEWS
 read_lef $platform/lef/sg13g2_tech.lef
@@ -35,13 +32,7 @@ if {$view eq "lib"} {
     }
 }
 
-# Sign-off extracts with OpenROAD from the DEF. The parasitics views are made the same way, because the router's
-# own extraction gave 6% more capacitance on the median net and moved slack by 20 ps against sign-off.
-if {$view eq "spef"} {
-    read_def $build/final.def
-} else {
-    read_db $build/final.odb
-}
+read_db $build/final.odb
 
 switch $view {
     lef {
@@ -59,29 +50,8 @@ switch $view {
             $handoff/btt_top_lvs.v
     }
 
-    spef {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        set nominal $handoff/btt_top_$corner.nominal.spef
-        write_spef $nominal
-
-        # The corner is applied through the capacitance unit in the header, so every value keeps its digits.
-        set source [open $nominal]
-        set target [open $handoff/btt_top_$corner.spef w]
-        while {[gets $source line] >= 0} {
-            if {[string match "\\*C_UNIT *" $line]} {
-                puts $target "*C_UNIT [dict get $capacitance_scale $corner] [lindex $line 2]"
-                break
-            }
-            puts $target $line
-        }
-        fcopy $source $target
-        close $source
-        close $target
-        file delete $nominal
-    }
-
     lib {
+        # The parasitics view, extracted from the DEF as sign-off extracts it (flow/extract.tcl)
         read_spef $handoff/btt_top_$corner.spef
 
         # Port delays are measured from the registers' mean clock arrival on this layout.

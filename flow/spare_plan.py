@@ -91,22 +91,62 @@ def diamond(radius):
     return (np.abs(span)[:, None] + np.abs(span)[None, :] <= radius).astype(float)
 
 
+def fft_length(length):
+    # The smallest length of at least the given one with no prime factor above 5, where the FFT is fastest
+    best = None
+    power2 = 1
+    while power2 < 2 * length:
+        power3 = power2
+        while power3 < 2 * length:
+            power5 = power3
+            while power5 < length:
+                power5 *= 5
+            best = power5 if best is None else min(best, power5)
+            power3 *= 3
+        power2 *= 2
+    return best
+
+
+KERNEL_SPECTRA = {}
+
+
 def coverage(mask, kernel):
-    # Sum of mask over the kernel centred on every bin, by FFT
+    # Sum of mask over the kernel centred on every bin, by FFT. Any transform length of at least the mask's plus the
+    # kernel's less one gives the same linear convolution; the kernel's spectrum is reused for each length.
     radius = kernel.shape[0] // 2
-    shape = (mask.shape[0] + 2 * radius, mask.shape[1] + 2 * radius)
-    spectrum = np.fft.rfft2(mask, shape) * np.fft.rfft2(kernel, shape)
+    shape = (fft_length(mask.shape[0] + 2 * radius), fft_length(mask.shape[1] + 2 * radius))
+    key = (kernel.shape, kernel.tobytes(), shape)
+    if key not in KERNEL_SPECTRA:
+        KERNEL_SPECTRA[key] = np.fft.rfft2(kernel, shape)
+    spectrum = np.fft.rfft2(mask, shape) * KERNEL_SPECTRA[key]
     full = np.fft.irfft2(spectrum, shape)
     return np.rint(full[radius:radius + mask.shape[0], radius:radius + mask.shape[1]])
 
 
+DIAMONDS = {}
+
+
 def reach_mask(shape, place, radius):
-    rows, cols = np.ogrid[:shape[0], :shape[1]]
-    return np.abs(rows - place[0]) + np.abs(cols - place[1]) <= radius
+    # For a place on the grid, a view into one large diamond for each shape and radius, shifted to the place
+    row, column = place
+    if not (0 <= row < shape[0] and 0 <= column < shape[1]):
+        rows, cols = np.ogrid[:shape[0], :shape[1]]
+        return np.abs(rows - row) + np.abs(cols - column) <= radius
+    key = (shape, radius)
+    if key not in DIAMONDS:
+        rows, cols = np.ogrid[-shape[0]:shape[0], -shape[1]:shape[1]]
+        DIAMONDS[key] = np.abs(rows) + np.abs(cols) <= radius
+    return DIAMONDS[key][shape[0] - row:2 * shape[0] - row, shape[1] - column:2 * shape[1] - column]
+
+
+PLACES = {}
 
 
 def nearest(candidates, place, limit):
-    lines, columns = np.nonzero(candidates)
+    key = id(candidates)
+    if key not in PLACES or PLACES[key][0] is not candidates:
+        PLACES[key] = (candidates, np.nonzero(candidates))
+    lines, columns = PLACES[key][1]
     distance = np.abs(lines - place[0]) + np.abs(columns - place[1])
     if distance.size == 0 or distance.min() > limit:
         return None
