@@ -11,7 +11,7 @@ DIGEST := $(BUILD)/digests
 
 .PHONY: all synth floorplan place cts route gds layout picture handoff vectors bench bench-long mutants early unit \
 	layout-checks checks check-floorplan check-routed check-xprop check-scan check-bist check-tm2 \
-	check-power check-scan-inputs check-insertion equivalence eco ci signoff signoff-run activity clean FORCE
+	check-power check-scan-inputs check-insertion hold-report shift-report equivalence eco ci signoff signoff-run activity clean FORCE
 
 all: gds handoff
 
@@ -330,6 +330,32 @@ check-insertion: | $(CHECKS)
 	done
 	cat $(CHECKS)/insertion_slow.txt $(CHECKS)/insertion_fast.txt
 
+# HOLD CELLS
+# A report, not a check: what the hold cells end on, and the clock arrivals at both flops of every scan stitch at the
+# fast corner in shift, split by whether the stitch joins two clock gates' branches.
+hold-report: $(BUILD)/final.def flow/hold_cells.py flow/stitch_arrivals.tcl | $(CHECKS)
+	python3 flow/hold_cells.py stitches $(LAYOUT_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS)/stitches.txt
+	rm -f $(CHECKS)/stitch_arrivals.txt
+	CHECK_CORNER=fast CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef \
+	STITCH_PAIRS=$(CHECKS)/stitches.txt STITCH_ARRIVALS=$(CHECKS)/stitch_arrivals.txt \
+	$(STA) flow/stitch_arrivals.tcl > $(CHECKS)/stitch_arrivals.log 2>&1 || { tail -5 $(CHECKS)/stitch_arrivals.log; exit 1; }
+	python3 flow/hold_cells.py report $(LAYOUT_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS)/stitches.txt \
+	$(CHECKS)/stitch_arrivals.txt > $(CHECKS)/hold_cells.txt
+	cat $(CHECKS)/hold_cells.txt
+
+# SHIFT BETWEEN CLOCKS
+# A report, not a check: hold between the clocks at fast and setup at slow in shift, with the lockup latches of each
+# clock counted from the chain list.
+shift-report: $(BUILD)/final.def flow/shift_report.tcl | $(CHECKS)
+	for pair in fast:fast_1p32V_m40C slow:slow_1p08V_125C; do corner=$${pair%%:*}; rm -f $(CHECKS)/shift_$$corner.txt; \
+	CHECK_CORNER=$$corner CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_SPEF=$(PARASITICS)/$${pair#*:}.spef \
+	SHIFT_REPORT=$(CHECKS)/shift_$$corner.txt $(STA) flow/shift_report.tcl > $(CHECKS)/shift_$$corner.log 2>&1 \
+	&& test -s $(CHECKS)/shift_$$corner.txt || { tail -5 $(CHECKS)/shift_$$corner.log; exit 1; }; done
+	awk 'NF == 3 && $$3 == "lockup" { count[$$2]++ } END { for (clock in count) print "lockup latches after", clock, count[clock] }' \
+	$(BUILD)/scan_chains.txt | sort > $(CHECKS)/shift_lockups.txt
+	test -s $(CHECKS)/shift_lockups.txt
+	cat $(CHECKS)/shift_fast.txt $(CHECKS)/shift_slow.txt $(CHECKS)/shift_lockups.txt
+
 check-tm2: $(BUILD)/final.gds | $(CHECKS)
 	$(PYTHON_EXE) checks/tm2_spacing.py $(BUILD)/final.gds $(CHECKS)/tm2.txt
 
@@ -430,6 +456,7 @@ signoff: layout
 	$(MAKE) handoff
 	$(MAKE) signoff-release-run
 	$(MAKE) checks
+	$(MAKE) hold-report shift-report
 	$(MAKE) equivalence
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
