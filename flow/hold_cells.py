@@ -48,7 +48,7 @@ def read_netlist(path):
 
 
 def clock_gate(cells, driver, pin_net, name):
-    # The clock gate, lockup latch or port above a register, through the tree's buffers and inverters
+    # The clock gate or port above a register, through the tree's buffers, inverters and delay cells
     net = pin_net.get((name, "CLK"))
     for _ in range(100):
         if net is None:
@@ -59,7 +59,7 @@ def clock_gate(cells, driver, pin_net, name):
         master = cells[source]
         if master.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
             return "gate " + source
-        if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_clkbuf", "sg13g2_clkinv")):
+        if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_clkbuf", "sg13g2_clkinv", "sg13g2_dlygate")):
             return f"{master} {source}"
         net = pin_net.get((source, "A"))
     fail(f"the clock of {name} climbs more than 100 cells")
@@ -176,6 +176,17 @@ def main():
             continue  # a falling-edge flop, half a period away
         crossing = gates[launch] != gates[capture]
         groups[(crossing, (launch, capture) in held)].append(skew)
+    # Mean clock arrival of the stitched flops under each gate or clock port (rising-edge flops)
+    times = collections.defaultdict(dict)
+    for (launch, capture), (launch_time, capture_time) in zip(pairs, arrivals):
+        for name, time in ((launch, launch_time), (capture, capture_time)):
+            if time < 10:
+                times[gates[name]][name] = time
+    means = sorted((sum(values.values()) / len(values), gate) for gate, values in times.items())
+    print(f"clock arrival at fast, mean of each gate's or port's stitched flops: {len(means)} gates and ports, "
+          f"{means[0][0]:.3f} ns ({means[0][1]}) to {means[-1][0]:.3f} ns ({means[-1][1]})")
+    gated = [mean for mean, gate in means if gate.startswith("gate ")]
+    print(f"  gates alone: {len(gated)}, {gated[0]:.3f} to {gated[-1]:.3f} ns")
     print("scan stitches (lockup latches left out): capture less launch clock arrival, ns")
     for crossing in (False, True):
         for with_hold in (False, True):
