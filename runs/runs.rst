@@ -369,3 +369,19 @@ the SRAMs. The records beside this table give cause and fix.
      - 0 over the real capacity
      - 0
      - 4.04
+   * - 43
+     - run 38's netlist, flow of 9c11033 from the spare stage on
+     - make layout with one repair round on the layout's own sign-off-equal extraction: final DEF identical to run 41's; hold-cell and shift reports on run 41's layout
+     - +0.09 / 0 (repair round, same parasitics as sign-off)
+     - +0.06
+     - n/a (routing of run 40)
+     - 0
+     - 4.04
+   * - 44
+     - f6da50b, clean clone
+     - .ci/run with an empty HOME, pass in 2,799 s
+     - n/a (slack check of the layout checks passes)
+     - n/a
+     - 0 over the real capacity
+     - 0
+     - 4.04
