@@ -300,10 +300,15 @@ class Spool:
         self.phase_error = 0
 
 
+class UndecidedArrival(Exception):
+    pass
+
+
 class Core:
     # One core from a reset on. Its samples count from that reset, and sweeps keep the bench's samples.
-    def __init__(self, config, coefficients, blade_angles, sample_offset, late_writes=()):
+    def __init__(self, config, coefficients, blade_angles, sample_offset, late_writes=(), sparse=False):
         self.config = dict(config)
+        self.sparse = sparse
         self.late_writes = sorted(late_writes)
         self.coefficients = coefficients
         self.blade_angles = blade_angles
@@ -320,6 +325,7 @@ class Core:
         self.paths = {"held": 0, "previous to last": 0, "previous": 0, "updates": 0, "far": 0,
                       "one unit past the half pitch": 0}
         self.decisions = []
+        self.late_arrivals = []
 
     def count(self, index):
         self.counters[index] = min(0xFFFF, self.counters[index] + 1)
@@ -457,9 +463,15 @@ class Core:
             # The previous revolution takes writes only while it is valid and its sweep has not started.
             if not spool.previous_valid:
                 return
-            if abs(sample - spool.closes) < 40:
-                print(f"  warning: stage {stage} late arrival at {sample + self.sample_offset} next to the guard")
-            if sample >= spool.closes:
+            # The lead counts back from the closing OPR's crossing sample plus the guard. The OPR's time stamp
+            # lies one sample before its crossing, so that end is closes + 1.
+            lead = spool.closes + 1 - sample
+            undecided = range(3, 17) if self.sparse else (16,)
+            if lead in undecided:
+                raise UndecidedArrival(f"stage {stage} probe {probe} arrival at sample {sample + self.sample_offset} "
+                                       f"lies {lead} samples before the guard end, where either outcome is allowed")
+            self.late_arrivals.append((stage, lead))
+            if lead <= (2 if self.sparse else 15):
                 self.count(UNMATCHED)
                 return
             if self.write(stage, spool.parity ^ 1, blade, probe, time, spool.previous, sample) and current:
@@ -783,7 +795,7 @@ def simulate(case):
         end = last if last in resets else last + TAIL_SAMPLES
         late_writes = [(sample - first, address, data) for sample, address, data in case.get("late_writes", ())
                        if first <= sample < last]
-        core = Core(config, coefficients, blade_angles, first, late_writes)
+        core = Core(config, coefficients, blade_angles, first, late_writes, case.get("sparse", False))
         if adc is None:
             arrivals = sparse_arrivals(case, config, first, last)
         else:
@@ -967,8 +979,11 @@ def write_hex(path, generator, header, sections):
 
 
 def write_case(name):
-    case = CASES_BY_NAME[name]()
-    config, blade_angles, coefficients, sweeps, core = simulate(case)
+    try:
+        case = CASES_BY_NAME[name]()
+        config, blade_angles, coefficients, sweeps, core = simulate(case)
+    except UndecidedArrival as error:
+        raise SystemExit(f"{name}: {error}")
     records = expected_stream(case, sweeps, case["samples"] + TAIL_SAMPLES)
     check_case(name, case, records, list({id(sweep["core"]): sweep["core"] for sweep in sweeps}.values()) or [core],
                [sweep for sweep in sweeps if sweep["finish"] < sweep["end"]])
