@@ -48,7 +48,7 @@
       "+test=dr_stream",
       "+test=dr_opr +then=dr_window",
       "+test=dr_mbist +then=dr_count_change",
-      "+test=dr_limits +then=dr_sweep_order,dr_probe_span",
+      "+test=dr_limits +then=dr_sweep_order,dr_probe_span,dr_late_arrival",
       "+test=dr_scale",
       "+test=registers",
       "+test=resets",

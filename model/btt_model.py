@@ -920,6 +920,13 @@ def check_case(name, case, records, cores, sweeps):
         if not any(decision["stage"] == stage and decision["outcome"] == "accept"
                    and decision["period"] < decision["last_period"] < decision["window"] for decision in locked):
             problems.append(f"stage {stage} accepts no shorter turn while the window exceeds the period")
+    unmatched = cores[-1].counters[UNMATCHED]
+    if "unmatched" in case and unmatched != case["unmatched"]:
+        problems.append(f"{unmatched} unmatched arrivals")
+    leads = {late for core in cores for late in core.late_arrivals}
+    for stage, lead in case.get("late_leads", ()):
+        if (stage, lead) not in leads:
+            problems.append(f"stage {stage} has no late arrival {lead} samples before the guard end")
     flagged = sum(word >> 63 for word, _ in records)
     if "flagged" in case and flagged != case["flagged"]:
         problems.append(f"{flagged} of {len(records)} records flagged")
@@ -1515,6 +1522,33 @@ def dr_sweep_order():
     }
 
 
+def dr_late_arrival():
+    # Blade 2 of stage 0 (probe 4) and blade 3 of stage 1 (probe 2) are due about six samples before each OPR
+    # but pass late, so these arrivals come after the OPR and belong to the revolution it closes. Stage 0's
+    # crosses 17 samples before the OPR's crossing sample plus the guard and must be written, and stage 1's
+    # crosses 15 samples before it and must be dropped, counted as unmatched and flag the blade's record.
+    # Nothing else arrives in the 60 samples before either, and each late blade is late on every probe, so
+    # its other deflections stay valid.
+    periods = (3000, 3200)
+    late = ((4, 83.5), (2, 91.0))       # probe and delay in samples of each stage's late blade
+    fixed = [near_opr(stage, 4, probe, -128) for stage, (probe, _) in enumerate(late)]
+    return {
+        "blades": [4, 4],
+        "blade_angles": [blade_angle_table(4, 60, 121, fixed[0]), blade_angle_table(4, 60, 122, fixed[1])],
+        "angle_fraction": lambda stage, blade: (late[stage][1] * TURN / periods[stage]
+                                                if blade in fixed[stage] else 0),
+        "profiles": [[(3.4, periods[0], periods[0])], [(3.4, periods[1], periods[1])]],
+        "spool_start": [300, 1900],
+        "registers": FAST_REGISTERS,
+        "vibration": lambda stage, blade: (0.8 + 0.2 * (blade % 4), 2 + (5 * blade + 7 * stage) % 20,
+                                           0.4 * blade, 0.0),
+        "late_leads": [(0, 17), (1, 15)], "unmatched": 2, "flagged": 2,
+        "samples": 13_000,
+        "baseline": 64, "noise_mask": 0, "seed": 0x1, "rise": 8, "fall": 12,
+        "actions": [],
+    }
+
+
 def dr_blade_count():
     # 128 evenly spaced blades a stage with BLADE_COUNT fields of 0 and 220, which both act as 128. Spool 1
     # trails spool 0 by 4.3 blade pitches, so the arrivals of the two stages interleave.
@@ -1632,7 +1666,8 @@ CASES_BY_NAME = {"full_load": full_load, "idle": idle, "dr_indexing": dr_indexin
                  "dr_stream": dr_stream, "dr_opr": dr_opr, "dr_mbist": dr_mbist,
                  "dr_limits": dr_limits, "dr_scale": dr_scale, "dr_slow_spool": dr_slow_spool, "dr_slow_ramp": dr_slow_ramp,
                  "dr_slow_surge": dr_slow_surge, "dr_window": dr_window, "dr_sweep_order": dr_sweep_order,
-                 "dr_blade_count": dr_blade_count, "dr_count_change": dr_count_change,
+                 "dr_late_arrival": dr_late_arrival, "dr_blade_count": dr_blade_count,
+                 "dr_count_change": dr_count_change,
                  "dr_merge_burst": dr_merge_burst, "dr_probe_span": dr_probe_span}
 
 

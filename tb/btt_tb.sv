@@ -792,7 +792,8 @@ module btt_tb;
            || name == "dr_stream" || name == "dr_opr" || name == "dr_mbist" || name == "dr_limits"
            || name == "dr_scale" || name == "dr_slow_spool" || name == "dr_slow_ramp" || name == "dr_slow_surge"
            || name == "dr_window" || name == "dr_sweep_order" || name == "dr_blade_count"
-           || name == "dr_count_change" || name == "dr_merge_burst" || name == "dr_probe_span";
+           || name == "dr_count_change" || name == "dr_merge_burst" || name == "dr_probe_span"
+           || name == "dr_late_arrival";
   endfunction
 
   // NEXT CASE
