@@ -128,7 +128,7 @@ Later cases
      - A blade just before the OPR gets a deflection of a whole revolution, and an arrival sharing the OPR's snapshot is booked to the old revolution.
      - serious
      - Fixed. The indexer assigns each arrival to the revolution in which its slot is expected, holding early ones until the next OPR, the merge serves OPR channels first, and sweeps start a guard time after the OPR.
-     - bench ``dr_indexing``: a blade within one sample of the OPR on both sides
+     - bench ``dr_indexing``: a blade within one sample of the OPR on both sides; bench ``dr_late_arrival``: lone arrivals of the previous revolution 17 samples before the guard end (written) and 15 samples before it (dropped and counted ``UNMATCHED``)
    * - 5
      - A reset of one domain after a BIST run starts BIST again and erases the tables.
      - serious
@@ -214,7 +214,8 @@ it. The benches named here have been part of ``tb/`` since release 1.3.
 Because sign-off allows twelve runs, some cases follow another in one run
 (``+then`` takes a list): ``dr_window`` after ``dr_opr``, ``dr_blade_count``
 after ``dr_speed``, ``dr_count_change`` after ``dr_mbist``, and
-``dr_sweep_order`` and ``dr_probe_span`` after ``dr_limits``. ``dr_window`` sets
+``dr_sweep_order``, ``dr_probe_span`` and ``dr_late_arrival`` after
+``dr_limits``. ``dr_window`` sets
 ABSOLUTE 801 and RELATIVE 133 and places OPRs on both edges of the window
 (P - W - 1, P - W, P + W and P + W + 1 samples), each found by the model's
 own period measurement.
