@@ -11,7 +11,8 @@ specification.
 
 Measured figures come from run 41, ``make signoff`` from a clean checkout
 of commit b98d993: its routed layout, sign-off's extracted parasitics and
-its whole sign-off run.
+its whole sign-off run. Run 45, from commit 8eaf23b with one repair round,
+built the same routed DEF and recorded the same sign-off figures.
 
 Pins
 ====
@@ -252,7 +253,8 @@ tolerates up to 0.5 ns between any two of these pins, in either direction,
 and the shift constraints carry it as inter-clock uncertainty on top of
 each clock's own (0.2 ns setup, 0.05 ns hold).
 
-Run 41 shows where the figure binds, with the 0.5 ns in place:
+The shift report of run 45 (``make shift-report``) shows where the figure
+binds, with the 0.5 ns in place:
 
 - Setup is far from binding. At a 40 ns shift period every register path
   keeps at least 13.62 ns of setup slack at the slow corner. The worst shift

@@ -385,3 +385,19 @@ the SRAMs. The records beside this table give cause and fix.
      - 0 over the real capacity
      - 0
      - 4.04
+   * - 45
+     - 8eaf23b, clean clone
+     - make signoff, SIGNOFF OPEN (28 passed, sdc open on tdo); routed DEF and recorded figures equal to run 41; every own check, both reports and both equivalence proofs pass
+     - +0.091 / 0
+     - +0.059
+     - 0 over the real capacity
+     - 0
+     - 4.04 (2.80 cells, 1.24 SRAMs)
+   * - 46
+     - be5a1ad bench on run 45's netlists
+     - bench, gate simulation, mutants and coverage with dr_late_arrival: all pass, mutants 29 of 30 and 17 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4.04
