@@ -401,3 +401,11 @@ the SRAMs. The records beside this table give cause and fix.
      - n/a
      - n/a
      - 4.04
+   * - 47
+     - 6e19144, clean clone
+     - .ci/run with an empty HOME, pass in 2,591 s with the late-arrival case and nothing else running
+     - n/a (slack check of the layout checks passes)
+     - n/a
+     - 0 over the real capacity
+     - 0
+     - 4.04
